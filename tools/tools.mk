@@ -1,0 +1,24 @@
+# Tool commands
+
+# Thread count
+# Every step runs at this count, so that a run repeats exactly.
+THREADS := 8
+
+# Synthesis
+# SYNTH_SCRIPT OUT_DIR THREADS, from the repository root
+SYNTH = gatesyn
+SYNTH_PARTITION = $(SYNTH) tools/synth_partition.tcl
+
+# Place and route
+# Each stage script runs in a fresh session and reads its settings from the environment.
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Pictures of a layout, which the router cannot draw
+LAYOUT_VIEWER = openroad -threads $(THREADS) -no_splash -exit
+
+# Simulation
+SIM = poppy sim --threads $(THREADS)
+
+# Equivalence
+# EQUIV JOB_FILE; the job file names the reference, the netlist and the libraries.
+EQUIV = eqcheck --threads $(THREADS) --config

@@ -1,0 +1,15 @@
+# Top tool commands
+
+# Thread count
+# The top runs at four threads, beside the partition's runs, and every step repeats exactly there.
+TOP_THREADS := 4
+
+# Synthesis
+# SYNTH_TOP OUT_DIR THREADS PARTITION_LIB, from the repository root
+SYNTH_TOP = $(SYNTH) tools/synth_top.tcl
+
+# Place and route
+PNR_TOP = laypnr -threads $(TOP_THREADS) -no_splash -exit
+
+# Scripts that only read a layout (pictures)
+LAYOUT_VIEWER_TOP = openroad -threads $(TOP_THREADS) -no_splash -exit
