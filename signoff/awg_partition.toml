@@ -27,3 +27,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Port budgets at the boundary with the top, which are the project's own
+# The top's distribution registers launch every input and its output-stage and return registers
+# capture every output; the constraints derive the split of each boundary cycle.
+[[timing.port]]
+name = "*"
+input_ns = [0.03, 0.33]
+output_ns = [-0.02, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"

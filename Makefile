@@ -1,0 +1,89 @@
+# Jinghu-AWG build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Stage inputs by content
+# The checkout is laid anew in each session while build/ is kept, so a stage is redone when the
+# content of its inputs changes, not their dates. Each stage depends on a stamp whose date moves
+# only when the digest of its input files and settings changes.
+content = $(shell python3 scripts/stamp.py $(1) $(2))
+
+.PHONY: all partition partition-synth partition-floorplan partition-pdn partition-place \
+        partition-def partition-congestion partition-check partition-early partition-images clean-partition
+
+all: partition
+
+# Partition
+
+PARTITION := awg_partition
+PARTITION_DIR := build/$(PARTITION)
+PARTITION_FLOW := flow/partition
+PARTITION_RTL := $(wildcard rtl/*.sv)
+PARTITION_SDC := constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+
+# Settings that the partition's stage scripts read
+# MACRO_ARRANGEMENT is rows or columns (see flow/partition/floorplan.tcl).
+MACRO_ARRANGEMENT ?= rows
+PARTITION_ENV := DESIGN=$(PARTITION) RESULTS_DIR=$(PARTITION_DIR) FUNC_SDC=constraints/$(PARTITION).func.sdc \
+                 MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)
+
+partition: partition-def partition-check
+
+partition-synth: $(PARTITION_DIR)/1_synth.v
+partition-floorplan: $(PARTITION_DIR)/2_floorplan.odb
+partition-pdn: $(PARTITION_DIR)/3_pdn.odb
+partition-place: $(PARTITION_DIR)/4_place.odb
+partition-def: $(PARTITION_DIR)/placed.def
+
+$(PARTITION_DIR)/1_synth.v: $(call content,$(PARTITION_DIR)/stamps/synth,tools/synth_partition.tcl $(PARTITION_RTL) \
+                             $(PARTITION_SDC) THREADS=$(THREADS))
+	@mkdir -p $(PARTITION_DIR)
+	$(SYNTH_PARTITION) $(PARTITION_DIR) $(THREADS) 2>&1 | tee $(PARTITION_DIR)/1_synth.log
+
+# The arrangement is a setting of the stamp, so choosing the other one lays the partition out anew.
+$(PARTITION_DIR)/2_floorplan.odb: $(PARTITION_DIR)/1_synth.v \
+                                  $(call content,$(PARTITION_DIR)/stamps/floorplan,$(PARTITION_FLOW)/floorplan.tcl \
+                                  $(PARTITION_FLOW)/scan.tcl $(PARTITION_FLOW)/config.tcl $(COMMON_TCL) \
+                                  constraints/$(PARTITION).func.sdc MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT) THREADS=$(THREADS))
+	$(PARTITION_ENV) $(PNR) $(PARTITION_FLOW)/floorplan.tcl 2>&1 | tee $(PARTITION_DIR)/2_floorplan.log
+
+$(PARTITION_DIR)/3_pdn.odb: $(PARTITION_DIR)/2_floorplan.odb \
+                            $(call content,$(PARTITION_DIR)/stamps/pdn,$(PARTITION_FLOW)/pdn.tcl $(COMMON_TCL))
+	$(PARTITION_ENV) $(PNR) $(PARTITION_FLOW)/pdn.tcl 2>&1 | tee $(PARTITION_DIR)/3_pdn.log
+
+$(PARTITION_DIR)/4_place.odb: $(PARTITION_DIR)/3_pdn.odb \
+                              $(call content,$(PARTITION_DIR)/stamps/place,$(PARTITION_FLOW)/place.tcl \
+                              $(PARTITION_FLOW)/spares.tcl $(PARTITION_FLOW)/scan.tcl $(PARTITION_FLOW)/config.tcl \
+                              $(COMMON_TCL) constraints/$(PARTITION).func.sdc)
+	$(PARTITION_ENV) $(PNR) $(PARTITION_FLOW)/place.tcl 2>&1 | tee $(PARTITION_DIR)/4_place.log
+
+# The placed DEF is what the early sign-off run and the pictures read.
+$(PARTITION_DIR)/placed.def: $(PARTITION_DIR)/4_place.odb $(call content,$(PARTITION_DIR)/stamps/def,flow/common/write_def.tcl)
+	$(PARTITION_ENV) STAGE=4_place DEF_FILE=$@ $(PNR) flow/common/write_def.tcl 2>&1 | tee $(PARTITION_DIR)/placed_def.log
+
+# Global route of the placed design, for congestion and wire length
+partition-congestion: $(PARTITION_DIR)/4_place.odb
+	$(PARTITION_ENV) $(PNR) $(PARTITION_FLOW)/congestion.tcl 2>&1 | tee $(PARTITION_DIR)/4_place_congestion.log
+
+# Hold the placed design to the floorplan and scan targets
+partition-check: $(PARTITION_DIR)/4_place.odb
+	$(PARTITION_ENV) STAGE=4_place $(PNR) scripts/check_floorplan.tcl
+
+# Constraints and taps on the placed DEF (the sign-off configuration is signoff/awg_partition.toml)
+partition-early: $(PARTITION_DIR)/placed.def
+	signoff run signoff/$(PARTITION).toml --early $(PARTITION_DIR)/placed.def
+
+# Pictures of the placed DEF
+partition-images: $(PARTITION_DIR)/placed.def
+	$(PARTITION_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$(PARTITION_DIR)/placed.def $(LAYOUT_VIEWER) flow/common/save_images.tcl
+
+clean-partition:
+	rm -rf $(PARTITION_DIR)
+
+include flow/top/top.mk

@@ -1,0 +1,118 @@
+# Partition placement
+
+source flow/common/platform.tcl
+source flow/partition/config.tcl
+source flow/partition/scan.tcl
+
+open_stage 3_pdn
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Placement settings
+# The free rows hold cells at 62%, and the placer may pack to 70% where the arithmetic is dense.
+set density 0.70
+
+# Place the cells for timing and wire length
+global_placement -timing_driven -density $density
+
+# Insert the spares and stitch the chains by location
+source flow/partition/spares.tcl
+stitch_scan_chains
+
+# Buffer the ports
+# Every port that switches gets its own buffer, which the sign-off check asks for. The scan
+# outputs switch only once the chains are stitched, so this comes after the stitching.
+buffer_ports
+
+# Repair slew, load and fan-out
+# scan_en, the reset register and the kernel pipeline drive thousands of pins, and get their
+# buffer trees here. The functional constraints hold scan_en constant, which hides its slew, so
+# the case analysis is lifted for this repair and set again after it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize
+detailed_placement
+improve_placement
+
+# Report the worst ends by unit
+# An end belongs to the unit whose instance holds it, so a path that crosses units is reported
+# where it is captured, with its start named beside it.
+proc report_units {file} {
+  array set worst {}
+  array set failing {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_full_name [$path endpoint]]
+    set unit [lindex [split $end ./] 0]
+    if {![string match u_* $unit]} {
+      set unit [expr {[string first / $end] < 0 ? "ports" : "partition"}]
+    }
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![info exists worst($unit)]} {
+      set worst($unit) [list $slack [get_full_name [$path startpoint]] $end]
+      set failing($unit) 0
+    }
+    if {$slack < 0} {
+      incr failing($unit)
+    }
+  }
+  set report [open $file w]
+  foreach unit [lsort [array names worst]] {
+    lassign $worst($unit) slack from to
+    set line [format "%-22s worst %7.1f ps  failing ends %5d  %s -> %s" $unit $slack $failing($unit) $from $to]
+    puts $report $line
+    puts "place: $line"
+  }
+  close $report
+}
+
+# Report what the RTL leaves to timing repair
+set report_dir $results_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+puts [format "place: before setup repair WNS %.1f ps, TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_units $report_dir/4_place_units_unrepaired.rpt
+
+# Repair setup on the legal placement
+# The late paths left here are mostly wire, where FAx1 outputs (the kit's weakest drive) cross
+# from the arithmetic band into the channels. Sizing and buffering them needs the final places.
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Report the placed timing at SS
+# The clock is ideal before the tree, so the report holds uncertainty, derates and macro
+# derates but no skew.
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_electrical.rpt
+report_design_area
+puts [format "place: setup WNS %.1f ps, TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_units $report_dir/4_place_units.rpt
+
+# Join the supply pins of every cell added here
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Count the threshold flavours
+# The specification allows SLVT on at most 25% of the cells, and repair swaps flavours freely.
+array set flavours {R 0 L 0 SL 0}
+set logic_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    incr flavours($flavour)
+    incr logic_cells
+  }
+}
+set slvt_pct [expr {100.0 * $flavours(SL) / $logic_cells}]
+puts [format "place: cells RVT %d LVT %d SLVT %d, SLVT %.1f%%" $flavours(R) $flavours(L) $flavours(SL) $slvt_pct]
+if {$slvt_pct > 25.0} {
+  error "place: SLVT is [format %.1f $slvt_pct]% of the cells, above 25%"
+}
+
+save_stage 4_place

@@ -1,0 +1,72 @@
+# Partition views for the top
+
+source flow/common/platform.tcl
+
+set stage $::env(PARTITION_STAGE)
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+# Read one corner only
+# With several corners loaded, every view takes the slow clock-to-output, which hides hold
+# misses at the top. The SRAMs have one typical view, which the partition derates by 10%.
+set flavour [dict get {ss SS tt TT ff FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${flavour}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${flavour}_nldm_220122.lib.gz
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_211120.lib.gz
+  }
+}
+read_liberty $lib_dir/$sample_sram.lib
+read_liberty $lib_dir/$coefficient_sram.lib
+read_db $results_dir/$stage.odb
+puts "views: $design from $results_dir/$stage.odb at $corner"
+
+# Drop the driving cells from the constraints
+# write_timing_model counts the clock port's driving cell into every arc (about 25 ps), which
+# would make the top's hold look better than flat timing shows.
+set source_file [open $::env(FUNC_SDC)]
+set kept {}
+set dropped 0
+set continued 0
+foreach line [split [read $source_file] "\n"] {
+  if {$continued || [regexp {^\s*set_driving_cell\s} $line]} {
+    set continued [string match {*\\} $line]
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+close $source_file
+set views_sdc $views_dir/$design.views.sdc
+set sdc_file [open $views_sdc w]
+puts $sdc_file [join $kept "\n"]
+close $sdc_file
+puts "views: $views_sdc without $dropped set_driving_cell lines"
+
+# Time the clock as the stage has it
+# Before the tree the clock is ideal and the views carry no insertion delay, so the top's
+# balance is only an estimate until a database after clock tree synthesis is used.
+set clock_tree_built [regexp {cts|route|final} $stage]
+read_sdc $views_sdc
+source $platform_dir/setRC.tcl
+if {[regexp {route|final} $stage]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Write the timing view of this corner
+set lib_file $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+puts "views: wrote $lib_file"
+
+# Write the abstract once, from the slow session
+# Every layer that the partition uses is closed over its whole outline, so the top routes
+# over it only on M7 and joins it only at its pins.
+if {$corner eq "ss"} {
+  set lef_file $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  puts "views: wrote $lef_file"
+}

@@ -1,0 +1,153 @@
+# Top power grid
+
+source flow/common/platform.tcl
+source flow/top/views.tcl
+
+open_top_stage 2_floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Join every supply pin to its net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Read the partition's M6 supply straps
+# The top's M8 straps run parallel to them, so each one must lie in a gap between two of the
+# partition's VDD and VSS pairs, or the stacked vias from M9 would cross it. The straps repeat
+# at one pitch, and the gaps follow from their outline.
+set partition_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_insts $inst
+  }
+}
+set partition_master [[lindex $partition_insts 0] getMaster]
+set straps {}
+foreach supply {VDD VSS} {
+  foreach mpin [[$partition_master findMTerm $supply] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6" && [$box getDX] == [$partition_master getWidth]} {
+        lappend straps [list [$box yMin] [$box yMax] $supply]
+      }
+    }
+  }
+}
+set straps [lsort -integer -index 0 $straps]
+if {[llength $straps] < 4} {
+  error "pdn: $partition_master has [llength $straps] M6 supply straps across it, too few to join"
+}
+set vdd_lows [lmap strap $straps {if {[lindex $strap 2] ne "VDD"} continue; lindex $strap 0}]
+set strap_pitch [expr {[lindex $vdd_lows 1] - [lindex $vdd_lows 0]}]
+foreach low [lrange $vdd_lows 1 end] previous [lrange $vdd_lows 0 end-1] {
+  if {$low - $previous != $strap_pitch} {
+    error "pdn: the partition's VDD straps do not repeat at one pitch"
+  }
+}
+set pair_top [tcl::mathfunc::max {*}[lmap strap [lrange $straps 0 1] {lindex $strap 1}]]
+set gap [expr {[lindex $straps 2 0] - $pair_top}]
+set gap_middle [expr {$pair_top + $gap / 2}]
+puts [format "pdn: partition straps every %.3f um, gaps of %.3f um" \
+  [expr {$strap_pitch / double($dbu)}] [expr {$gap / double($dbu)}]]
+
+# Place the M8 straps in the partition's gaps
+# VDD and VSS take turns from one gap to the next, so each M8 net repeats at twice the
+# partition's pitch. A strap keeps 0.5 um from the partition's straps on either side and is as
+# wide as the layer allows (2 um).
+set tech [$db getTech]
+set widest [expr {min([[$tech findLayer M8] getMaxWidth], [[$tech findLayer M9] getMaxWidth]) / double($dbu)}]
+set mesh_width [expr {$gap / double($dbu) - 1.0}]
+set mesh_width [expr {min($widest, 0.08 * floor($mesh_width / 0.08))}]
+set m8_pitch [expr {2 * $strap_pitch / double($dbu)}]
+set core [$block getCoreArea]
+set row_y [lindex [[lindex $partition_insts 0] getLocation] 1]
+set first [expr {$row_y + $gap_middle - [$core yMin]}]
+set first [expr {fmod($first / double($dbu), $m8_pitch / 2) - $mesh_width / 2}]
+if {$first < 0} {
+  set first [expr {$first + $m8_pitch / 2}]
+}
+
+# Space the M9 straps at the partition's pitch
+# With 1.6 um straps on both layers, each net every 10.8 um, and bumps every 43.2 um on each
+# rail, the top's mesh dropped 2.5% at 0.73 W, above its 2.0% share. M8 is held to the
+# partition's gaps and to 2 um, so M9 takes each net every 5.4 um.
+# Wires over 1 um wide on M9 need 1 um to their neighbours, which sets the width.
+set m9_pitch [expr {$strap_pitch / double($dbu)}]
+set m9_width [expr {min($widest, $m9_pitch / 2 - 1.0)}]
+puts [format "pdn: M8 straps %.2f um wide, each net every %.2f um from %.3f um" $mesh_width $m8_pitch $first]
+puts [format "pdn: M9 straps %.2f um wide, each net every %.2f um" $m9_width $m9_pitch]
+
+# Fit the M5 straps to the partition row
+# The pitch divides the partitions' pitch, so every channel holds one VDD and VSS pair in its
+# middle, which joins the bands' grids through the row and keeps clear of the partitions' edges.
+set columns [lsort -integer [lmap inst $partition_insts {lindex [$inst getLocation] 0}]]
+set column_pitch [expr {([lindex $columns 1] - [lindex $columns 0]) / double($dbu)}]
+set band_pitch [expr {$column_pitch / round($column_pitch / 5.4)}]
+set pair_width [expr {2 * 0.12 + 0.072}]
+set channel_middle [expr {([lindex $columns 0] + [$partition_master getWidth] + [lindex $columns 1]) / 2.0 / $dbu}]
+set band_offset [expr {fmod($channel_middle - [$core xMin] / double($dbu) - $pair_width / 2, $band_pitch)}]
+puts [format "pdn: M5 straps every %.3f um from %.3f um" $band_pitch $band_offset]
+
+# Standard-cell grid in the bands
+# The rails carry the rows on M1 and M2, and M5 straps every 5.5 um take them up, as in the
+# partition. The partitions close M1 to M6, so these stop at their outlines.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $band_pitch -offset $band_offset
+
+# Mesh over the whole die
+# M8 and M9 carry only supply. M9 holds the top's supply pins, where the bumps land.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] \
+  -pitch $m8_pitch -offset $first -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset 2.0 -starts_with POWER
+
+# Vias of the band grid and the mesh
+# Vias above M5 get a cut pitch of 0.114 um: the default arrays break V6 spacing and the GDS
+# check of V8. On the partitions' 0.288 um straps V6 is a bar cut, which needs 0.322 um along x.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partition grid
+# Stacked vias join each M9 strap to every partition M6 strap of its net that it crosses.
+define_pdn_grid -name partitions -macro -cells [list [$partition_master getName]] -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.322 0.114}
+
+pdngen
+
+# Count the stacked vias into each partition
+foreach inst $partition_insts {
+  set box [$inst getBBox]
+  set joins 0
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} {
+            if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] \
+                && [$wire yMin] >= [$box yMin] && [$wire yMax] <= [$box yMax]} {
+              incr joins
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "pdn: [$inst getName] joined by $joins vias on M6"
+  if {$joins == 0} {
+    error "pdn: [$inst getName] is not joined to the grid"
+  }
+}
+
+# Check that each supply net is one connected grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn

@@ -1,0 +1,80 @@
+# Top build
+
+include tools/top.mk
+
+.PHONY: top top-views top-synth top-floorplan top-pdn top-place top-def top-check top-early \
+        top-images clean-top
+
+TOP := awg_top
+TOP_DIR := build/$(TOP)
+TOP_FLOW := flow/top
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_RTL := $(wildcard rtl/*.sv)
+TOP_FUNC_SDC := constraints/$(TOP).func.sdc
+TOP_SDC := $(TOP_FUNC_SDC) constraints/$(TOP).shift.sdc
+TOP_COMMON := flow/common/platform.tcl $(TOP_FLOW)/config.tcl $(TOP_FLOW)/views.tcl
+TOP_ENV := DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) FUNC_SDC=$(TOP_FUNC_SDC) PARTITION_VIEWS=$(TOP_VIEWS)
+
+# Partition views
+# They come from the partition's latest stage database, so the top can start before the
+# partition is routed. On a clean tree that is the placed database that the partition rules make.
+TOP_PARTITION_DB := $(or $(lastword $(sort $(wildcard build/awg_partition/[0-9]_*.odb))),build/awg_partition/4_place.odb)
+TOP_PARTITION_STAGE := $(basename $(notdir $(TOP_PARTITION_DB)))
+TOP_VIEWS_ENV := DESIGN=awg_partition RESULTS_DIR=build/awg_partition FUNC_SDC=constraints/awg_partition.func.sdc \
+                 PARTITION_STAGE=$(TOP_PARTITION_STAGE) VIEWS_DIR=$(TOP_VIEWS)
+TOP_PARTITION_LIBS := $(TOP_VIEWS)/awg_partition_ss.lib $(TOP_VIEWS)/awg_partition_tt.lib $(TOP_VIEWS)/awg_partition_ff.lib
+
+top: top-views top-def top-check
+
+top-views: $(TOP_VIEWS)/awg_partition.lef $(TOP_PARTITION_LIBS)
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb
+top-def: $(TOP_DIR)/placed.def
+
+# Write each corner's view in a session of its own, and the abstract with the slow one
+$(TOP_VIEWS)/awg_partition_ss.lib $(TOP_VIEWS)/awg_partition.lef &: $(TOP_PARTITION_DB) \
+                         $(call content,$(TOP_DIR)/stamps/views,$(TOP_FLOW)/partition_views.tcl constraints/awg_partition.func.sdc)
+	@mkdir -p $(TOP_VIEWS)
+	CORNER=ss $(TOP_VIEWS_ENV) $(PNR_TOP) $(TOP_FLOW)/partition_views.tcl 2>&1 | tee $(TOP_VIEWS)/views_ss.log
+
+$(TOP_VIEWS)/awg_partition_%.lib: $(TOP_PARTITION_DB) $(call content,$(TOP_DIR)/stamps/views,$(TOP_FLOW)/partition_views.tcl constraints/awg_partition.func.sdc)
+	@mkdir -p $(TOP_VIEWS)
+	CORNER=$* $(TOP_VIEWS_ENV) $(PNR_TOP) $(TOP_FLOW)/partition_views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$*.log
+
+$(TOP_DIR)/1_synth.v: $(call content,$(TOP_DIR)/stamps/synth,tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC) TOP_THREADS=$(TOP_THREADS)) \
+                      $(TOP_VIEWS)/awg_partition_ss.lib
+	@mkdir -p $(TOP_DIR)
+	$(SYNTH_TOP) $(TOP_DIR) $(TOP_THREADS) $(TOP_VIEWS)/awg_partition_ss.lib 2>&1 | tee $(TOP_DIR)/1_synth.log
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(TOP_VIEWS)/awg_partition.lef \
+                            $(call content,$(TOP_DIR)/stamps/floorplan,$(TOP_FLOW)/floorplan.tcl \
+                            $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(TOP_FUNC_SDC))
+	$(TOP_ENV) $(PNR_TOP) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_DIR)/2_floorplan.log
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(call content,$(TOP_DIR)/stamps/pdn,$(TOP_FLOW)/pdn.tcl $(TOP_COMMON))
+	$(TOP_ENV) $(PNR_TOP) $(TOP_FLOW)/pdn.tcl 2>&1 | tee $(TOP_DIR)/3_pdn.log
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb $(call content,$(TOP_DIR)/stamps/place,$(TOP_FLOW)/place.tcl \
+                        $(TOP_FLOW)/spares.tcl $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(TOP_FUNC_SDC))
+	$(TOP_ENV) $(PNR_TOP) $(TOP_FLOW)/place.tcl 2>&1 | tee $(TOP_DIR)/4_place.log
+
+$(TOP_DIR)/placed.def: $(TOP_DIR)/4_place.odb $(call content,$(TOP_DIR)/stamps/def,flow/common/write_def.tcl)
+	STAGE=4_place DEF_FILE=$@ $(TOP_ENV) $(PNR_TOP) flow/common/write_def.tcl 2>&1 | tee $(TOP_DIR)/placed_def.log
+
+# Hold the placed top to the floorplan and scan targets
+top-check: $(TOP_DIR)/placed.def $(TOP_VIEWS)/awg_partition.lef
+	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/placed.def \
+	  --partition-lef $(TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
+
+# Constraints and taps on the placed DEF (the sign-off configuration is signoff/awg_top.toml)
+top-early: $(TOP_DIR)/placed.def
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/placed.def
+
+# Pictures of the placed DEF
+top-images: $(TOP_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/placed.def $(TOP_ENV) $(LAYOUT_VIEWER_TOP) $(TOP_FLOW)/images.tcl
+
+clean-top:
+	rm -rf $(TOP_DIR)
