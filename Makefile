@@ -87,3 +87,22 @@ clean-partition:
 	rm -rf $(PARTITION_DIR)
 
 include flow/top/top.mk
+
+# Flow results
+# The last stage of each level is held to the pending list: slack, supply pins, macros, and once
+# routed, unrouted nets and router violations. The checker must also reject a known bad case.
+.PHONY: flow-results ci
+last_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(1)/[0-9]_*.odb)))))
+
+flow-results:
+	$(PARTITION_ENV) LEVEL_FLOW=$(PARTITION_FLOW) STAGE=$(call last_stage,$(PARTITION_DIR)) \
+	  RESULTS_FILE=$(PARTITION_DIR)/flow_results.txt $(PNR) flow/common/flow_results.tcl > $(PARTITION_DIR)/flow_results.log 2>&1
+	python3 scripts/check_flow_results.py $(PARTITION) $(PARTITION_DIR)/flow_results.txt
+	$(TOP_ENV) LEVEL_FLOW=$(TOP_FLOW) STAGE=$(call last_stage,$(TOP_DIR)) \
+	  RESULTS_FILE=$(TOP_DIR)/flow_results.txt $(PNR) flow/common/flow_results.tcl > $(TOP_DIR)/flow_results.log 2>&1
+	python3 scripts/check_flow_results.py $(TOP) $(TOP_DIR)/flow_results.txt
+	! python3 scripts/check_flow_results.py $(PARTITION) tests/cases/flow_results_bad.txt --pending tests/cases/flow_results_bad.pending
+
+# Continuous integration, the test command of the README
+ci:
+	python3 scripts/run_ci.py

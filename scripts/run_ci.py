@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# Continuous integration steps
+
+import os
+import subprocess
+import sys
+import time
+
+# Each step is a name and a shell command, run from the repository root in this order.
+# A step that fails does not stop the later ones, because their verdicts are still worth reading,
+# but the run as a whole then fails.
+STEPS = [
+    ("partition function", "signoff run signoff/awg_partition.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_partition_function"),
+    ("top function", "signoff run signoff/awg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_top_function"),
+    ("partition flow", "make partition"),
+    ("partition early sign-off", "make partition-early"),
+    ("partition equivalence", "make partition-equiv"),
+    ("top flow", "make top"),
+    ("top early sign-off", "make top-early"),
+    ("top equivalence", "make top-equiv"),
+    ("flow results", "make flow-results"),
+]
+
+
+def main():
+    only = set(sys.argv[1:])
+    unknown = only - {name for name, _ in STEPS}
+    if unknown:
+        print(f"ci: unknown step {sorted(unknown)}")
+        return 2
+    os.makedirs("build/ci", exist_ok=True)
+    passed, failed = [], []
+    for name, command in STEPS:
+        if only and name not in only:
+            continue
+        log = os.path.join("build/ci", name.replace(" ", "_") + ".log")
+        print(f"ci: {name}: {command}", flush=True)
+        start = time.time()
+        with open(log, "w") as handle:
+            result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
+        seconds = time.time() - start
+        with open(log) as handle:
+            tail = handle.read().splitlines()[-12:]
+        for line in tail:
+            print(f"    {line}")
+        verdict = "pass" if result.returncode == 0 else f"FAIL (exit {result.returncode})"
+        print(f"ci: {name}: {verdict} in {seconds:.0f} s, log {log}", flush=True)
+        (passed if result.returncode == 0 else failed).append(name)
+    for name in failed:
+        print(f"ci: failed: {name}")
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 0 if not failed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

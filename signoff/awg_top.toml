@@ -1,0 +1,81 @@
+include = "signoff/awg_top.limits.toml"
+design = "designs/awg_top.json"
+
+[files]
+synth = "build/awg_top/1_synth.v"
+def = "build/awg_top/placed.def"
+
+[[macro]]
+name = "awg_partition"
+lef = "build/awg_top/views/awg_partition.lef"
+lib = { slow = "build/awg_top/views/awg_partition_ss.lib", typical = "build/awg_top/views/awg_partition_tt.lib", fast = "build/awg_top/views/awg_partition_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/awg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/awg_top.shift.sdc"]
+
+# Scan is stitched in the layout, so the RTL has the ports but not the chains.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Port budgets, drivers and loads of the project's own
+[[timing.port]]
+name = ["clk", "s_axi_aclk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_bresp*", "s_axi_arready", "s_axi_rvalid", "s_axi_rdata*", "s_axi_rresp*"]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.071]
+output_ns = [0.0, 0.071]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["s_axi_aw*", "s_axi_w*", "s_axi_b*", "s_axi_ar*", "s_axi_r*"]
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["trig_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
