@@ -20,5 +20,4 @@ LAYOUT_VIEWER = openroad -threads $(THREADS) -no_splash -exit
 SIM = poppy sim --threads $(THREADS)
 
 # Equivalence
-# EQUIV JOB_FILE; the job file names the reference, the netlist and the libraries.
-EQUIV = eqcheck --threads $(THREADS) --config
+include tools/equiv.mk
