@@ -25,7 +25,7 @@ PARTITION_DIR := build/$(PARTITION)
 PARTITION_FLOW := flow/partition
 PARTITION_RTL := $(wildcard rtl/*.sv)
 PARTITION_SDC := constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc
-COMMON_TCL := $(wildcard flow/common/*.tcl)
+COMMON_TCL := flow/common/platform.tcl
 
 # Settings that the partition's stage scripts read
 # MACRO_ARRANGEMENT is rows or columns (see flow/partition/floorplan.tcl).
@@ -82,6 +82,9 @@ partition-early: $(PARTITION_DIR)/placed.def
 # Pictures of the placed DEF
 partition-images: $(PARTITION_DIR)/placed.def
 	$(PARTITION_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$(PARTITION_DIR)/placed.def $(LAYOUT_VIEWER) flow/common/save_images.tcl
+
+# Latest partition stage against the RTL
+partition-equiv: equiv-$(PARTITION)
 
 clean-partition:
 	rm -rf $(PARTITION_DIR)

@@ -76,5 +76,8 @@ top-early: $(TOP_DIR)/placed.def
 top-images: $(TOP_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/placed.def $(TOP_ENV) $(LAYOUT_VIEWER_TOP) $(TOP_FLOW)/images.tcl
 
+# Latest top stage against the RTL
+top-equiv: equiv-$(TOP)
+
 clean-top:
 	rm -rf $(TOP_DIR)
