@@ -16,8 +16,8 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # Pictures of a layout, which the router cannot draw
 LAYOUT_VIEWER = openroad -threads $(THREADS) -no_splash -exit
 
-# Simulation
-SIM = poppy sim --threads $(THREADS)
-
 # Equivalence
 include tools/equiv.mk
+
+# Simulation checks of the stage netlists
+include tools/sim.mk
