@@ -91,6 +91,13 @@ clean-partition:
 
 include flow/top/top.mk
 
+# Scan shift and four-state checks of each level's latest stage
+.PHONY: partition-scan-sim top-scan-sim partition-xcheck top-xcheck
+partition-scan-sim: scan-sim-$(PARTITION)
+top-scan-sim: scan-sim-$(TOP)
+partition-xcheck: xcheck-$(PARTITION)
+top-xcheck: xcheck-$(TOP)
+
 # Flow results
 # The last stage of each level is held to the pending list: slack, supply pins, macros, and once
 # routed, unrouted nets and router violations. The checker must also reject a known bad case.

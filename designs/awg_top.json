@@ -1,0 +1,46 @@
+{
+  "top": "awg_top",
+  "files": [
+    "rtl/awg_clock_gate.sv",
+    "rtl/awg_round_tie.sv",
+    "rtl/awg_sram_256x128.sv",
+    "rtl/awg_sram_64x256.sv",
+    "rtl/awg_lane_control.sv",
+    "rtl/awg_coefficient_memory.sv",
+    "rtl/awg_address_generator.sv",
+    "rtl/awg_sample_memory.sv",
+    "rtl/awg_farrow.sv",
+    "rtl/awg_predistorter.sv",
+    "rtl/awg_lane_output.sv",
+    "rtl/awg_partition.sv",
+    "rtl/awg_axi_slave.sv",
+    "rtl/awg_registers.sv",
+    "rtl/awg_sequencer.sv",
+    "rtl/awg_distribution.sv",
+    "rtl/awg_output_stage.sv",
+    "rtl/awg_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "s_axi_aclk", "period_ns": 1.418, "target_ns": 1.418}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "awg_top_tb",
+    "files": ["rtl/macros/fakeram_256x128.sv", "rtl/macros/fakeram7_64x256.sv", "tb/awg_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/awg_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "awg_partition"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/awg_top.func.sdc"]},
+  "goal": {"figure": "bench_trigger_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
