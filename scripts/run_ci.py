@@ -8,16 +8,21 @@ import time
 
 # Each step is a name and a shell command, run from the repository root in this order.
 # A step that fails does not stop the later ones, because their verdicts are still worth reading,
-# but the run as a whole then fails.
+# but the run as a whole then fails. The top's function checks follow its flow, because its
+# sign-off configuration names the partition views that the flow writes.
 STEPS = [
     ("partition function", "signoff run signoff/awg_partition.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_partition_function"),
-    ("top function", "signoff run signoff/awg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_top_function"),
     ("partition flow", "make partition"),
     ("partition early sign-off", "make partition-early"),
     ("partition equivalence", "make partition-equiv"),
+    ("partition scan shift", "make partition-scan-sim"),
+    ("partition four-state", "make partition-xcheck"),
     ("top flow", "make top"),
     ("top early sign-off", "make top-early"),
+    ("top function", "signoff run signoff/awg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_top_function"),
     ("top equivalence", "make top-equiv"),
+    ("top scan shift", "make top-scan-sim"),
+    ("top four-state", "make top-xcheck"),
     ("flow results", "make flow-results"),
 ]
 
