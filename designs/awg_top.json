@@ -22,25 +22,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "s_axi_aclk", "period_ns": 1.418, "target_ns": 1.418}
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 1.418,
+      "target_ns": 1.418
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "awg_top_tb",
-    "files": ["rtl/macros/fakeram_256x128.sv", "rtl/macros/fakeram7_64x256.sv", "tb/awg_top_tb.sv"],
+    "files": [
+      "rtl/macros/fakeram_256x128.sv",
+      "rtl/macros/fakeram7_64x256.sv",
+      "tb/awg_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=host +seed=1",
+      "+test=reads +seed=2",
+      "+test=firing +seed=3",
+      "+test=firing +seed=4",
+      "+test=restart +seed=5",
+      "+test=status +seed=6",
+      "+test=latency +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_axi +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=reset_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=workload +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/awg_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "awg_partition"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "awg_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/awg_top.func.sdc"]},
-  "goal": {"figure": "bench_trigger_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/awg_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trigger_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
