@@ -345,6 +345,16 @@ module awg_top_tb;
     return 2'b11;
   endfunction
 
+  function automatic bit core_reset_inside(input longint first, input longint last);
+    for (int i = reset_first.size() - 1; i >= 0; i--) begin
+      if (reset_first[i] > first && reset_last[i] < last)
+        return 1'b1;
+      if (reset_last[i] < first)
+        return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit core_reset_between(input longint first, input longint last);
     for (int i = reset_first.size() - 1; i >= 0; i--) begin
       if (reset_first[i] <= last && reset_last[i] >= first)
@@ -715,6 +725,9 @@ module awg_top_tb;
     return random_range(1, axi_delay_max);
   endfunction
 
+  // Extra AXI edges before WVALID, for writes that a reset splits
+  int w_hold = 0;
+
   // Threads drive the DUT's inputs at the falling edge of clk. A thread that
   // wakes on a rising edge reads the values sampled there, but a write it
   // made at that edge could reach the DUT's flops of the same edge.
@@ -731,7 +744,7 @@ module awg_top_tb;
       @(posedge s_axi_aclk);
     write_channel_taken = 1'b1;
     aw_wait = axi_delay(fast);
-    w_wait = axi_delay(fast);
+    w_wait = axi_delay(fast) + w_hold;
     b_wait = axi_delay(fast);
     aw_edge = -1;
     w_edge = -1;
@@ -1105,6 +1118,11 @@ module awg_top_tb;
     logic [1:0] expected;
     expected = region_of(address) == REGION_NONE ? DECERR : OKAY;
     overlap = core_reset_between(result.first - 2, result.respond);
+    // A write whose two halves a whole core reset separates was outstanding through it.
+    if (write && result.first >= 0 && core_reset_inside(result.first, result.accept)) begin
+      expected = SLVERR;
+      overlap = 1'b0;
+    end
     if (result.resp === expected || (overlap && result.resp === SLVERR))
       return 1'b1;
     report_error($sformatf("%s %h answered %b, expected %b%s (taken at edges %0d to %0d, answered at %0d, last core reset %0d to %0d)",
@@ -1419,6 +1437,18 @@ module awg_top_tb;
     for (int b = 2; b < 19; b++)
       if (b < 12 || b > 15)
         addresses.push_back(address ^ 20'(1 << b));
+    foreach (addresses[i])
+      write_word(addresses[i], random32(), 1'b1);
+    foreach (addresses[i])
+      read_word(addresses[i], 1'b1);
+
+    start_phase("one word in every channel");
+    // Use one index in all channels, so a channel that lands on its SRAM partner reads back the wrong word.
+    addresses.delete();
+    address = sample_address(0, 0, 2 * random_range(0, 511));
+    for (int q = 0; q < 8; q++)
+      for (int channel = 0; channel < 16; channel++)
+        addresses.push_back(address | sample_address(q, channel, 0));
     foreach (addresses[i])
       write_word(addresses[i], random32(), 1'b1);
     foreach (addresses[i])
@@ -2167,6 +2197,32 @@ module awg_top_tb;
     end
   endtask
 
+  // Hold WVALID back until a core reset has come and gone after AWVALID.
+  task automatic split_writes();
+    logic [19:0] address;
+    axi_result_t result;
+    start_phase("writes split by a core reset");
+    for (int i = 0; i < 6; i++) begin
+      address = i % 2 == 0 ? sample_address(random_range(0, 7), random_range(0, 15), 2 * random_range(0, 511))
+                           : coefficient_address(random_range(0, 7), random_range(0, 7), random_range(0, 15), i % 6);
+      write_word(address, random32(), 1'b1);
+      w_hold = 4 + i;
+      fork
+        host_write(address, random32(), 4'hF, 1'b1, result);
+        begin
+          @(posedge s_axi_aclk);
+          repeat (2) @(posedge clk);
+          core_reset(CORE_RESET_MIN + i);
+        end
+      join
+      w_hold = 0;
+      if (result.resp !== SLVERR)
+        report_error($sformatf("write to %h split by a core reset answered %b", address, result.resp));
+      settle_word(address);
+      read_word(address, 1'b1);
+    end
+  endtask
+
   task automatic test_reset(input reset_kind_t kind);
     load_case("null");
     start_phase("load");
@@ -2180,6 +2236,8 @@ module awg_top_tb;
       write_fire_last(6);
     reset_traffic(kind, 16);
     settle_registers();
+    if (kind == RESET_CORE)
+      split_writes();
     write_fire_last(2);
     fire(NULL_SET);
     wait_idle();
