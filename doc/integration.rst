@@ -1,13 +1,17 @@
 Jinghu-AWG integration notes
 ============================
 
-``awg_top`` is delivered as a hardened block of 938 x 306 um. Its signals use
-M1 to M7, its power grid runs on M8 and M9, and it is fed by bumps on M9. The
-AXI4-Lite port, the trigger, the clocks, the resets and the scan ports sit on
-the north edge, and the eight sample streams on the south edge, each below its
-partition. The chip around it provides the clocks, the resets, the trigger,
-the host, the SerDes and the power feed described here. The ports are listed
-in the Jinghu-AWG interface specification.
+``awg_top`` is delivered as a hardened block of 888.138 x 293.220 um. Its
+signals use M1 to M7, its power grid runs on M8 and M9, and it is fed by bumps
+on M9. The AXI4-Lite port, the trigger, the clocks, the resets and the scan
+ports sit on the north edge, and the eight sample streams on the south edge,
+each below its partition. The chip around it provides the clocks, the resets,
+the trigger, the host, the SerDes and the power feed described here. The ports
+are listed in the Jinghu-AWG interface specification.
+
+The block is placed but not yet routed or signed off. The port budgets below
+are the ones that its constraints hold it to, and the power figures are
+estimates.
 
 Clocks
 ------
@@ -17,9 +21,10 @@ Both clocks must come from one PLL output. ``clk`` runs at 709 ps and
 with every second rising edge of ``clk`` at the top's pins. Which of the two
 ``clk`` phases the divider picks does not matter, because the design finds the
 phase through its own handshake. The constraints time the two clocks as one
-synchronous pair without exceptions, so the skew between the two pins must
-stay within the figure that the constraints assume. Every register uses the
-rising edge.
+synchronous pair without exceptions. They take both as aligned at the pins and
+keep only the clock uncertainty (21 ps for setup, 8 ps for hold) for jitter and
+skew, so the skew between the two pins must stay well within 8 ps. Every
+register uses the rising edge.
 
 In the scan shift mode the tester drives both clock ports with the 10 ns shift
 clock, in phase.
@@ -56,59 +61,96 @@ firing will read before the first trigger.
 Port timing
 -----------
 
-The constraints derive the input and output delays from the budgets below and
-set the driving cells and loads of the ports. Rows that say "see constraints"
-take their figures from the constraints once those are written.
+Delays count from the mean arrival of each clock at the top's registers. The
+same budgets hold in the scan shift mode, except for the scan data ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 22 20 20
+   :widths: 28 12 24 20 16
 
    * - Ports
      - Clock
      - Delay (min to max)
      - Driving cell
      - Load
-   * - ``s_axi_*`` inputs
+   * - ``s_axi_*`` inputs, ``s_axi_aresetn``
      - ``axi_clk``
      - 0 to 640 ps input
-     - see constraints
+     - ``BUFx2_ASAP7_75t_R``
      -
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 0 to 640 ps output
      -
-     - see constraints
+     - 10 fF
    * - ``trig_strobe``, ``trig_set``
      - ``clk``
      - 0 to 285 ps input
-     - see constraints
+     - ``BUFx2_ASAP7_75t_R``
+     -
+   * - ``rst_n``
+     - ``clk``
+     - 0 to 285 ps input
+     - ``BUFx2_ASAP7_75t_R``
      -
    * - ``tx_*``
      - ``clk``
      - 0 to 250 ps output
      -
-     - see constraints
-   * - ``rst_n``
+     - 4 fF
+   * - ``scan_in[81:0]``, ``scan_out[81:0]``
      - ``clk``
-     - see constraints
-     - see constraints
-     -
-   * - ``s_axi_aresetn``
+     - 0 to 71 ps, 0 to 2 ns in shift
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``scan_in[82]``, ``scan_out[82]``
      - ``axi_clk``
-     - see constraints
-     - see constraints
+     - 0 to 71 ps, 0 to 2 ns in shift
+     - ``BUFx2_ASAP7_75t_R``
+     - 4 fF
+   * - ``scan_en``
      -
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - shift clock
-     - see constraints
-     - see constraints
-     - see constraints
-   * - Skew of ``s_axi_aclk`` to ``clk``
+     - Static: 0 in the functional mode, 1 in shift
+     - ``BUFx2_ASAP7_75t_R``
      -
-     - see constraints
+   * - ``clk``, ``s_axi_aclk``
      -
      -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+
+The loads stand for about 20 um of wire and one flop input at the SerDes and
+the test multiplexer, and about 50 um of wire and one gate input at the AXI
+interconnect. The scan data pins carry nothing in the functional mode, so they
+get a tenth of the cycle there.
+
+Pin windows
+-----------
+
+Every pin is on M5. Positions are x from the die's west edge, with partition
+``p`` standing at ``x = 5.616 + 110.16p`` um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``, ``clk``, ``rst_n``,
+       ``trig_*``, ``scan_en``, ``scan_in[82:80]``, ``scan_out[82:80]``
+     - north
+     - Window of 384.1 to 504.1, the middle 120 um. As placed, AW, W and B
+       at 427.9 to 440.0, AR and R at 440.2 to 451.2, clocks and resets at
+       491.1 to 491.7, trigger at 496.9 to 497.4, scan at 498.0 to 499.2
+   * - ``scan_in[10p + i]``, ``scan_out[10p + i]``
+     - north
+     - ``21.5 + 110.16p`` to ``25.2 + 110.16p``, straight above the scan
+       pins of ``u_partition_p``
+   * - ``tx_data``, ``tx_tag``, ``tx_frame``, ``tx_valid`` of stream ``p``
+     - south
+     - ``61.8 + 110.16p`` to ``65.9 + 110.16p``, straight below the sample
+       pins of ``u_partition_p``, bit for bit
 
 What the chip must provide
 --------------------------
@@ -127,7 +169,9 @@ What the chip must provide
        synchronous to ``clk``. Every cycle sampled high is one trigger. The
        last sample of the first frame leaves the pins 44 cycles after the
        edge that samples the trigger. In A0 a trigger restarts a firing in
-       progress, in A1 it is ignored while ``STATUS.playing`` is set.
+       progress, and triggers less than 4 cycles apart hold off host writes
+       to channels 0 and 1 of every partition while they last. In A1 a
+       trigger is ignored while ``STATUS.playing`` is set.
    * - SerDes
      - Captures every stream at every rising edge of ``clk`` without
        backpressure, within the 250 ps output budget. It sits next to the
@@ -149,8 +193,10 @@ Bump plan
 The top's share of the static drop is 2.0% per rail, 14 mV at 0.7 V. Of that,
 10 mV is given to the spread through the M8 and M9 mesh, and 4 mV is kept for
 the stacked vias down to the partitions' M6 straps and for the bump contact.
-The figures below rest on about 0.75 W on 0.29 mm2 at the typical corner,
-which includes the SRAMs' typical-only power, so they are estimates.
+The figures below rest on about 0.75 W at the typical corner, which includes
+the SRAMs' typical-only power, and on the mesh as built (M8 straps of 2.0 um,
+each net every 10.24 um, and M9 straps of 1.56 um, each net every 5.12 um).
+They are estimates, because no IR analysis has been run.
 
 .. list-table:: Derivation
    :header-rows: 1
@@ -160,29 +206,33 @@ which includes the SRAMs' typical-only power, so they are estimates.
      - Value
    * - Current per rail
      - 0.75 W / 0.7 V = 1.07 A
-   * - Current density, whole die
-     - 3.7 uA/um2
-   * - Current density over the partitions (8 x 106 x 266 um), which draw
-       nearly all of it
+   * - Current density, whole die (888.138 x 293.220 um)
+     - 4.11 uA/um2
+   * - Current density over the partitions (8 x 105.786 x 266.220 um),
+       which draw nearly all of it
      - 4.75 uA/um2
    * - Sheet resistance of M8 and M9
      - About 0.40 ohm/sq, taken from the kit's M7 figure (12.5 ohm/um at
        0.032 um width), because the kit gives none for M8 and M9
    * - Mesh of one rail
-     - Straps of 2.0 um at a 5.12 um pitch cover 39% of each layer, so the
-       rail acts as a sheet of about 1.03 ohm/sq
+     - The M8 straps cover 19.5% (2.05 ohm/sq along x) and the M9 straps
+       30.5% (1.31 ohm/sq along y), so the rail acts as a sheet of about
+       1.64 ohm/sq, the geometric mean
    * - Drop of one bump's area ``A``
      - A disc of radius ``r = sqrt(A / pi)`` fed at its centre through a
        contact of radius ``r0 = 5 um``:
        ``dV = (J Rs / 2) (r^2 ln(r / r0) - (r^2 - r0^2) / 2)``
    * - Largest area per bump at 10 mV
-     - 8,870 um2 at the die's density (a same-rail pitch of 94 um), 7,280 um2
-       over the partitions (85 um)
+     - 5,660 um2 at the die's density (a same-rail pitch of 75 um), 5,070 um2
+       over the partitions (71 um)
 
-The bumps stand on a checkerboard of 16 columns and 6 rows, with VDD and VSS
-alternating in both directions. Each rail has 48 bumps, each serving about
-5,980 um2 and carrying about 22 mA. This gives an estimated mesh drop of
-7.8 mV over the partitions, within the 10 mV given to it.
+The bumps stand on a checkerboard of 18 columns and 7 rows, with VDD and VSS
+alternating in both directions. Each rail has 63 bumps, each serving about
+4,130 um2 and carrying about 17 mA. This gives an estimated mesh drop of
+7.7 mV over the partitions, within the 10 mV given to it. A numerical solution
+of the same two-layer sheet with these bumps gives 8.1 mV. The earlier plan of
+16 columns and 6 rows would give 10.9 mV on the mesh as built, which is over
+the share.
 
 .. list-table:: Bump positions (um from the die's south-west corner)
    :header-rows: 1
@@ -191,13 +241,16 @@ alternating in both directions. Each rail has 48 bumps, each serving about
    * - Item
      - Value
    * - Columns
-     - ``x = 58.625 (i + 0.5)``, ``i = 0`` to 15
+     - ``x = 49.341 (i + 0.5)``, ``i = 0`` to 17
    * - Rows
-     - ``y = 51 (r + 0.5)``, ``r = 0`` to 5
+     - ``y = 41.889 (r + 0.5)``, ``r = 0`` to 6
    * - Rail
      - VDD where ``i + r`` is even, VSS where it is odd
+   * - Landing
+     - On the nearest M9 strap of its rail, at ``x = 3.080 + 5.12k`` (VDD)
+       or ``x = 5.640 + 5.12k`` (VSS), at most 2.56 um from the column
    * - Nearest neighbours
-     - 51 um vertically, 58.6 um horizontally
+     - 41.9 um vertically, 49.3 um horizontally
 
 The static IR analysis of the routed top gives the actual drop and confirms or
 replaces this plan.

@@ -10,7 +10,9 @@ arithmetic that produces each sample is in the Jinghu-AWG specification
 
 Every port is sampled or launched at a rising edge of its clock. All AXI
 outputs, all ``tx_*`` outputs and all partition outputs come straight from
-flops, and every partition input is registered at the partition boundary.
+flops. Every functional partition input is registered at the partition
+boundary, while ``scan_en`` and ``scan_in`` go straight to the clock gate and
+the scan flops.
 
 Top ports
 ---------
@@ -282,7 +284,7 @@ Partition ports
      - 32
      - out
      - north
-     - Read data with ``load_done``, 0 otherwise
+     - Read data with ``load_done``, 0 otherwise and in reset
    * - ``ctrl_enable``
      - 16
      - in
@@ -328,9 +330,17 @@ Partition ports
 ``[12:0]`` are the sample offset ``o[14:2]`` of the memory window below. With
 ``load_addr[13] = 1`` the bits ``[9:0]`` are ``{set, c, j}`` of a coefficient
 access and ``[12:10]`` are 0. The top sends only these legal addresses and
-keeps at most one access in flight over all partitions. A partition raises
-``load_done`` at most 15 cycles after it samples ``load_valid``, and it sees no
-new ``load_valid`` before it has raised ``load_done``.
+keeps at most one access in flight over all partitions, so a partition sees no
+new ``load_valid`` before it has raised ``load_done``. The partition captures
+``load_write``, ``load_addr``, ``load_wdata`` and ``load_wstrb`` at the edge
+that samples ``load_valid``, so they need to be valid only in that cycle.
+
+A partition must raise ``load_done`` at most 15 cycles after the edge that
+samples ``load_valid``. The latency is 2 to 5 cycles while no fire command
+arrives during the access, and each fire command that arrives during it adds
+up to 3 cycles. The testbenches measured up to 8. The bound therefore holds
+with up to three fire commands in one access, and section Known limitation of
+A0 gives the case in which it does not.
 
 Address map
 -----------
@@ -429,7 +439,8 @@ Offsets are from ``0x80000``. Bits not listed read as 0 and ignore writes.
      - 0xFFFFFFFF
      - Bit ``b`` enables system channel ``96 + b``
 
-System channel ``q`` is tag ``q % 16`` of stream ``q / 16``, so
+Register offsets 0x20 to 0xFC answer DECERR. System channel ``q`` is tag
+``q % 16`` of stream ``q / 16``, so
 ``CHANNEL_ENABLEr[15:0]`` drives ``ctrl_enable`` of partition ``2r`` and
 ``[31:16]`` that of partition ``2r + 1``. A write to an RO register is ignored
 and answered with OKAY. A read returns the register as it stands in the core
@@ -449,6 +460,37 @@ for any number of cycles, and a testbench must not assume when they rise.
 ``WSTRB`` is honoured per byte in the registers and in both memories. A write
 with ``WSTRB = 0`` changes nothing and is answered with OKAY.
 
+An idle slave passes an access to the core side at the ``axi_clk`` edge after
+the one that took its last channel. Let A be that edge. The table counts
+``clk`` edges from it, and ``L`` is the load latency of the partition.
+
+.. list-table:: Host access timing
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Event
+   * - A
+     - The slave registers the request fields and flips ``request_toggle``
+   * - A+1
+     - The core side acts. It answers a register access or an unmapped
+       address here, and sends a memory access toward the partition
+   * - A+2
+     - ``BVALID`` or ``RVALID`` of a register access or an unmapped address
+       rises
+   * - A+3
+     - The memory access reaches the partition input registers
+   * - A+3+L
+     - The partition raises ``load_done``
+   * - A+6+L
+     - The core side acknowledges the memory access
+   * - A+7+L or A+8+L
+     - ``BVALID`` or ``RVALID`` of the memory access rises, at the next
+       ``axi_clk`` edge
+
+The slave passes the next access two ``clk`` edges after it answers one, at the
+earliest.
+
 .. list-table:: Responses
    :header-rows: 1
    :widths: 14 10 76
@@ -461,12 +503,16 @@ with ``WSTRB = 0`` changes nothing and is answered with OKAY.
      - Normal completion
    * - SLVERR
      - 2
-     - A core reset cut off an accepted access. After a SLVERR on a write, the
-       addressed 32 bits hold either the old or the new value, never a merge
-       of the two, and you must write them again.
+     - A core reset cut off the access. Every access that the slave has
+       accepted and not answered when it first sees the core side in reset
+       ends so, including one that the core side never saw. A write of which
+       only AW or only W was taken gets SLVERR once the other arrives. After a
+       SLVERR on a write, the addressed 32 bits hold either the old or the
+       new value, never a merge of the two, and you must write them again.
    * - DECERR
      - 3
-     - Unmapped address. The access has no side effect.
+     - Unmapped address, decided on the core side with the timing of a
+       register access. The access has no side effect.
 
 ``RDATA`` is 0 with SLVERR and DECERR.
 
@@ -566,8 +612,8 @@ Where requests meet
        applies to the next, and one between can apply to either.
    * - Trigger and an access in the same cycle
      - Neither waits for the other. A read of ``STATUS`` or ``FIRE_COUNT``
-       that the core side takes in the cycle before the decision edge returns
-       the values before the decision.
+       that the core side takes at the decision edge returns the values before
+       the decision.
    * - Read and write held together
      - The write goes first.
    * - Triggers in consecutive cycles
@@ -577,8 +623,12 @@ Where requests meet
      - A trigger sampled at ``T + 44 + 16L`` or earlier is ignored. One
        sampled at ``T + 45 + 16L`` is accepted.
    * - Core reset in mid-transfer
-     - SLVERR. A write leaves its 32 bits old or new and the rest of the SRAM
-       word unchanged. ``RDATA`` of a read is 0.
+     - SLVERR for every accepted access not yet answered. A write leaves its
+       32 bits old or new and the rest of the SRAM word unchanged. ``RDATA``
+       of a read is 0.
+   * - Triggers less than 4 cycles apart in A0
+     - A sample write to channel 0 or 1 of a partition can wait as long as
+       they continue. See section Known limitation of A0.
    * - AXI reset with an access in flight
      - The response is dropped. An access already passed to the core side
        completes there, so a write leaves its 32 bits old or new. The slave
@@ -588,6 +638,17 @@ Where requests meet
    * - Trigger while the core reset is asserted
      - Ignored. A trigger sampled at the first edge that samples ``rst_n``
        high is accepted with the normal latency.
+
+Known limitation of A0
+----------------------
+
+Every restart issues slots 0 and 1 again, and both read sample SRAM 0 of each
+partition, which holds channels 0 and 1. While triggers, and so fire commands,
+come less than 4 cycles apart, that SRAM never has the two free cycles in a
+row that a host write needs, and the write waits for as long as they continue.
+The host bus stalls meanwhile, because the top keeps one access in flight, and
+the 15-cycle bound of the load port does not hold. There is no fix while lane
+reads never wait. A1 ignores triggers during a firing and is not affected.
 
 Resets at the ports
 -------------------
@@ -604,8 +665,8 @@ specification, section Resets, derives them.
      - Core reset alone
      - AXI reset alone
    * - AXI
-     - Outstanding access ends with SLVERR. Readies low until the core side
-       is out of reset and idle.
+     - Every accepted access not yet answered ends with SLVERR. Readies low
+       until the core side is out of reset and idle.
      - Every output low. Nothing accepted until the core side is idle.
    * - ``trig_*``
      - Ignored

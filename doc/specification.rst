@@ -6,15 +6,20 @@ system. It plays an arbitrary waveform on each of 128 channels at 88.1 MS/s,
 delays every channel by an integer and a fractional number of samples for beam
 steering, predistorts each sample for the linear amplifier and hands eight
 sample streams to the DAC SerDes. It is built in ASAP7 for a core clock of
-1.41 GHz (709 ps) and signed off at SS, 0.63 V, 100 C, with hold also checked
-at FF. Revision A0 carries two hooks, and revision A1 uses them in a metal-only
-change.
+1.41 GHz (709 ps), to be signed off at SS, 0.63 V, 100 C, with hold checked at
+FF. Revision A0 carries two hooks, and revision A1 uses them in a metal-only
+change. Only A0 is built.
 
 You load waveforms and kernels through a 32-bit AXI4-Lite port, start a firing
 with a trigger strobe and a 3-bit kernel-set index, and receive the samples on
 eight streams without backpressure. The ports, registers and address map are
 given in the Jinghu-AWG interface specification. The integration notes say what
 the chip around the design must provide.
+
+Revision A0 is synthesized and placed at both levels. Nothing is routed or
+signed off yet, so no clock tree, hold or IR-drop figure exists. Timing and
+power figures in this document are targets or estimates unless they are given
+as measured.
 
 Levels and units
 ----------------
@@ -34,22 +39,26 @@ RTL uses no SystemVerilog packages, and every parameter has a default.
      - Function
    * - ``awg_axi_slave``
      - ``axi_clk``
-     - AXI4-Lite slave with 32-bit data and a 20-bit byte address. Decodes the
-       map, answers unmapped addresses itself and passes every other access to
-       the core side through the toggle handshake, one at a time.
+     - AXI4-Lite slave with 32-bit data and a 20-bit byte address. Holds the
+       AW, W and AR channels and passes every access to the core side through
+       the toggle handshake, one at a time. Ends the accesses that a core
+       reset cuts off with SLVERR.
    * - ``awg_registers``
      - ``clk``
-     - Core side of the host path and the register file. Issues memory
-       accesses to the partitions and collects their answers.
+     - Core side of the host path. Decodes the address map, answers register
+       accesses and unmapped addresses (DECERR), issues memory accesses to the
+       partitions and collects their answers. Holds the register file.
    * - ``awg_sequencer``
      - ``clk``
-     - Trigger input registers, firing decision, fire command, ``busy`` flag
-       and fire counter.
+     - Trigger input registers, firing decision, fire command, ``busy``
+       counter and fire counter.
    * - ``awg_distribution``
      - ``clk``
      - Two register stages of equal depth to every partition for the fire
-       command, the load request, the channel enables and the reset. Two
-       register stages back for the load answer.
+       command, the load request, the channel enables and the reset. The
+       first stage is shared and the second stands beside each partition. Two
+       register stages back for the load answer, the first beside each
+       partition.
    * - ``awg_output_stage``
      - ``clk``
      - One register stage for each partition's stream beside the south pins.
@@ -61,28 +70,30 @@ RTL uses no SystemVerilog packages, and every parameter has a default.
    * - Unit
      - Function
    * - ``awg_lane_control``
-     - Slot counter, round counter ``n``, start and restart of a firing,
-       coefficient address.
+     - Slot counter, round counter ``n``, start and restart of a firing, the
+       coefficient read, the valid and slot delay line to the output, and the
+       enable of the clock gate.
    * - ``awg_coefficient_memory``
-     - Two 64x256 SRAMs read in turn, and the host read-modify-write in the
-       cycles that the lane leaves free.
+     - Two 64x256 SRAMs read in turn, the bank select register, and the host
+       read-modify-write in the cycles that the lane leaves free.
    * - ``awg_address_generator``
-     - Newest tap index ``m = n - D``, its SRAM, word and 16-bit lane, and the
-       range check against 0 to 1023.
+     - Newest tap index ``m = n - D``, its word and 16-bit lane, and the range
+       check against 0 to 1023. Carries ``F``, the kernels and the first-round
+       flags beside the sample read.
    * - ``awg_sample_memory``
-     - Eight 256x128 SRAMs, the lane read, and the host read-modify-write in
-       free cycles.
+     - Eight 256x128 SRAMs, the lane read, the lane select register, and the
+       host read-modify-write in free cycles.
    * - ``awg_farrow``
-     - Lane select, per-channel tap history, cubic Lagrange interpolator in
-       Horner form, saturation.
+     - Per-channel tap history, cubic Lagrange interpolator in Horner form,
+       saturation.
    * - ``awg_predistorter``
-     - Basis terms, per-channel history, kernel products, product tree with the
+     - Basis terms, per-channel history, kernel products, sum tree with the
        rounding input, shift and saturation.
    * - ``awg_lane_output``
      - Channel enable and the partition output register.
 
-SRAMs, clock gates and the tie cell of the rounding input sit behind wrappers
-(``awg_sram_256x128``, ``awg_sram_64x256``, ``awg_clock_gate`` and
+SRAMs, the clock gate and the tie cell of the rounding input sit behind
+wrappers (``awg_sram_256x128``, ``awg_sram_64x256``, ``awg_clock_gate`` and
 ``awg_round_tie``).
 
 .. list-table:: Parameters
@@ -95,9 +106,9 @@ SRAMs, clock gates and the tie cell of the rounding input sit behind wrappers
    * - ``PD_MEMORY_DEPTH``
      - ``awg_predistorter``, ``awg_partition``
      - Default 3, legal 2 to 3
-   * - ``PARTITION_SCAN_CHAINS``
-     - ``awg_partition``
-     - 10
+
+The partition's ten scan chains are fixed by the width of its scan ports and
+are not a parameter.
 
 Firing
 ------
@@ -115,9 +126,9 @@ sixteen-cycle round belongs to channel ``s``, and round ``n`` produces output
 sample ``n`` of every channel. The lane therefore emits one sample per cycle
 and each channel runs at 1/16 of the core clock, 88.1 MS/s. After slot 15 of
 round ``L`` the lane stops, and its stream carries zeros until the next
-firing. Channel ``16p + c``
-of the system is tag ``c`` of partition ``p``. A channel whose enable bit is
-clear sends zero samples with its normal tag, frame flag and valid.
+firing. Channel ``16p + c`` of the system is tag ``c`` of partition ``p``. A
+channel whose enable bit is clear sends zero samples with its normal tag,
+frame flag and valid.
 
 In revision A0 every trigger is accepted and restarts a firing in progress. The
 lane then begins again at slot 0 and round 0 with the new set and length, and
@@ -127,16 +138,19 @@ what the stream carries in that case.
 
 The sequencer's ``busy`` flag is set at the decision edge of an accepted
 trigger and cleared at the edge after the last sample of the firing leaves the
-pins. A restart loads it again. ``busy`` is the ``playing`` bit of ``STATUS``
-and the gate that revision A1 adds.
+pins. It is kept by a 17-bit down counter, which the decision loads with
+``16L + 43``, and ``busy`` clears at the edge after the counter reaches zero.
+A restart loads the counter again. ``busy`` is the ``playing`` bit of
+``STATUS`` and the gate that revision A1 adds.
 
 Pipeline and latency
 --------------------
 
 Edge ``T`` samples the trigger at the pins. The partition input registers
-capture the fire command at edge ``E = T + 4``. The sample that lane control
-issues at edge ``X`` reaches the partition output register at ``X + 23`` and
-the pins at ``X + 24``. The table follows slot 0 of round 0.
+capture the fire command at edge ``E = T + 4``, and lane control issues slot 0
+of round 0 at ``E + 1``. The sample that lane control issues at edge ``X``
+reaches the partition output register at ``X + 23`` and the pins at
+``X + 24``. The table follows slot 0 of round 0.
 
 .. list-table:: Latency of the first sample
    :header-rows: 1
@@ -148,12 +162,12 @@ the pins at ``X + 24``. The table follows slot 0 of round 0.
      - Unit
    * - T
      -
-     - Trigger input registers (``trig_strobe``, ``trig_set``)
+     - Trigger input registers (``trig_q``, ``trig_set_q``)
      - ``awg_sequencer``
    * - T+1
      -
      - Decision: fire command ``{fire_start, fire_set, fire_last}``,
-       ``busy``, ``FIRE_COUNT``
+       ``busy`` counter, ``FIRE_COUNT``
      - ``awg_sequencer``
    * - T+2
      -
@@ -161,7 +175,7 @@ the pins at ``X + 24``. The table follows slot 0 of round 0.
      - ``awg_distribution``
    * - T+3
      -
-     - Distribution stage 2
+     - Distribution stage 2, beside each partition
      - ``awg_distribution``
    * - T+4
      - E
@@ -169,39 +183,39 @@ the pins at ``X + 24``. The table follows slot 0 of round 0.
      - ``awg_partition``
    * - T+5
      - E+1
-     - Lane control: slot 0, round 0, coefficient address ``{set, s[3:1]}``
-       and bank ``s[0]``
-     - ``awg_lane_control``
+     - Lane control registers (slot 0, round 0, set, length) and the
+       coefficient SRAM read at address ``{set, s[3:1]}`` in bank ``s[0]``
+     - ``awg_lane_control``, ``awg_coefficient_memory``
    * - T+6
      - E+2
-     - Coefficient SRAM
+     - Bank select register (``D``, ``F``, kernels), the first register on
+       the gated clock
      - ``awg_coefficient_memory``
    * - T+7
      - E+3
-     - Bank select register (256-bit word)
-     - ``awg_coefficient_memory``
+     - Sample address register: word, lane and in-range flag of
+       ``m = n - D``
+     - ``awg_address_generator``
    * - T+8
      - E+4
-     - Sample address register: SRAM, word, lane, in-range flag
-     - ``awg_address_generator``
-   * - T+9
-     - E+5
      - Sample SRAM
      - ``awg_sample_memory``
-   * - T+10
-     - E+6
-     - Lane select and interpolator coefficients ``C3``, ``C2``, ``C1``,
-       ``6b``
-     - ``awg_farrow``
-   * - T+11 to T+18
-     - E+7 to E+14
-     - Horner steps, constant multiply, saturation (8 registers, the last is
-       the saturated output ``u``)
+   * - T+9
+     - E+5
+     - Lane select register (16-bit tap ``a``), with the ``tap_zero`` flags,
+       ``F`` and the kernels beside it
+     - ``awg_sample_memory``, ``awg_address_generator``
+   * - T+10 to T+18
+     - E+6 to E+14
+     - Interpolator, 9 registers: coefficients, then a tree and a
+       carry-propagate add for each of ``t2``, ``t1`` and ``t0``, the tree of
+       ``t0 * 174763``, and the add with saturation (``u``)
      - ``awg_farrow``
    * - T+19 to T+27
      - E+15 to E+23
-     - Square, cube, kernel products, product tree, shift, saturation
-       (9 registers)
+     - Predistorter, 9 registers: square tree, ``x2`` add, cube tree, ``x3``
+       add, the nine kernel product trees, the sum tree with the rounding
+       input, the carry out of the low 16 bits, ``z``, saturation
      - ``awg_predistorter``
    * - T+28
      - E+24
@@ -222,12 +236,14 @@ slot counter restarts on every fire command. Revision A1 keeps it. The last
 sample of a firing of length ``L`` is launched at ``T + 44 + 16L``, and
 ``busy`` clears at ``T + 45 + 16L``.
 
-The units may move a register between them, but the distance from lane control
-to the partition output register stays exactly 23 edges. Edge E+6 holds the
-8-to-1 lane select behind the SRAM output together with the first adders of the
-interpolator. The SRAM clock-to-output of 218 ps in the typical-only view,
-derated by 10%, leaves about 400 ps for that logic at SS, so this estimate must
-be confirmed at the first placed timing.
+Lane control drives the coefficient SRAM's address, bank and read enable from
+its next-state logic, so the SRAM's input latch captures them at the same edge
+as the slot register and there is no coefficient address register. The units
+may move a register between them, but the distance from lane control to the
+partition output register stays exactly 23 edges. Both SRAM outputs end in a
+select register (E+2 and E+5) with no arithmetic in front of it. The SRAMs
+have a typical-only timing view with a 10% derate, so the slack of these paths
+stays an estimate until sign-off.
 
 Host accesses never delay a lane read, so no firing waits on the bus.
 
@@ -257,8 +273,8 @@ Memories
 Both wrappers have the pins ``clk``, ``ce``, ``we``, ``addr``, ``wdata`` and
 ``rdata``. The kit's 256x128 model ORs a write into the old word and its
 64x256 model is an empty stub, so ``rtl/macros/`` holds behavioural models of
-both for simulation only, under the macro names. A write replaces the word, a read
-in the cycle of a write returns the old word, and ``rd_out`` holds while
+both for simulation only, under the macro names. A write replaces the word, a
+read in the cycle of a write returns the old word, and ``rd_out`` holds while
 ``ce_in`` is low. Both macros have a typical-only Liberty view, so their
 timing carries a 10% derate and every figure that rests on them is an
 estimate. All macro pins lie on the left edge on M4, and every input needs
@@ -278,31 +294,39 @@ bank ``c[0]`` at address ``{k, c[3:1]}``.
      - Lane
      - Host
    * - Coefficient bank ``b``
-     - Read at the edge after lane control issues a slot with ``s[0] = b``, so
-       at most every second cycle
-     - Read-modify-write of the 256-bit word in the cycles that the lane
-       leaves free
+     - Read at the edge at which lane control issues a slot with
+       ``s[0] = b``, so every second cycle of a firing
+     - Read of the 256-bit word in a free cycle, write of the merged word in
+       a later free cycle
    * - Sample SRAM ``k``
-     - Read four edges after lane control issues slot ``2k`` or ``2k + 1``,
+     - Read three edges after lane control issues slot ``2k`` or ``2k + 1``,
        two cycles of sixteen
-     - Read-modify-write of the 128-bit word in the other fourteen
+     - Read of the 128-bit word and write of the merged word in two
+       consecutive free cycles
    * - Every SRAM, lane idle
      - Not clocked
      - Every cycle free
 
-A lane read never waits. A host write reads the whole word in one free cycle,
-merges the addressed 32 bits under ``WSTRB`` and writes the complete word in a
-later free cycle. A host read takes one free cycle. The lane never writes, and
-each partition has at most one host access outstanding, so nothing else can
-write a word between the read and the write of a read-modify-write. The
-coefficient and sample memory units each state their bound on the load latency,
-which must keep ``load_done`` within 15 cycles of ``load_valid`` at the
-partition ports.
+A lane read never waits. A host write reads the whole word in a free cycle,
+merges the addressed 32 bits under ``WSTRB`` and writes the complete word. The
+coefficient memory holds the merged word in a register and writes it in the
+next free cycle. The sample memory merges straight from the SRAM output, so
+it starts a write only when the SRAM is free in that cycle and the next. A
+host read takes one free cycle. The lane never writes, and each partition has
+at most one host access outstanding, so nothing else can write a word between
+the read and the write of a read-modify-write. The interface specification
+gives the resulting latency of the load port.
 
-The memory units write an SRAM only with a complete merged word in a single SRAM
-cycle, and never while the partition is in reset. A core reset therefore leaves
-the addressed 32 bits with either their old or their new value, and the rest
-of the SRAM word unchanged. SRAM contents are not reset.
+Every restart issues slots 0 and 1 again, which read sample SRAM 0, so
+closely spaced restarts can hold off a host write to that SRAM. This is a
+known limitation of A0, which the interface specification states in its
+section Known limitation of A0. It has no fix while lane reads never wait, and
+A1 does not restart.
+
+The memory units write an SRAM only with a complete merged word in a single
+SRAM cycle, and never while the partition is in reset. A core reset therefore
+leaves the addressed 32 bits with either their old or their new value, and the
+rest of the SRAM word unchanged. SRAM contents are not reset.
 
 Coefficient word
 ----------------
@@ -388,8 +412,8 @@ sample scale.
      - Q1.15
      - -32768 to 32767
    * - ``x2``
-     - 17
-     - Unsigned, Q2.15
+     - 16
+     - Unsigned, 32768 is 1.0
      - 0 to 32768
    * - ``x3``
      - 16
@@ -442,6 +466,8 @@ six with rounding. A fractional delay of zero gives ``u = b`` exactly, that is
 samples. At ``mu = 0.5`` the taps weigh -1/16, 9/16, 9/16 and -1/16, a gain
 of 1.25, so the full-scale pattern -32768, 32767, 32767, -32768 gives
 ``y = 40959``. The saturation in the last stage keeps that from wrapping.
+Each Horner step is a carry-save tree followed by a carry-propagate add, and
+the division by six is a carry-save tree of its own.
 
 Predistorter
 ------------
@@ -449,7 +475,8 @@ Predistorter
 Let ``u_n`` be the interpolator output of the channel in round ``n``, with
 ``u_j = 0`` for ``j < 0`` in every firing. For each ``u`` the basis terms are
 ``x1 = u``, ``x2 = (u * u) >>> 15`` and ``x3 = (x2 * u) >>> 15``, with the
-square and the cube computed in series. The product tree forms
+square and the cube computed in series. The kernel product trees and the sum
+tree form
 
 .. code-block:: text
 
@@ -475,7 +502,7 @@ Revision A1
 
 Revision A1 changes two things, each built from spare cells with at most 30
 gates, with the placement of existing cells, the clock tree and every layer
-below M1 unchanged. The latency stays as in A0.
+below M1 unchanged. The latency stays as in A0. A1 is not built yet.
 
 .. list-table:: A1 changes and their A0 hooks
    :header-rows: 1
@@ -485,16 +512,19 @@ below M1 unchanged. The latency stays as in A0.
      - A0 hook
      - A1 behaviour
    * - Rounding
-     - The product tree has a one-bit input at half the output LSB, driven by
-       the kept tie-low cell in ``awg_round_tie``. The saturation covers the
-       rounded sum.
-     - The net moves to a spare ``TIEHIx1_ASAP7_75t_R``. The output rounds
+     - The sum tree has a one-bit input at half the output LSB, driven by the
+       kept tie-low cell ``u_predistorter.u_round_tie.u_tie_low``. The
+       saturation covers the rounded sum. A spare cluster with its tie-high
+       stands 4.8 um from the tie-low cell.
+     - The net moves to the spare ``TIEHIx1_ASAP7_75t_R``. The output rounds
        half up ahead of the existing saturation.
    * - Busy gate
-     - The path from the trigger input register to the decision leaves timing
-       room at SS for one more gate, and ``busy`` is available beside it.
-     - One spare gate combines the registered strobe with ``busy``. A trigger
-       is accepted only when ``busy`` is low in the cycle after edge T, so a
+     - Every reader of the trigger input register ``u_sequencer.trig_q``
+       goes through one net, ``accept``, and ``busy`` is available beside it.
+       The path to the decision must leave timing room at SS for one more
+       gate, and a spare cluster stands at the register.
+     - One spare gate makes ``accept = trig_q && !busy``. A trigger is
+       accepted only when ``busy`` is low in the cycle after edge T, so a
        trigger sampled while any channel is still playing is ignored.
 
 An ignored trigger issues no fire command, leaves ``busy``, ``FIRE_COUNT`` and
@@ -539,43 +569,88 @@ either direction is checked against 709 ps, the shortest distance between an
 edge of one clock and the next edge of the other. Partitions have ``clk``
 only. Every register uses the rising edge.
 
-Each level has one balanced tree per clock. A partition's own tree adds its
-insertion delay behind its clock pin, so the top's tree balances its registers
-to the partitions' leaf arrival, which the partition's timing views give, and
-not to the partition clock pins. The top's port registers stay within 30 ps of
-their clock's mean arrival, and the ``axi_clk`` tree is balanced to the same
-mean arrival as ``clk``. Flat timing across both levels shows whether the
-balance holds. Clock gates are ``awg_clock_gate`` instances.
+Each partition has one clock gate, ``u_clock_gate.u_icg``
+(``ICGx1_ASAP7_75t_R`` in ``awg_clock_gate``). Its enable is high when
+``rst_n_q`` holds reset, when ``fire_start_q`` is set, while lane control is
+active, and while a sample is valid in any of pipeline stages 2 to 22. The
+gated clock drives the bank select register, the address generator, the lane
+select register, the interpolator and the predistorter. The SRAMs, lane
+control, the host access logic, the input registers and the partition output
+register (stage 23) run on the free clock. The tap and basis delay lines move
+one stage per slot, so they hold the right history only because the gate stays
+open in every slot of a firing. ``scan_en`` drives the gate's test enable, so
+the gated clock runs while the chains shift.
+
+Each level is to have one balanced tree per clock. A partition's own tree adds
+its insertion delay behind its clock pin, so the top's tree balances its
+registers to the partitions' leaf arrival, which the partition's timing views
+give, and not to the partition clock pins. The top's port registers stay
+within 30 ps of their clock's mean arrival, and the ``axi_clk`` tree is
+balanced to the same mean arrival as ``clk``. Flat timing across both levels
+shows whether the balance holds. No tree is built yet, so these are targets.
+
+The partition boundary is budgeted from the mean arrival of ``clk`` at the
+registers. The top's distribution registers launch every partition input, and
+its output stage and return registers capture every output.
+
+.. list-table:: Partition boundary budgets
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Ports
+     - Delay (min to max)
+     - Driving cell
+     - Load
+   * - Inputs except ``clk``
+     - 30 to 330 ps input
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - ``clk``
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - North and south outputs
+     - -20 to 300 ps output
+     -
+     - 4 fF
 
 The core side cannot tell the phase of ``axi_clk`` from its own clock, and a
 signal that lasts one core cycle can fall between two AXI edges. The host path
 therefore passes requests as toggles and answers as held levels:
 
-1. The AXI side loads the request fields (write flag, address, data and
-   strobes) into registers and flips ``req_toggle`` at one ``axi_clk`` edge.
+1. The AXI side loads the request fields (``request_write``,
+   ``request_address``, ``request_wdata`` and ``request_wstrb``) into
+   registers and flips ``request_toggle`` at one ``axi_clk`` edge.
 2. The core side acts exactly once, at the first ``clk`` edge at which it sees
-   ``req_toggle`` differ from its own seen copy while ``req_enable`` is high.
-   At that edge it copies ``req_toggle`` into the seen copy and raises
-   ``core_busy``.
-3. When the access is done, the core side sets the response data, the
-   response code and ``ack_toggle`` (equal to the seen copy) at one edge and
-   lowers ``core_busy``. A register access can finish at the edge at which it
-   was taken. These levels hold until the next request.
+   ``request_toggle`` differ from its own seen copy while ``request_enable``
+   is high. At that edge it copies ``request_toggle`` into the seen copy,
+   which raises ``core_busy``.
+3. When the access is done, the core side sets ``response_data``,
+   ``response_code`` and ``ack_toggle`` (equal to the seen copy) at one edge,
+   which lowers ``core_busy``. Register accesses and unmapped addresses finish
+   at the edge at which they were taken, with OKAY or DECERR. A memory access
+   finishes when the partition's answer returns. These levels hold until the
+   next request.
 4. The AXI side ends the transfer at the first ``axi_clk`` edge at which
-   ``ack_toggle`` equals ``req_toggle``.
+   ``ack_toggle`` equals ``request_toggle`` while ``core_ready`` is high.
 
-The core side exports ``core_ready``, which is low while it is in reset. If
-the AXI side sees ``core_ready`` low at one of its edges while a request is
-outstanding, it ends the request with SLVERR and lowers ``req_enable``. A
-request whose acknowledge it sees at that edge ends normally.
+The core side exports ``core_ready``, a register that is low while the core
+side is in reset. At the first ``axi_clk`` edge at which the AXI side sees
+``core_ready`` low, it lowers ``request_enable`` and ends with SLVERR every
+access that it has accepted and not yet answered, including one that the core
+side never saw. A write of which only the AW or only the W channel was taken
+waits for the other one and then gets SLVERR.
 
-``req_enable`` is an AXI-side register, low in reset, that keeps the core side
-from taking a difference of the toggles that a reset caused as a request.
-After either reset the AXI side waits for an edge at which ``core_ready`` is
-high and ``core_busy`` is low, copies ``ack_toggle`` into ``req_toggle`` and
-raises ``req_enable``. Only then does it accept transfers. An answer that
-arrives for a request that no longer waits is thus dropped, and a stale answer
-cannot be taken for a new request.
+``request_enable`` is the AXI side's link-up level, low in reset. The core
+side acts only while it is high, so a difference of the toggles that a reset
+caused is never taken as a request. After either reset, and after the AXI side
+has seen ``core_ready`` low, it waits for an edge at which ``core_ready`` is
+high and ``core_busy`` is low, copies ``ack_toggle`` into ``request_toggle``
+and raises ``request_enable``. Only then does it accept transfers. An answer
+that arrives for a request that no longer waits is thus dropped, and a stale
+answer cannot be taken for a new request. The core side takes a load answer
+only while an access waits, so a late answer from before a core reset is
+dropped as well. The interface specification gives the handshake's timing.
 
 Resets
 ------
@@ -596,36 +671,44 @@ asynchronous reset. ``rst_n`` resets the core side and is synchronous to
    * - ``rst_core``, beside the pin
      - ``rst_n`` pin
      - (captures the pin)
-   * - Sequencer, ``awg_registers``, distribution and return data, output
-       stage
+   * - Sequencer, ``awg_registers``, the distribution's valid flags and
+       ``load_done``, output stage
      - ``rst_core``
      - A+1 to R
-   * - Two reset stages beside the fire and load pipeline
+   * - ``reset_s1`` in the distribution, then ``partition_rst_n[p]`` beside
+       each partition
      - carry ``rst_core``
      -
-   * - Partition reset register ``p1``
+   * - Partition reset register ``rst_n_q``
      - partition ``rst_n`` port
      -
-   * - Every other partition register
-     - ``p1``
+   * - Every partition register with a reset
+     - ``rst_n_q``
      - A+4 to R+3
-   * - Trigger input registers
-     - none
-     -
 
-The reset travels beside the fire and load pipeline, so every partition
-register leaves reset at R+4, the edge at which the first fire command or load
-request can reach the partition input registers. The trigger input registers
-have no reset, so a trigger sampled at R is accepted with the normal latency. A
-trigger sampled at R-1 or earlier meets a sequencer in reset at its decision
-edge and is ignored. Synthesis and placement buffer the fanout of ``p1``.
+The top's registers leave reset at R+1. The reset travels beside the fire and
+load pipeline, so every partition register leaves reset at R+4, the edge at
+which the first fire command or load request can reach the partition input
+registers. The AXI slave registers ``s_axi_aresetn`` once, in ``aresetn_q``,
+which resets every slave register that has a reset.
+
+Some registers have no reset: the trigger input registers, the fire set and
+length fields, the load request fields, the copies of ``ctrl_enable``, the
+distribution's return data, the coefficient merge register, the AXI side's
+holding registers and every register on the gated clock. Each of them is used
+only together with a flag that has a reset. Synthesis and placement buffer
+the fanout of ``rst_n_q``.
+
+Because the trigger input registers have no reset, a trigger sampled at R is
+accepted with the normal latency. A trigger sampled at R-1 or earlier meets a
+sequencer in reset at its decision edge and is ignored.
 
 A core reset alone clears every firing and every register of the core side to
 its reset value. The ``tx_*`` pins carry zeros from edge A+1 until the next
 firing. SRAM contents are kept, apart from a write that the reset cuts off,
 which leaves its 32 bits old or new. The AXI slave stays out of reset. It ends
-an outstanding access with SLVERR, accepts nothing while ``core_ready`` is low,
-and then aligns the toggles.
+the accesses that the reset cuts off with SLVERR, accepts nothing while
+``core_ready`` is low, and then aligns the toggles.
 
 An AXI reset alone clears the AXI slave. Its outputs go low, an access held in
 its registers is discarded, and a response that it owes is dropped. An access
@@ -635,7 +718,8 @@ not affected. After the reset the slave accepts nothing until the core side is
 idle. When both resets are asserted, each behaves as above and the slave waits
 for the later of the two.
 
-The minimum core reset is ``rst_n`` low at 8 consecutive ``clk`` edges.
+The minimum core reset is ``rst_n`` low at 8 consecutive ``clk`` edges. The
+RTL needs 3, and the rest is margin.
 
 .. list-table:: Minimum core reset length
    :header-rows: 1
@@ -644,28 +728,32 @@ The minimum core reset is ``rst_n`` low at 8 consecutive ``clk`` edges.
    * - Pipeline or handshake cleared
      - Condition
      - clk cycles
-   * - Reset reaches every partition register
-     - ``rst_core``, two distribution stages and ``p1`` put the partition in
-       reset at A+4
-     - 4
-   * - No stale ``load_done`` reaches the core side
-     - Partition outputs are zero from A+4. The two return stages hold only
-       those zeros from A+6, counted without their own reset, so the core
-       side must still be in reset at A+6.
-     - 6
-   * - AXI slave sees ``core_ready`` low
-     - ``core_ready`` is low for as many ``clk`` cycles as the reset, which
-       include an ``axi_clk`` edge from 2 cycles on
-     - 2
-   * - ``req_enable`` is low before the core side leaves reset
-     - The slave sees ``core_ready`` low by A+3, and the core side first
-       samples ``req_enable`` at R+1
-     - 3
-   * - Fire and lane pipelines, sequencer, output stage
-     - Every register has a reset and clears in one edge
+   * - Reset reaches every register
+     - The tree passes the pulse on unchanged, so every register with a reset
+       sees as many reset edges as ``rst_n`` was low
      - 1
+   * - AXI slave sees ``core_ready`` low
+     - ``core_ready`` is low for as many ``clk`` cycles as the reset, and an
+       ``axi_clk`` edge falls in every two
+     - 2
+   * - ``request_enable`` is low before the core side leaves reset
+     - ``core_ready`` is low from A+1, the slave sees it and lowers
+       ``request_enable`` at A+2 or A+3, and the core side first samples
+       ``request_enable`` at R+1
+     - 3
+   * - No stale load answer is taken
+     - The return flags reset with ``rst_core``, and an answer that arrives
+       while no access waits is dropped
+     - 1
+   * - Fire and lane pipelines, sequencer, output stage
+     - Every valid flag has a reset and clears in one edge
+     - 1
+   * - Need of the RTL
+     - The largest of the above
+     - 3
    * - Minimum length
-     - The largest need, 6, plus one ``axi_clk`` cycle of margin
+     - The need of the RTL with margin, and long enough that one pulse also
+       meets the AXI minimum
      - 8
 
 The minimum AXI reset is ``s_axi_aresetn`` low at 4 consecutive ``axi_clk``
@@ -679,8 +767,9 @@ edges.
      - Condition
      - axi_clk cycles
    * - Reset reaches the slave
-     - One register beside the pin, then the slave's registers
-     - 2
+     - ``aresetn_q`` resets every slave register with a reset at the next
+       edge, so one edge low is enough
+     - 1
    * - Access in flight on the core side
      - The slave waits for ``core_ready`` high and ``core_busy`` low and
        aligns the toggles, so the length need not cover the round trip
@@ -693,49 +782,92 @@ edges.
 Scan
 ----
 
-Every flop is a scan flop, and the flow stitches the chains after synthesis. A
-chain holds at most 1,000 flops of its own level and never changes clock
-domain. ``scan_en`` is an input at both levels. In the RTL it drives only the
-test enable of ``awg_clock_gate``, the wrapper of ``ICGx1_ASAP7_75t_R``.
+Every flop is a scan flop. The flow swaps each ``DFFHQNxN`` for the
+``SDFHxN`` of the same size after the floorplan and stitches the chains by
+location after the first global placement. Both flops have only a QN output,
+so the data inverts from one flop of a chain to the next, which the test
+program allows for. A chain holds at most 1,000 flops of its own level and
+never changes clock domain. ``scan_en`` is an input at both levels. In the RTL
+it drives only the test enable of ``awg_clock_gate``, and the flow joins it
+to the scan enable of every scan flop.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains as built
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 12 30 36
 
    * - Chains
      - Clock
+     - Flops
      - Ports
    * - Partition 0 to 9
      - ``clk``
+     - 749 each, the 7,410 registers and 80 spare flops
      - ``scan_in[9:0]``, ``scan_out[9:0]`` of the partition
    * - Top 0 to 79
      - ``clk``
+     - Those of the partitions
      - ``scan_in[10p + i]`` to ``u_partition_p.scan_in[i]``, and
        ``u_partition_p.scan_out[i]`` to ``scan_out[10p + i]``
    * - Top 80 and 81
      - ``clk``
-     - The top's own flops on ``clk``
+     - 829 each, the west and east halves of the top's own ``clk`` flops
+     - ``scan_in[81:80]``, ``scan_out[81:80]``
    * - Top 82
      - ``axi_clk``
-     - The AXI slave's flops
+     - 141, every ``axi_clk`` flop
+     - ``scan_in[82]``, ``scan_out[82]``
 
-In the RTL the top's own ``scan_out[82:80]`` are tied to 0 and
-``scan_in[82:80]`` are unread, because the flow connects them. The 1,000-flop
-limit caps the top's own ``clk`` flops, spare flops included, at 2,000 and the
-partition's at 10,000.
+In a partition the flops are cut into ten strips of equal count from west to
+east. Each chain runs south through the west half of its strip and back north
+through the east half, so that it starts and ends at its pins on the north
+edge. The top's own chains run through bands 10 um tall in alternating
+directions and end near the middle of the north edge, where their pins are.
+
+In the RTL the partition's ``scan_out`` and the top's own ``scan_out[82:80]``
+are tied to 0 and the matching scan inputs are unread, because the flow
+connects them. The 1,000-flop limit caps the
+top's own ``clk`` flops, spare flops included, at 2,000 and the partition's at
+10,000.
 
 Spare cells
 -----------
 
 Spare cells, flops included, take at least 1.5% of the standard-cell area in
-each partition and in the top. They stand in small clusters on a lattice with
-a spacing of at most 25 um over the placeable area, so that no 30 um square of
-logic lacks a spare gate. Each cluster holds two-input gates of both
-polarities, an inverter, a tie-high and a tie-low cell, and a scan flop on the
-local clock leaf and on a scan chain. Clusters stand next to the product tree's
-rounding input in every partition and next to the sequencer's decision
-register in the top, because the A1 changes use them. The floorplan check
-confirms the lattice on the placed design.
+each partition and in the top, and no 30 um square of logic may lack a spare
+gate. Each cluster holds two NAND2, two NOR2, two inverters, an AND2, an OR2,
+an AOI22, an OAI22, an XOR2, a MAJ, a buffer, a scan flop, a tie-high and a
+tie-low cell. The gate inputs are tied low through the cluster's own tie
+cell, and the flop sits on the ungated clock of the flops around it and on a
+scan chain.
+
+Clusters cover the logic rather than a fixed lattice. The flow places one at
+the logic nearest the middle of every 24 um window of logic, taken at 6 um
+steps, so that every 30 um square of logic holds a window and with it a spare
+gate. It then adds clusters in the densest windows until the share is met. A
+cluster stands next to the rounding tie in every partition and next to the
+trigger input register ``u_sequencer.trig_q`` in the top, because the A1
+changes use them.
+
+.. list-table:: Spare cells as placed
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - Level
+     - Clusters
+     - Share of cell area
+     - Coverage
+   * - ``awg_partition``
+     - 80
+     - 2.55%
+     - The floorplan check finds no 30 um square of logic without a spare
+       gate (1,743 squares)
+   * - ``awg_top``
+     - 69
+     - about 14%
+     - Placed by the same method, and not checked by square, because the top
+       floorplan check has no such test
+
+The top's share is high because its own logic is small.
 
 Power grid
 ----------
@@ -743,24 +875,31 @@ Power grid
 The static drop limit is 3% per rail. It is shared out as 1.0% inside the
 partition and 2.0% in the top, because the drops of the two levels add. At
 0.7 V that is 7 mV and 14 mV. The IR analysis counts 3 mW for each 256x128 and
-8 mW for each 64x256.
+8 mW for each 64x256. No IR analysis has been run yet.
 
-The partition's grid runs on M1 to M6. Follow-pin rails on M1 and M2 feed the
-rows, straps on M5 and M6 cover the partition, and straps over each SRAM reach
-the macro's supply pins. The supply pins are M6 straps over the whole
-partition, in VDD and VSS pairs at a pitch of 5.12 um.
+The partition's grid runs on M1 to M6. Follow-pin rails on M1 and M2 carry the
+rows, and M5 straps of 0.12 um, each net every 5.4 um, take them up. M6 straps
+of 0.288 um, each net every 5.12 um, run across the whole partition, SRAMs
+included, and are its supply pins. From the partition's origin their centres
+lie at ``y = 2.280 + 5.12k`` um (VSS) and ``y = 2.664 + 5.12k`` um (VDD). The
+SRAMs bring their supplies as M4 rails across the macro, and vias from the M5
+and M6 straps above reach them, so no macro strap cuts the core grid.
 
-The top's grid runs on M8 and M9, which carry no signals. The M8 straps of
-each rail are 2.0 um wide at the same 5.12 um pitch and lie over the
-partitions' M6 supply straps, so that stacked vias through M7 join them along
-the overlap. The partitions are placed so that their straps fall under the M8
-straps. The M9 straps have the same width and pitch, and the bumps land on
-M9 at the positions that the integration notes derive. In the north and south
-bands, follow-pin rails on M1 and M2 feed the top's own rows and join M8
-through stacked vias. The top's drop figures
-rest on about 0.75 W on 0.29 mm2 at the typical corner, which includes the
-SRAMs' typical-only power, so they are estimates until the static IR analysis
-of the routed top replaces them.
+The top's grid runs on M8 and M9, which carry no signals. The plan put the M8
+straps over the partitions' M6 straps. As built, each M8 strap lies in a gap
+between two of the partitions' VDD and VSS pairs, because the stacked vias
+from M9 to the M6 straps would otherwise pass through it. The M8 straps are
+2.0 um wide, and VDD and VSS alternate from gap to gap, so each net repeats
+every 10.24 um. The M9 straps are 1.56 um wide, each net every 5.12 um, and
+stacked vias join each M9 strap to every partition M6 strap of its net that it
+crosses, 2,106 vias into each partition. In the north and south bands,
+follow-pin rails on M1 and M2 and M5 straps every 5.508 um feed the top's own
+rows and join M8. That pitch divides the partitions' pitch, so every channel
+holds one VDD and VSS pair in its middle. The bumps land on M9 at the
+positions that the integration notes derive. The top's drop figures rest on
+about 0.75 W at the typical corner, which includes the SRAMs' typical-only
+power, so they are estimates until the static IR analysis of the routed top
+replaces them.
 
 Floorplan
 ---------
@@ -769,7 +908,7 @@ The partition is a tall rectangle of about 1:2.5 at 62% utilization.
 Utilization is the standard-cell area, taps and spares included and fill
 excluded, over the core area less the macros and their 2 um halos.
 
-.. list-table:: Partition size
+.. list-table:: Partition size as planned
    :header-rows: 1
    :widths: 52 48
 
@@ -788,41 +927,88 @@ excluded, over the core area less the macros and their 2 um halos.
    * - Outline at 1:2.5
      - about 106 x 266 um
 
+The flow sizes the outline from the synthesized netlist rather than from the
+estimate. It takes the cell area, adds what the scan flops add, 2.5% for
+spares and 5% for placement repair, divides the sum by 61% (62% less 1% for
+taps) and adds the macros with their halos. The core is made at least as tall
+as a column of three sample SRAMs with their halos (264 um), so that both
+arrangements below fit one outline.
+
+.. list-table:: Partition size as built
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Item
+     - Value
+   * - Standard cells, 31,818 synthesized
+     - 4,551 um2, 5,091 um2 with scan flops, 5,539 um2 placed
+   * - Macros with halos
+     - 18,372 um2
+   * - Core
+     - 103.626 x 264.060 um (27,364 um2), 1:2.55
+   * - Die
+     - 105.786 x 266.220 um
+   * - Utilization with halos, placed
+     - 61.6%
+
 The macros with their halos take two thirds of the core, so their arrangement
 decides where the arithmetic goes. The data flow runs from north to south. The
 load, control and fire ports and the coefficient SRAMs sit at the north,
 because the coefficient word is read first. The sample SRAMs follow, with
-their pin edges facing channels wide enough for their 267 signal pins and the
-local read select and write merge logic. The interpolator and predistorter sit
-toward the south, beside the sample ports, and the kernels travel south in the
-pipeline registers that the latency needs anyway. Macros are placed unrotated
-or mirrored about the Y axis, so that the pin edge faces the logic that uses
-it. Signals and supplies use M1 to M6.
+their pin edges facing channels of logic. The interpolator and predistorter
+sit toward the south, beside the sample ports, and the kernels travel south in
+the pipeline registers that the latency needs anyway. Macros are placed
+unrotated or mirrored about the Y axis, so that the pin edge faces the logic
+that uses it. Signals and supplies use M1 to M6.
 
-Two arrangements are compared at placement and global route, and the one with
-the least overflow and wire length at met timing is kept:
+Rows of sample SRAMs and edge columns of them were compared through placement
+and a global route, as the run record Partition macro arrangement describes.
+Rows gave 17% less wire and a fifth of the overflow, and are built:
 
-* Rows. Two rows of four sample SRAMs (82.9 x 88.0 um each row with halos)
-  below the two coefficient SRAMs side by side (74.5 x 50.8 um). This leaves a
-  south band of about 39 um for the arithmetic.
-* Columns. Three sample SRAMs in a column along each of the west and east
-  edges (20.7 x 264 um each with halos), pins facing inward, so the west column
-  is mirrored. The centre, about 64.6 um wide, holds the coefficient SRAMs one
-  above the other at the north, the two remaining sample SRAMs below them and
-  one contiguous area for the logic.
+* The coefficient SRAMs sit in the north corners, their pin edges facing each
+  other across a 27 um channel under the load, control and fire pins.
+* Two rows of four sample SRAMs follow, each row as two facing pairs (MY, R0),
+  so that two channels of about 10 um run through both rows.
+* A south band of 37 um holds the interpolator and predistorter. It is too
+  small for all of them, and part of the arithmetic lies in the two channels
+  above it.
 
-The top places the eight partitions in one row, with channels of 10 um between
-them and at the west and east ends, so that every partition has the same
-surroundings. The AXI slave, registers, sequencer and distribution sit in a
-north band with the AXI and trigger pins, and the output stage in a south band
-with each stream's pins directly below its partition. The top's own 22,000
-cells take about 3,520 um2, which would fill a strip only 6 um high at 62%.
-The bands are wider than that, because the distribution's second stage must
-sit above each partition and the bands carry the buses and the top's clock
-tree to the partitions' leaves. Signals use M1 to M7, and M8 and M9 carry
-power.
+.. list-table:: Partition pins (M5, x from the west edge of the die)
+   :header-rows: 1
+   :widths: 52 14 34
 
-.. list-table:: Top size
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - 15.7 to 19.5
+   * - ``load_valid``, ``load_write``, ``load_addr``, ``load_wstrb``,
+       ``load_wdata``
+     - north
+     - 45.1 to 54.9
+   * - ``clk``, ``rst_n``
+     - north
+     - 55.5, 55.6
+   * - ``load_done``, ``load_rdata``
+     - north
+     - 60.3 to 66.4
+   * - ``fire_start``, ``fire_set``, ``fire_last``
+     - north
+     - 78.9 to 81.8
+   * - ``ctrl_enable``
+     - north
+     - 89.6 to 92.5
+   * - ``smp_data``, ``smp_tag``, ``smp_frame``, ``smp_valid``
+     - south
+     - 56.2 to 60.3
+
+The plan placed the eight partitions in one row with channels of at most
+10 um between them and at the west and east ends, so that every partition has
+the same surroundings, and gave the top's own logic a north band and a south
+band. Signals use M1 to M7, and M8 and M9 carry power.
+
+.. list-table:: Top size as planned
    :header-rows: 1
    :widths: 52 48
 
@@ -835,29 +1021,65 @@ power.
    * - Die area
      - 0.287 mm2
 
+As built, the partitions stand unrotated at ``x = 5.616 + 110.16p`` um and
+``y = 14.04`` um, with channels of 4.374 um. A channel only keeps neighbouring
+copies apart and lets M5 pass between the bands, because the top routes over
+the partitions on M7 and their pins face north and south. The top's own logic
+came to 4,157 cells of about 670 um2, so both bands have their least height of
+10.8 um, at which an M8 strap of each supply still crosses them. The
+distribution's second stage and first return stage of each partition are held
+in the lowest 12 rows of the north band above it, and its output stage in the
+south band below it, for the boundary budgets. The AXI slave, registers and
+sequencer sit in the middle of the north band. The integration notes give the
+pin windows.
+
+.. list-table:: Top size as built
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Item
+     - Value
+   * - Width: 1.08 um edges, 4.536 um ends, 8 x 105.786 um partitions,
+       7 x 4.374 um channels
+     - 888.138 um
+   * - Height: 1.08 um edges, 10.8 um south band, 2.16 um, 266.22 um
+       partitions, 1.08 um, 10.8 um north band
+     - 293.220 um
+   * - Die area
+     - 0.260 mm2
+
 Sizes
 -----
 
-.. list-table:: Cell estimates
+.. list-table:: Cell counts
    :header-rows: 1
-   :widths: 30 24 22 24
+   :widths: 20 14 24 16 14 12
 
    * - Level
-     - Cells (estimate)
+     - Planned
+     - Synthesized
+     - Corrected plan
      - Limit ``cells``
      - SRAMs
    * - ``awg_partition``
      - 38,000
+     - 31,818 (7,410 registers)
+     - about 32,000
      - 76,000
      - 10
    * - ``awg_top``, own cells
      - 22,000
+     - 4,157 (1,730 registers)
+     - about 4,200
      - 44,000
      - 80 in the partitions
 
-The cell counts are first estimates, and the first synthesis corrects them.
-``PD_MEMORY_DEPTH`` is then set within 2 to 3 to come nearest the partition
-estimate, and a remaining difference corrects the outline above. The limit is
-twice the estimate, because synthesis settings alone move the count by about
-half. A partition synthesis above 100,000 cells is a fault of the RTL, because
-the sign-off command handles about 110,000 cells in one level on this kit.
+The planned counts were first estimates. The first synthesis of the partition
+gave 31,221 cells, and the RTL as it stands gives 31,818. ``PD_MEMORY_DEPTH``
+stays at 3, the legal value nearest the estimate, because depth 2 removes
+about 4,900 cells of the predistorter. The corrected plan replaces the
+estimates, and the outline follows the netlist as described under Floorplan.
+The limits stay at twice the first estimates, because synthesis settings alone
+move the count by about half. A partition synthesis above 100,000 cells is a
+fault of the RTL, because the sign-off command handles about 110,000 cells in
+one level on this kit.
