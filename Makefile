@@ -14,7 +14,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 content = $(shell python3 scripts/stamp.py $(1) $(2))
 
 .PHONY: all partition partition-synth partition-floorplan partition-pdn partition-place \
-        partition-def partition-congestion partition-check partition-early partition-images clean-partition
+        partition-def partition-congestion partition-check partition-early partition-images clean-partition \
+        partition-cts partition-route partition-eco partition-finish partition-gds
 
 all: partition
 
@@ -85,6 +86,40 @@ partition-images: $(PARTITION_DIR)/placed.def
 
 # Latest partition stage against the RTL
 partition-equiv: equiv-$(PARTITION)
+
+# Clock tree, routing, ECO and finish
+# Each stage times both modes at SS and FF, so it gets the shift constraints too. The ECO sits
+# between routing and finish: it mends what extraction shows on the routed database and passes the
+# database on unchanged when nothing fails, so that fill and the final views come after every edit.
+PARTITION_BACKEND_ENV := $(PARTITION_ENV) SHIFT_SDC=constraints/$(PARTITION).shift.sdc
+PARTITION_BACKEND_TCL := $(PARTITION_FLOW)/scenes.tcl $(PARTITION_FLOW)/config.tcl $(COMMON_TCL) $(PARTITION_SDC)
+
+partition-cts: $(PARTITION_DIR)/5_cts.odb
+partition-route: $(PARTITION_DIR)/6_2_route.odb
+partition-eco: $(PARTITION_DIR)/6_3_eco.odb
+partition-finish: $(PARTITION_DIR)/7_final.odb
+partition-gds: $(PARTITION_DIR)/7_final.gds
+
+$(PARTITION_DIR)/5_cts.odb: $(PARTITION_DIR)/4_place.odb \
+                            $(call content,$(PARTITION_DIR)/stamps/cts,$(PARTITION_FLOW)/cts.tcl $(PARTITION_BACKEND_TCL))
+	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/cts.tcl 2>&1 | tee $(PARTITION_DIR)/5_cts.log
+
+# The route stops after the global route, with 6_1_global.odb saved, while any gcell edge is over capacity.
+$(PARTITION_DIR)/6_2_route.odb: $(PARTITION_DIR)/5_cts.odb \
+                                $(call content,$(PARTITION_DIR)/stamps/route,$(PARTITION_FLOW)/route.tcl $(PARTITION_BACKEND_TCL))
+	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/route.tcl 2>&1 | tee $(PARTITION_DIR)/6_route.log
+
+$(PARTITION_DIR)/6_3_eco.odb: $(PARTITION_DIR)/6_2_route.odb \
+                              $(call content,$(PARTITION_DIR)/stamps/eco,$(PARTITION_FLOW)/eco.tcl $(PARTITION_BACKEND_TCL))
+	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/eco.tcl 2>&1 | tee $(PARTITION_DIR)/6_3_eco.log
+
+$(PARTITION_DIR)/7_final.odb $(PARTITION_DIR)/7_final.def $(PARTITION_DIR)/7_final.v &: $(PARTITION_DIR)/6_3_eco.odb \
+                              $(call content,$(PARTITION_DIR)/stamps/finish,$(PARTITION_FLOW)/finish.tcl $(PARTITION_BACKEND_TCL))
+	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/finish.tcl 2>&1 | tee $(PARTITION_DIR)/7_finish.log
+
+# The GDS is merged from the final DEF and the kit's cell layouts.
+$(PARTITION_DIR)/7_final.gds: $(PARTITION_DIR)/7_final.def $(call content,$(PARTITION_DIR)/stamps/gds,$(PARTITION_FLOW)/gds.py)
+	python3 $(PARTITION_FLOW)/gds.py --def $< --out $@ --top $(PARTITION) 2>&1 | tee $(PARTITION_DIR)/7_gds.log
 
 clean-partition:
 	rm -rf $(PARTITION_DIR)

@@ -1,9 +1,11 @@
 include = "signoff/awg_partition.limits.toml"
 design = "designs/awg_partition.json"
 
+# The final layout of the flow (make partition-gds)
 [files]
 synth = "build/awg_partition/1_synth.v"
-def = "build/awg_partition/placed.def"
+def = "build/awg_partition/7_final.def"
+gds = "build/awg_partition/7_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

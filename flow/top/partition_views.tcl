@@ -47,12 +47,27 @@ puts "views: $views_sdc without $dropped set_driving_cell lines"
 
 # Time the clock as the stage has it
 # Before the tree the clock is ideal and the views carry no insertion delay, so the top's
-# balance is only an estimate until a database after clock tree synthesis is used.
-set clock_tree_built [regexp {cts|route|final} $stage]
+# balance is only an estimate until a database after clock tree synthesis is used. Stages count
+# from 5 (clock tree) and 6 (routing) on.
+set stage_number [scan $stage %d]
+set clock_tree_built [expr {$stage_number >= 5}]
 read_sdc $views_sdc
 source $platform_dir/setRC.tcl
-if {[regexp {route|final} $stage]} {
+
+# Write the netlist once, from the slow session, before extraction
+if {$corner eq "ss"} {
+  set netlist_file $views_dir/$design.v
+  write_verilog $netlist_file
+  puts "views: wrote $netlist_file"
+}
+
+# Extract the routed wires, or estimate them from the placement
+# The timer takes extracted wires through a SPEF file.
+if {$stage_number >= 6} {
+  set spef_file $views_dir/${design}_$corner.spef
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   estimate_parasitics -placement
 }

@@ -1,0 +1,90 @@
+# Partition timing scenes
+
+# List the cell libraries of one corner
+proc corner_libraries {flavour} {
+  global lib_dir
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${flavour}_nldm_220123.lib
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${flavour}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_211120.lib.gz
+    }
+  }
+  return $files
+}
+
+# Open a stage database in both modes at SS and FF
+# Each mode is timed at the slow corner for setup and at the fast one for hold, so that repairs see
+# all four at once. The SRAMs have one typical view, which serves both corners.
+proc open_stage_scenes {stage} {
+  global results_dir lib_dir platform_dir sample_sram coefficient_sram
+  set srams [list $lib_dir/$sample_sram.lib $lib_dir/$coefficient_sram.lib]
+  set slow [concat [corner_libraries SS] $srams]
+  set fast [concat [corner_libraries FF] $srams]
+  foreach file [concat [corner_libraries SS] [corner_libraries FF] $srams] {
+    read_liberty $file
+  }
+  read_db $results_dir/$stage.odb
+  read_modes
+  define_scene func_ss -mode func -liberty $slow
+  define_scene func_ff -mode func -liberty $fast
+  define_scene shift_ss -mode shift -liberty $slow
+  define_scene shift_ff -mode shift -liberty $fast
+  set_mode func
+  source $platform_dir/setRC.tcl
+  bar_cells
+  hold_spares
+}
+
+# Read the constraints of both modes
+# Behind the tree the port budgets count from the registers' mean arrival, so the files are read
+# again once ::clock_tree_built is set.
+proc read_modes {} {
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode func
+}
+
+# Keep the spares and the rounding tie as they are
+# The spare gates and ties carry dont_touch from placement, the spare flops do not, because the
+# tree builder stops on a dont_touch register. The rounding tie and its net are the A1 hook.
+proc hold_spares {} {
+  set block [ord::get_db_block]
+  set round_tie [$block findInst {u_predistorter.u_round_tie.u_tie_low}]
+  if {$round_tie eq "NULL"} {
+    error "scenes: the rounding tie u_predistorter.u_round_tie.u_tie_low is missing"
+  }
+  $round_tie setDoNotTouch 1
+  [[$round_tie findITerm L] getNet] setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# Report setup and hold by scene
+proc report_scenes {label} {
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    puts [format "%s: %-8s setup WNS %8.1f ps, TNS %8.1f ps, hold WNS %6.1f ps, TNS %7.1f ps" $label $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+# Repair slew, load and fan-out, scan_en included
+# Both modes hold scan_en constant, which hides its slew, so the case analysis is lifted for the
+# repair and set again after it.
+proc repair_design_all {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode func
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  set_mode shift
+  set_case_analysis 1 [get_ports scan_en]
+  set_mode func
+}
