@@ -103,5 +103,15 @@ puts $results [format "hold_wns_ps %.1f" $hold_wns]
 puts $results "open_supply_pins $open_supply"
 puts $results "illegal_macros $illegal_macros"
 puts $results "unrouted_nets [expr {$routed_nets > 0 ? $unrouted_nets : -1}]"
+# Count the router's markers of a routed stage
+# The router writes its report at detailed routing. Without it no count is written, and the
+# check then fails on the missing figure.
+set drc_report $results_dir/reports/6_2_route_drc.rpt
+if {$routed_nets > 0 && [file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  puts $results "router_drc $markers"
+}
 close $results
 puts "results: wrote $::env(RESULTS_FILE)"
