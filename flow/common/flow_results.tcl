@@ -5,6 +5,12 @@ source flow/common/platform.tcl
 # Open the stage with its slow-corner timing
 # The top reads the partition's slow view ahead of the cells, as its own stages do.
 set stage $::env(STAGE)
+
+# Propagate the clocks once the tree is built
+# The constraints set propagated clocks only under this flag, and stages from the tree on have one.
+if {[scan $stage %d stage_number] == 1 && $stage_number >= 5} {
+  set ::clock_tree_built 1
+}
 if {[info exists ::env(PARTITION_VIEWS)]} {
   source flow/top/views.tcl
   open_top_stage $stage
