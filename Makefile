@@ -101,7 +101,7 @@ partition-finish: $(PARTITION_DIR)/7_final.odb
 partition-gds: $(PARTITION_DIR)/7_final.gds
 
 $(PARTITION_DIR)/5_cts.odb: $(PARTITION_DIR)/4_place.odb \
-                            $(call content,$(PARTITION_DIR)/stamps/cts,$(PARTITION_FLOW)/cts.tcl $(PARTITION_BACKEND_TCL))
+                            $(call content,$(PARTITION_DIR)/stamps/cts,$(PARTITION_FLOW)/cts.tcl tools/cts_options.tcl $(PARTITION_BACKEND_TCL))
 	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/cts.tcl 2>&1 | tee $(PARTITION_DIR)/5_cts.log
 
 # The route stops after the global route, with 6_1_global.odb saved, while any gcell edge is over capacity.

@@ -6,3 +6,12 @@ awg_partition,trial placement,eba376e,4_place,21.5,0,27.6,,,19887
 awg_partition,trial placement global route,d7d83c7,4_place global route,-32.3,-183.3,27.8,121,,
 awg_top,trial placement,eba376e,4_place global route,50.6,0,7.8,0,,226468
 awg_partition,first routed,2649280,7_final,12.7,0,9.9,0,0,
+awg_partition,route-1 global route,2649280,6_1_global,0.1,0,10.1,0,,20152
+awg_partition,route-1 sign-off layout group,2649280,7_final,17.1,0,9.8,,0,
+awg_partition,cts-3 SRAM clocks from the upper feed,after 1a4d375,5_cts,15.1,0,10.0,,,
+awg_partition,route-2 sign-off layout group (port skew 52.9 ps),after 1a4d375,7_final,23.2,0,9.4,,0,20071
+awg_partition,route-3 stopped at global route,after 1a4d375,6_1_global,10.3,0,10.0,1,,20086
+awg_partition,cts-4 port registers tuned,after 1a4d375,5_cts,19.4,0,10.0,,,20009
+awg_partition,route-4 global route,after 1a4d375,6_1_global,1.7,0,10.1,0,,20104
+awg_partition,route-4 routed,after 1a4d375,7_final,14.1,0,9.9,0,0,20104
+awg_partition,route-4 sign-off,after 1a4d375,7_final,20.9,0,9.6,,0,

@@ -30,7 +30,11 @@ foreach net [$block getNets] {
   }
 }
 if {$routed_nets > 0} {
+  # Read the extraction back, because the timer sees it only through a SPEF.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file $results_dir/${stage}_results.spef
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers 0.25

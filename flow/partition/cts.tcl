@@ -7,7 +7,6 @@ source flow/partition/scenes.tcl
 open_stage_scenes 4_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-set db [ord::get_db]
 set report_dir $results_dir/reports
 file mkdir $report_dir
 
@@ -38,13 +37,13 @@ puts "cts: took [llength $srams] SRAM clock pins off [$clock_net getName]"
 # skew bound keeps the tree builder from spending skew on data paths. The gated branch behind
 # u_clock_gate is balanced against the free-running one.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set max_skew 25
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -max_skew $max_skew
+source tools/cts_options.tcl
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers {*}$tree_builder_options
 
-# Find the free-running leaf buffers
-# A leaf buffer drives register clock pins. Only those that the clock gate does not feed may
-# clock an SRAM.
-proc free_leaf_buffers {net} {
+# Find the leaf buffers below a net
+# A leaf buffer drives register clock pins. The search stops at the clock gate, so from clk it
+# finds the free-running leaves alone.
+proc leaf_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -58,19 +57,87 @@ proc free_leaf_buffers {net} {
         break
       }
     }
-    set found [concat $found [free_leaf_buffers $output]]
+    set found [concat $found [leaf_buffers $output]]
   }
   return $found
 }
-set free_leaves [free_leaf_buffers $clock_net]
+set clock_gate [$block findInst u_clock_gate.u_icg]
+set free_leaves [leaf_buffers $clock_net]
 if {![llength $free_leaves]} {
   error "cts: found no free-running leaf buffer"
 }
 puts "cts: [llength $free_leaves] free-running leaf buffers"
 
+# Time the tree
+# The port budgets count from the registers' mean arrival once the tree stands, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# Take the mean arrival at SS of some clock pins, midway between early and late
+proc mean_rise_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene func_ss -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "cts: no rising clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + ($early + $late) / 2}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Feed and size a clock buffer so that its pins arrive nearest a target
+# Each feed net and each size is tried, and the pair whose pins' mean arrival lies nearest the
+# target is kept. Returns that pair and the offset from the target.
+proc tune_clock_buffer {buffer pins feeds target} {
+  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set cell [get_cells [$buffer getName]]
+  set input [$buffer findITerm A]
+  set best ""
+  set best_offset 1e30
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    foreach size $sizes {
+      replace_cell $cell $size
+      set offset [expr {[mean_rise_arrival $pins] - $target}]
+      if {abs($offset) < abs($best_offset)} {
+        set best [list $feed $size]
+        set best_offset $offset
+      }
+    }
+  }
+  lassign $best feed size
+  $input disconnect
+  $input connect $feed
+  replace_cell $cell $size
+  estimate_parasitics -placement
+  return [list [$feed getName] $size $best_offset]
+}
+
+# List a buffer's input net and, where a tree buffer drives that, the net one level up
+proc clock_feeds {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  set feeds [list $feed]
+  foreach iterm [$feed getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend feeds [[$driver findITerm A] getNet]
+    }
+  }
+  return $feeds
+}
+
 # Hang each SRAM on the register tree
-# Each SRAM gets a buffer of the same size as the nearest free-running leaf buffer, fed from that
-# buffer's input net, so that its clock pin sees about the latency of the registers around it.
+# Each SRAM gets a buffer of its own beside its clock pin, fed next to the nearest free-running
+# leaf buffer or one level above it. The SRAM clock pin is a large load (25 fF) at the end of a
+# branch of its own, so a buffer fed beside the leaf clocked it 10 to 25 ps after the registers
+# even at BUFx16f. A late SRAM clock costs hold buffers on the SRAM inputs, which need about
+# 50 ps of hold.
+set mean_arrival [mean_clock_arrival clk func_ss]
 set sram_buffers {}
 foreach inst $srams {
   set pin [$inst findITerm clk]
@@ -87,61 +154,64 @@ foreach inst $srams {
       set nearest_distance $distance
     }
   }
-  set name "sram_clock_buffer_[llength $sram_buffers]"
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-  set net [odb::dbNet_create $block "sram_clock_[llength $sram_buffers]"]
+  set index [llength $sram_buffers]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set orientation [$inst getOrient]
-  set offset [ord::microns_to_dbu [expr {$orientation eq "MY" ? 1.0 : -2.0}]]
+  set offset [ord::microns_to_dbu [expr {[$inst getOrient] eq "MY" ? 1.0 : -2.0}]]
   $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer
-  puts [format "cts: %s from %s (%s), %.1f um away" [$inst getName] [$nearest getName] \
-    [[$nearest getMaster] getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
-}
-global_connect
-detailed_placement
-
-# Time the tree
-# The port budgets count from the registers' mean arrival once the tree stands, so the
-# constraints are read again.
-set ::clock_tree_built 1
-read_modes
-estimate_parasitics -placement
-
-# Size each SRAM clock buffer to the registers' mean arrival at SS
-# The SRAM clock pin is a large load (25 fF) at the end of a branch of its own, so a copy of the
-# leaf buffer clocks it 20 to 25 ps after the registers. Each size is tried, and the one whose
-# arrival midway between early and late lies nearest the mean is kept.
-proc rise_arrival {pin scene} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "cts: no rising clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-set mean_arrival [mean_clock_arrival clk func_ss]
-set sram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-foreach buffer $sram_buffers inst $srams {
   set sram_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
-  set best ""
-  set best_offset 1e30
-  foreach size $sram_sizes {
-    replace_cell [get_cells [$buffer getName]] $size
-    set arrival [rise_arrival $sram_pin func_ss]
-    set offset [expr {$arrival - $mean_arrival}]
-    if {abs($offset) < abs($best_offset)} {
-      set best $size
-      set best_offset $offset
+  lassign [tune_clock_buffer $buffer [list $sram_pin] [clock_feeds $nearest] $mean_arrival] feed size offset
+  puts [format "cts: %s clocked by %s from %s, %+.1f ps from the mean of %.1f ps" \
+    [$inst getName] $size $feed $offset $mean_arrival]
+}
+
+# Bring the port registers to the mean
+# The sign-off check holds every register on a port path to within 5% of the period (35 ps) of
+# the mean arrival. The root stands in the middle of the core, so the leaves that go back up to
+# the load registers at the north edge come out about 30 ps late, and routing added 20 ps more.
+# Each leaf buffer whose port registers lie over 10 ps from the mean is fed one level up or
+# sized again, whichever brings them nearest. This comes after the SRAMs are hung, because
+# their buffers load the upper nets of the same branches.
+set mean_arrival [mean_clock_arrival clk func_ss]
+set port_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_name $port}] {^(clk|scan_en)$}]
+set port_inputs [get_ports $port_inputs]
+set port_registers {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+                     [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+  if {[get_full_name $cell] ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+set tuned 0
+foreach leaf [concat $free_leaves [leaf_buffers [[$clock_gate findITerm GCLK] getNet]]] {
+  set pins {}
+  foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+    set cell [get_cells [[$load getInst] getName]]
+    if {[$load isInputSignal] && [dict exists $port_registers [get_full_name $cell]]} {
+      lappend pins [get_pins -of_objects $cell -filter "name == CLK"]
     }
   }
-  replace_cell [get_cells [$buffer getName]] $best
-  puts [format "cts: %s clocked by %s, %+.1f ps from the mean of %.1f ps" [$inst getName] $best $best_offset $mean_arrival]
+  if {![llength $pins] || abs([mean_rise_arrival $pins] - $mean_arrival) <= 10} {
+    continue
+  }
+  set before [expr {[mean_rise_arrival $pins] - $mean_arrival}]
+  lassign [tune_clock_buffer $leaf $pins [clock_feeds $leaf] $mean_arrival] feed size offset
+  puts [format "cts: %s with %d port registers, %+.1f ps, fed from %s as %s, %+.1f ps" \
+    [$leaf getName] [llength $pins] $before $feed $size $offset]
+  incr tuned
 }
+puts "cts: [dict size $port_registers] port registers, $tuned leaf buffers tuned"
+
+# Legalize the new clock buffers
+global_connect
 detailed_placement
+estimate_parasitics -placement
 report_scenes "cts: before repair"
 report_checks -path_delay max -group_path_count 5 -scenes func_ss -fields {slew cap fanout} -digits 1 \
   > $report_dir/5_cts_unrepaired_setup.rpt
@@ -181,6 +251,7 @@ report_checks -path_delay min -group_path_count 5 -scenes func_ff -digits 1 > $r
 report_checks -path_delay min -group_path_count 5 -scenes shift_ff -digits 1 > $report_dir/5_cts_shift_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_electrical.rpt
 report_design_area
+check_flavours cts
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -13,8 +13,11 @@ set report_dir $results_dir/reports
 file mkdir $report_dir
 
 # Keep the routed database as the ECO's result until an edit is made
-# Extraction drops the router's patches from the session, so the database is copied first.
+# Extraction drops the router's patches from the session, so the database is copied first. The
+# copy gets the current time, because the copied time is cut to whole seconds and would make it
+# look older than the routed database.
 file copy -force $results_dir/6_2_route.odb $results_dir/6_3_eco.odb
+file mtime $results_dir/6_3_eco.odb [clock seconds]
 
 # Time the routed wires
 # One set of extraction rules serves both corners.
@@ -28,7 +31,7 @@ extract_for_timing $results_dir/6_2_route.spef
 report_scenes "eco: routed"
 
 # Count what the ECO must mend
-# Hold is held to 5 ps, because flat timing of the top reads hold inside the partition 4 to 6 ps
+# Hold must keep 5 ps, because flat timing of the top reads hold inside the partition 4 to 6 ps
 # worse than the partition alone.
 set hold_target 5
 proc eco_misses {hold_target} {
@@ -71,6 +74,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_target
 detailed_placement
 global_connect
+check_flavours eco
 
 # Destroy the wires of every net on a new, resized or moved cell
 set touched {}

@@ -24,9 +24,18 @@ check_power_grid -net VSS
 
 # Write the final database, DEF and netlist
 # These come before extraction, which drops the router's patches from the session.
+# Fillers and taps have no signal pins, so the netlist leaves them out.
 save_stage 7_final
 write_def $results_dir/7_final.def
-write_verilog $results_dir/7_final.v
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $results_dir/7_final.v
 puts "finish: wrote $results_dir/7_final.def and $results_dir/7_final.v"
 
 # Time the final wires
@@ -77,3 +86,4 @@ foreach row [$block getRows] {
 puts [format "finish: %d cells, %.1f um2 of cells, %.1f um2 of SRAMs, %.1f%% of the rows" \
   $cells $cell_area $macro_area [expr {100.0 * $cell_area / $free}]]
 report_design_area
+check_flavours finish

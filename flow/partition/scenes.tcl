@@ -49,6 +49,7 @@ proc read_modes {} {
 # Keep the spares and the rounding tie as they are
 # The spare gates and ties carry dont_touch from placement, the spare flops do not, because the
 # tree builder stops on a dont_touch register. The rounding tie and its net are the A1 hook.
+# All of them are locked in place too, because dont_touch alone lets legalization shift them.
 proc hold_spares {} {
   set block [ord::get_db_block]
   set round_tie [$block findInst {u_predistorter.u_round_tie.u_tie_low}]
@@ -56,11 +57,38 @@ proc hold_spares {} {
     error "scenes: the rounding tie u_predistorter.u_round_tie.u_tie_low is missing"
   }
   $round_tie setDoNotTouch 1
+  $round_tie setPlacementStatus LOCKED
   [[$round_tie findITerm L] getNet] setDoNotTouch 1
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
+    $inst setPlacementStatus LOCKED
+    incr spares
+  }
+  puts "scenes: $spares spare cells and the rounding tie held"
+}
+
+# Hold SLVT to the specification's 25% of the cells
+# Timing repair swaps flavours freely, so every stage that repairs counts them again.
+proc check_flavours {label} {
+  array set flavours {R 0 L 0 SL 0}
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match FILLER* $master]} {
+      incr flavours($flavour)
+      incr cells
+    }
+  }
+  set share [expr {100.0 * $flavours(SL) / $cells}]
+  puts [format "%s: cells RVT %d LVT %d SLVT %d, SLVT %.1f%%" $label $flavours(R) $flavours(L) $flavours(SL) $share]
+  if {$share > 25.0} {
+    error "$label: SLVT is [format %.1f $share]% of the cells, above 25%"
   }
 }
 

@@ -39,7 +39,8 @@ foreach line [split [read $source_file] "\n"] {
   lappend kept $line
 }
 close $source_file
-set views_sdc $views_dir/$design.views.sdc
+# Each corner writes its own copy, so that sessions of several corners can run side by side.
+set views_sdc $views_dir/${design}_$corner.views.sdc
 set sdc_file [open $views_sdc w]
 puts $sdc_file [join $kept "\n"]
 close $sdc_file
@@ -55,9 +56,18 @@ read_sdc $views_sdc
 source $platform_dir/setRC.tcl
 
 # Write the netlist once, from the slow session, before extraction
+# Fillers and taps have no signal pins, so the netlist leaves them out.
 if {$corner eq "ss"} {
   set netlist_file $views_dir/$design.v
-  write_verilog $netlist_file
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells [lsort -unique $physical] $netlist_file
   puts "views: wrote $netlist_file"
 }
 

@@ -1,0 +1,17 @@
+name,figure,value
+awg_partition,bench_channel_rate_msps,88.152
+awg_partition,bench_cycles,107866
+awg_partition,bench_workload_end_ns,29972.3
+awg_partition,bench_workload_start_ns,18174.5
+awg_partition,cell_area_um2,5650.23
+awg_partition,core_area_um2,27363.5
+awg_partition,die_area_um2,28162.3
+awg_partition,excepted_endpoints,0
+awg_partition,exceptions,2
+awg_partition,hold_slack_ns,0.009629
+awg_partition,period_ns,0.709
+awg_partition,power_mw,102.27
+awg_partition,setup_slack_ns,0.020861
+awg_partition,synth_cells,31808
+awg_partition,timed_endpoints,32878
+awg_partition,wire_length_um,332952
