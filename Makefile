@@ -92,7 +92,8 @@ partition-equiv: equiv-$(PARTITION)
 # between routing and finish: it mends what extraction shows on the routed database and passes the
 # database on unchanged when nothing fails, so that fill and the final views come after every edit.
 PARTITION_BACKEND_ENV := $(PARTITION_ENV) SHIFT_SDC=constraints/$(PARTITION).shift.sdc
-PARTITION_BACKEND_TCL := $(PARTITION_FLOW)/scenes.tcl $(PARTITION_FLOW)/config.tcl $(COMMON_TCL) $(PARTITION_SDC)
+PARTITION_BACKEND_TCL := $(PARTITION_FLOW)/scenes.tcl flow/common/scenes.tcl $(PARTITION_FLOW)/config.tcl $(COMMON_TCL) \
+                         $(PARTITION_SDC)
 
 partition-cts: $(PARTITION_DIR)/5_cts.odb
 partition-route: $(PARTITION_DIR)/6_2_route.odb
@@ -101,7 +102,8 @@ partition-finish: $(PARTITION_DIR)/7_final.odb
 partition-gds: $(PARTITION_DIR)/7_final.gds
 
 $(PARTITION_DIR)/5_cts.odb: $(PARTITION_DIR)/4_place.odb \
-                            $(call content,$(PARTITION_DIR)/stamps/cts,$(PARTITION_FLOW)/cts.tcl tools/cts_options.tcl $(PARTITION_BACKEND_TCL))
+                            $(call content,$(PARTITION_DIR)/stamps/cts,$(PARTITION_FLOW)/cts.tcl flow/common/clock.tcl tools/cts_options.tcl \
+                            $(PARTITION_BACKEND_TCL))
 	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/cts.tcl 2>&1 | tee $(PARTITION_DIR)/5_cts.log
 
 # The route stops after the global route, with 6_1_global.odb saved, while any gcell edge is over capacity.
@@ -118,8 +120,12 @@ $(PARTITION_DIR)/7_final.odb $(PARTITION_DIR)/7_final.def $(PARTITION_DIR)/7_fin
 	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/finish.tcl 2>&1 | tee $(PARTITION_DIR)/7_finish.log
 
 # The GDS is merged from the final DEF and the kit's cell layouts.
-$(PARTITION_DIR)/7_final.gds: $(PARTITION_DIR)/7_final.def $(call content,$(PARTITION_DIR)/stamps/gds,$(PARTITION_FLOW)/gds.py)
-	python3 $(PARTITION_FLOW)/gds.py --def $< --out $@ --top $(PARTITION) 2>&1 | tee $(PARTITION_DIR)/7_gds.log
+# The SRAMs have no layout and stay empty.
+PARTITION_SRAMS := fakeram_256x128 fakeram7_64x256
+$(PARTITION_DIR)/7_final.gds: $(PARTITION_DIR)/7_final.def $(call content,$(PARTITION_DIR)/stamps/gds,flow/common/gds.py)
+	python3 flow/common/gds.py --def $< --out $@ --top $(PARTITION) \
+	  $(foreach sram,$(PARTITION_SRAMS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(sram).lef --empty $(sram)) \
+	  2>&1 | tee $(PARTITION_DIR)/7_gds.log
 
 clean-partition:
 	rm -rf $(PARTITION_DIR)
@@ -151,3 +157,4 @@ flow-results:
 # Continuous integration, the test command of the README
 ci:
 	python3 scripts/run_ci.py
+

@@ -21,7 +21,8 @@ TOP_ENV := DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) FUNC_SDC=$(TOP_FUNC_SDC) PARTITI
 TOP_PARTITION_DB := $(or $(lastword $(sort $(wildcard build/awg_partition/[0-9]_*.odb))),build/awg_partition/4_place.odb)
 TOP_PARTITION_STAGE := $(basename $(notdir $(TOP_PARTITION_DB)))
 TOP_VIEWS_ENV := DESIGN=awg_partition RESULTS_DIR=build/awg_partition FUNC_SDC=constraints/awg_partition.func.sdc \
-                 PARTITION_STAGE=$(TOP_PARTITION_STAGE) VIEWS_DIR=$(TOP_VIEWS)
+                 VIEWS_STAGE=$(TOP_PARTITION_STAGE) VIEWS_DIR=$(TOP_VIEWS) \
+                 MACRO_LIBS="$(foreach sram,$(PARTITION_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)"
 TOP_PARTITION_LIBS := $(TOP_VIEWS)/awg_partition_ss.lib $(TOP_VIEWS)/awg_partition_tt.lib $(TOP_VIEWS)/awg_partition_ff.lib
 
 top: top-views top-def top-check
@@ -35,13 +36,13 @@ top-def: $(TOP_DIR)/placed.def
 
 # Write each corner's view in a session of its own, and the abstract with the slow one
 $(TOP_VIEWS)/awg_partition_ss.lib $(TOP_VIEWS)/awg_partition.lef &: $(TOP_PARTITION_DB) \
-                         $(call content,$(TOP_DIR)/stamps/views,$(TOP_FLOW)/partition_views.tcl constraints/awg_partition.func.sdc)
+                         $(call content,$(TOP_DIR)/stamps/views,flow/common/write_views.tcl constraints/awg_partition.func.sdc)
 	@mkdir -p $(TOP_VIEWS)
-	CORNER=ss $(TOP_VIEWS_ENV) $(PNR_TOP) $(TOP_FLOW)/partition_views.tcl 2>&1 | tee $(TOP_VIEWS)/views_ss.log
+	CORNER=ss $(TOP_VIEWS_ENV) $(PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(TOP_VIEWS)/views_ss.log
 
-$(TOP_VIEWS)/awg_partition_%.lib: $(TOP_PARTITION_DB) $(call content,$(TOP_DIR)/stamps/views,$(TOP_FLOW)/partition_views.tcl constraints/awg_partition.func.sdc)
+$(TOP_VIEWS)/awg_partition_%.lib: $(TOP_PARTITION_DB) $(call content,$(TOP_DIR)/stamps/views,flow/common/write_views.tcl constraints/awg_partition.func.sdc)
 	@mkdir -p $(TOP_VIEWS)
-	CORNER=$* $(TOP_VIEWS_ENV) $(PNR_TOP) $(TOP_FLOW)/partition_views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$*.log
+	CORNER=$* $(TOP_VIEWS_ENV) $(PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(TOP_VIEWS)/views_$*.log
 
 $(TOP_DIR)/1_synth.v: $(call content,$(TOP_DIR)/stamps/synth,tools/synth_top.tcl $(TOP_RTL) $(TOP_SDC) TOP_THREADS=$(TOP_THREADS)) \
                       $(TOP_VIEWS)/awg_partition_ss.lib

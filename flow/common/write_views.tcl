@@ -1,15 +1,19 @@
-# Partition views for the top
+# Hand-off views of a level
+# LEF, Liberty of one corner, netlist, SPEF and SDC, written from a stage database. Each corner
+# runs in a session of its own. MACRO_LIBS names the views of the level's macros, with CORNER in
+# place of the corner's name.
 
 source flow/common/platform.tcl
 
-set stage $::env(PARTITION_STAGE)
+set stage $::env(VIEWS_STAGE)
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # Read one corner only
 # With several corners loaded, every view takes the slow clock-to-output, which hides hold
-# misses at the top. The SRAMs have one typical view, which the partition derates by 10%.
+# misses one level up. The partition's SRAMs have one typical view, which it derates by 10%; the
+# top's partitions have a view of each corner.
 set flavour [dict get {ss SS tt TT ff FF} $corner]
 foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${flavour}_nldm_220123.lib
@@ -18,14 +22,15 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_211120.lib.gz
   }
 }
-read_liberty $lib_dir/$sample_sram.lib
-read_liberty $lib_dir/$coefficient_sram.lib
+foreach file [string map [list CORNER $corner] $::env(MACRO_LIBS)] {
+  read_liberty $file
+}
 read_db $results_dir/$stage.odb
 puts "views: $design from $results_dir/$stage.odb at $corner"
 
 # Drop the driving cells from the constraints
 # write_timing_model counts the clock port's driving cell into every arc (about 25 ps), which
-# would make the top's hold look better than flat timing shows.
+# would make hold one level up look better than flat timing shows.
 set source_file [open $::env(FUNC_SDC)]
 set kept {}
 set dropped 0
@@ -47,8 +52,8 @@ close $sdc_file
 puts "views: $views_sdc without $dropped set_driving_cell lines"
 
 # Time the clock as the stage has it
-# Before the tree the clock is ideal and the views carry no insertion delay, so the top's
-# balance is only an estimate until a database after clock tree synthesis is used. Stages count
+# Before the tree the clock is ideal and the views carry no insertion delay, so a balance one
+# level up is only an estimate until a database after clock tree synthesis is used. Stages count
 # from 5 (clock tree) and 6 (routing) on.
 set stage_number [scan $stage %d]
 set clock_tree_built [expr {$stage_number >= 5}]
@@ -88,8 +93,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 puts "views: wrote $lib_file"
 
 # Write the abstract once, from the slow session
-# Every layer that the partition uses is closed over its whole outline, so the top routes
-# over it only on M7 and joins it only at its pins.
+# Every layer that the level uses is closed over its whole outline, so the level above routes
+# over it only on the layers above and joins it only at its pins.
 if {$corner eq "ss"} {
   set lef_file $views_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
