@@ -1,13 +1,18 @@
 include = "signoff/awg_top.limits.toml"
 design = "designs/awg_top.json"
 
+# The final layout of the flow (make top-gds), with the partition's GDS merged in
 [files]
 synth = "build/awg_top/1_synth.v"
-def = "build/awg_top/placed.def"
+def = "build/awg_top/7_final.def"
+gds = "build/awg_top/7_final.gds"
 
+# The partition's views come from its final database (make top-views), and its layout from its
+# own GDS (make partition-gds).
 [[macro]]
 name = "awg_partition"
 lef = "build/awg_top/views/awg_partition.lef"
+gds = "build/awg_partition/7_final.gds"
 lib = { slow = "build/awg_top/views/awg_partition_ss.lib", typical = "build/awg_top/views/awg_partition_tt.lib", fast = "build/awg_top/views/awg_partition_ff.lib" }
 
 [[macro]]

@@ -231,8 +231,10 @@ foreach inst $partitions {
 
 # Place the host, trigger, clock, reset and own scan pins in the middle of the north edge
 # The AXI slave, registers and sequencer sit in the middle of the north band, where the
-# distribution to both halves of the row starts, and take about 120 um of it. The groups
-# follow west to east.
+# distribution to both halves of the row starts, and take about 120 um of it. The pins spread
+# over twice that, about 1.7 um a pin: at 0.9 um a pin, the input buffers, the hold buffers that
+# the inputs need behind a clock tree of over 700 ps, and the wires fanning out from the pins
+# left gcell edges over capacity at the north edge. The groups follow west to east.
 set middle_groups {
   {s_axi_awvalid s_axi_awready s_axi_awaddr[*] s_axi_w* s_axi_b*}
   {s_axi_arvalid s_axi_arready s_axi_araddr[*] s_axi_r*}
@@ -240,7 +242,7 @@ set middle_groups {
   {trig_strobe trig_set[*]}
   {scan_en scan_in[80] scan_out[80] scan_in[81] scan_out[81] scan_in[82] scan_out[82]}
 }
-set middle_span 120.0
+set middle_span 240.0
 set counts [lmap group $middle_groups {llength [get_ports $group]}]
 set total [tcl::mathop::+ {*}$counts]
 set start [expr {$die_w / 2 - $middle_span / 2}]

@@ -13,8 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Placement settings
 # The bands are nearly empty, so the density only bounds the clusters round the AXI slave and
-# above each partition.
-set density 0.60
+# above each partition. At 0.60 the AXI slave's read-data multiplexer packed against the middle
+# of the north edge, where the input ports' hold buffers join it after the clock tree, and two
+# gcell edges there stayed over capacity after global routing.
+set density 0.50
 
 # Place the cells for timing and wire length
 global_placement -timing_driven -density $density

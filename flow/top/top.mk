@@ -3,7 +3,7 @@
 include tools/top.mk
 
 .PHONY: top top-views top-synth top-floorplan top-pdn top-place top-def top-check top-early \
-        top-images clean-top
+        top-images clean-top top-cts top-route top-eco top-finish top-gds
 
 TOP := awg_top
 TOP_DIR := build/$(TOP)
@@ -76,6 +76,63 @@ top-early: $(TOP_DIR)/placed.def
 # Pictures of the placed DEF
 top-images: $(TOP_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/placed.def $(TOP_ENV) $(LAYOUT_VIEWER_TOP) $(TOP_FLOW)/images.tcl
+
+# Clock trees, routing, ECO and finish
+# Each stage times both modes at SS and FF with the partition views of the same corner. The ECO
+# passes the routed database on unchanged when nothing fails.
+TOP_BACKEND_ENV := $(TOP_ENV) SHIFT_SDC=constraints/$(TOP).shift.sdc
+TOP_BACKEND_TCL := $(TOP_FLOW)/scenes.tcl flow/common/scenes.tcl $(TOP_COMMON) $(TOP_SDC)
+TOP_BACKEND_VIEWS := $(TOP_VIEWS)/awg_partition_ss.lib $(TOP_VIEWS)/awg_partition_ff.lib
+
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/6_2_route.odb
+top-eco: $(TOP_DIR)/6_3_eco.odb
+top-finish: $(TOP_DIR)/7_final.odb
+top-gds: $(TOP_DIR)/7_final.gds
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_BACKEND_VIEWS) \
+                      $(call content,$(TOP_DIR)/stamps/cts,$(TOP_FLOW)/cts.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_balance.tcl tools/cts_options.tcl \
+                      $(TOP_BACKEND_TCL))
+	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_DIR)/5_cts.log
+
+# The route stops after the global route, with 6_1_global.odb saved, while any gcell edge is over capacity.
+$(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/5_cts.odb $(call content,$(TOP_DIR)/stamps/route,$(TOP_FLOW)/route.tcl \
+                          flow/common/route_reports.tcl $(TOP_BACKEND_TCL))
+	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
+
+$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_2_route.odb \
+                        $(call content,$(TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_balance.tcl \
+                        $(TOP_BACKEND_TCL))
+	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/6_3_eco.log
+
+$(TOP_DIR)/7_final.odb $(TOP_DIR)/7_final.def $(TOP_DIR)/7_final.v &: $(TOP_DIR)/6_3_eco.odb \
+                        $(call content,$(TOP_DIR)/stamps/finish,$(TOP_FLOW)/finish.tcl $(TOP_BACKEND_TCL))
+	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(TOP_DIR)/7_finish.log
+
+# The GDS is merged from the final DEF, the kit's cell layouts and the partition's GDS, whose
+# SRAMs stay empty.
+$(TOP_DIR)/7_final.gds: $(TOP_DIR)/7_final.def $(PARTITION_DIR)/7_final.gds $(TOP_VIEWS)/awg_partition.lef \
+                        $(call content,$(TOP_DIR)/stamps/gds,flow/common/gds.py)
+	python3 flow/common/gds.py --def $< --out $@ --top $(TOP) --lef $(TOP_VIEWS)/awg_partition.lef \
+	  --merge $(PARTITION_DIR)/7_final.gds 2>&1 | tee $(TOP_DIR)/7_gds.log
+
+# The top's own hand-off views, from its final database, with the partitions' views of each corner
+TOP_HANDOFF := $(TOP_DIR)/handoff
+TOP_HANDOFF_ENV := DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) FUNC_SDC=$(TOP_FUNC_SDC) VIEWS_STAGE=7_final \
+                   VIEWS_DIR=$(TOP_HANDOFF) MACRO_LIBS=$(TOP_VIEWS)/awg_partition_CORNER.lib
+TOP_HANDOFF_LIBS := $(TOP_HANDOFF)/$(TOP)_ss.lib $(TOP_HANDOFF)/$(TOP)_tt.lib $(TOP_HANDOFF)/$(TOP)_ff.lib
+.PHONY: top-handoff
+top-handoff: $(TOP_HANDOFF_LIBS)
+
+$(TOP_HANDOFF)/$(TOP)_ss.lib $(TOP_HANDOFF)/$(TOP).lef &: $(TOP_DIR)/7_final.odb $(TOP_PARTITION_LIBS) \
+                         $(call content,$(TOP_DIR)/stamps/handoff,flow/common/write_views.tcl $(TOP_FUNC_SDC))
+	@mkdir -p $(TOP_HANDOFF)
+	CORNER=ss $(TOP_HANDOFF_ENV) $(PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(TOP_HANDOFF)/views_ss.log
+
+$(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_DIR)/7_final.odb $(TOP_PARTITION_LIBS) \
+                             $(call content,$(TOP_DIR)/stamps/handoff,flow/common/write_views.tcl $(TOP_FUNC_SDC))
+	@mkdir -p $(TOP_HANDOFF)
+	CORNER=$* $(TOP_HANDOFF_ENV) $(PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(TOP_HANDOFF)/views_$*.log
 
 # Latest top stage against the RTL
 top-equiv: equiv-$(TOP)
