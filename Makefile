@@ -153,8 +153,62 @@ flow-results:
 	  RESULTS_FILE=$(TOP_DIR)/flow_results.txt $(PNR) flow/common/flow_results.tcl > $(TOP_DIR)/flow_results.log 2>&1
 	python3 scripts/check_flow_results.py $(TOP) $(TOP_DIR)/flow_results.txt
 	! python3 scripts/check_flow_results.py $(PARTITION) tests/cases/flow_results_bad.txt --pending tests/cases/flow_results_bad.pending
+	tclsh scripts/test_route_reports.tcl
 
 # Continuous integration, the test command of the README
 ci:
 	python3 scripts/run_ci.py
 
+# Trials of the A1 changes on the final databases
+# Each finds its A0 hook by name, joins the nearest spare cells to it, routes the touched nets
+# again in place and times the change on extracted wires. The trial's database stays beside the
+# report and is never used by the A0 flow.
+.PHONY: a1-trial
+A1_TRIAL_TCL := flow/common/a1_trial.tcl flow/common/scenes.tcl $(COMMON_TCL)
+# The figures are held to the pending list, and the checker must also reject a known bad case.
+a1-trial: $(PARTITION_DIR)/a1_trial/a1_trial.txt $(TOP_DIR)/a1_trial/a1_trial.txt
+	@cat $^
+	python3 scripts/check_a1_trial.py $^
+	! python3 scripts/check_a1_trial.py tests/cases/a1_trial_bad.txt --pending tests/cases/a1_trial_bad.pending
+
+$(PARTITION_DIR)/a1_trial/a1_trial.txt: $(PARTITION_DIR)/7_final.odb \
+                                        $(call content,$(PARTITION_DIR)/stamps/a1_trial,$(A1_TRIAL_TCL) $(PARTITION_BACKEND_TCL))
+	@mkdir -p $(dir $@)
+	CHANGE=rounding STAGE=7_final REPORT_FILE=$@ $(PARTITION_BACKEND_ENV) $(PNR) flow/common/a1_trial.tcl 2>&1 \
+	  | tee $(dir $@)a1_trial.log
+
+$(TOP_DIR)/a1_trial/a1_trial.txt: $(TOP_DIR)/7_final.odb $(TOP_BACKEND_VIEWS) \
+                                  $(call content,$(TOP_DIR)/stamps/a1_trial,$(A1_TRIAL_TCL) $(TOP_BACKEND_TCL))
+	@mkdir -p $(dir $@)
+	CHANGE=busy_gate STAGE=7_final REPORT_FILE=$@ $(TOP_BACKEND_ENV) $(PNR_TOP) flow/common/a1_trial.tcl 2>&1 \
+	  | tee $(dir $@)a1_trial.log
+
+# Flat timing across the hierarchy
+# Both final netlists are linked, each partition copy reads the partition's extracted wires under
+# its instance, and both modes are timed at SS and at FF, a session each. The figures are held to
+# the pending list, and the checker must also reject a known bad case.
+.PHONY: flat-timing
+FLAT_DIR := build/flat
+FLAT_ENV = DESIGN=$(TOP) RESULTS_DIR=$(FLAT_DIR) FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=constraints/$(TOP).shift.sdc \
+           TOP_NETLIST=$(TOP_HANDOFF)/$(TOP).v PARTITION_NETLIST=$(TOP_VIEWS)/awg_partition.v
+flat-timing: $(FLAT_DIR)/flat_ss.txt $(FLAT_DIR)/flat_ff.txt
+	python3 scripts/check_flat_timing.py $^
+	! python3 scripts/check_flat_timing.py tests/cases/flat_timing_bad.txt --pending tests/cases/flat_timing_bad.pending
+
+$(FLAT_DIR)/flat_%.txt: $(TOP_HANDOFF)/$(TOP)_%.lib $(TOP_HANDOFF)/$(TOP)_ss.lib $(TOP_VIEWS)/awg_partition_%.lib \
+                        $(TOP_VIEWS)/awg_partition_ss.lib \
+                        $(call content,$(FLAT_DIR)/stamps/flat,scripts/flat_timing.tcl flow/common/scenes.tcl $(COMMON_TCL) $(TOP_SDC))
+	@mkdir -p $(FLAT_DIR)
+	CORNER=$* TOP_SPEF=$(TOP_HANDOFF)/$(TOP)_$*.spef PARTITION_SPEF=$(TOP_VIEWS)/awg_partition_$*.spef RESULTS_FILE=$@ \
+	  $(FLAT_ENV) $(PNR_TOP) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_$*.log
+
+# Sign-off of both levels
+# Every level is rebuilt to GDS as needed, the sign-off command runs whole on the partition and
+# then on the top, one run at a time, since the top's levels check reads the partition's run, and
+# the project's own checks follow. Each run is recorded in runs/signoff.csv.
+.PHONY: signoff
+signoff: partition partition-gds top top-gds top-handoff
+	signoff run signoff/$(PARTITION).toml --record
+	signoff run signoff/$(TOP).toml --record
+	$(MAKE) flat-timing a1-trial partition-equiv top-equiv partition-scan-sim top-scan-sim \
+	  partition-xcheck top-xcheck flow-results

@@ -8,21 +8,25 @@ import time
 
 # Each step is a name and a shell command, run from the repository root in this order.
 # A step that fails does not stop the later ones, because their verdicts are still worth reading,
-# but the run as a whole then fails. The top's function checks follow its flow, because its
-# sign-off configuration names the partition views that the flow writes.
+# but the run as a whole then fails. Each level runs its flow at full size through detailed
+# routing to GDS. The early sign-off reads the placed layout, and the checks of netlists read each
+# level's last stage. The top's function checks follow its flow, because its sign-off
+# configuration names the partition views that the flow writes.
 STEPS = [
     ("partition function", "signoff run signoff/awg_partition.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_partition_function"),
-    ("partition flow", "make partition"),
+    ("partition flow", "make partition partition-gds"),
     ("partition early sign-off", "make partition-early"),
     ("partition equivalence", "make partition-equiv"),
     ("partition scan shift", "make partition-scan-sim"),
     ("partition four-state", "make partition-xcheck"),
-    ("top flow", "make top"),
+    ("top flow", "make top top-gds top-handoff"),
     ("top early sign-off", "make top-early"),
     ("top function", "signoff run signoff/awg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_top_function"),
     ("top equivalence", "make top-equiv"),
     ("top scan shift", "make top-scan-sim"),
     ("top four-state", "make top-xcheck"),
+    ("flat timing", "make flat-timing"),
+    ("A1 trial", "make a1-trial"),
     ("flow results", "make flow-results"),
 ]
 
