@@ -2202,9 +2202,13 @@ module awg_top_tb;
     logic [19:0] address;
     axi_result_t result;
     start_phase("writes split by a core reset");
+    // The coefficient writes go to sets 0 to 6. The firing after this phase plays the null set,
+    // whose output is known only while its coefficients are zero: a coefficient written into it
+    // multiplies samples that no test wrote, which hold the SRAMs' power-up contents, and the
+    // model takes memory that was never written as zero.
     for (int i = 0; i < 6; i++) begin
       address = i % 2 == 0 ? sample_address(random_range(0, 7), random_range(0, 15), 2 * random_range(0, 511))
-                           : coefficient_address(random_range(0, 7), random_range(0, 7), random_range(0, 15), i % 6);
+                           : coefficient_address(random_range(0, 7), random_range(0, NULL_SET - 1), random_range(0, 15), i % 6);
       write_word(address, random32(), 1'b1);
       w_hold = 4 + i;
       fork
