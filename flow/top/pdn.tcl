@@ -73,7 +73,7 @@ if {$first < 0} {
 # Space the M9 straps at the partition's pitch
 # With 1.6 um straps on both layers, each net every 10.8 um, and bumps every 43.2 um on each
 # rail, the top's mesh dropped 2.5% at 0.73 W, above its 2.0% share. M8 is held to the
-# partition's gaps and to 2 um, so M9 takes each net every 5.4 um.
+# partition's gaps and to 2 um, so M9 takes each net every 5.12 um.
 # Wires over 1 um wide on M9 need 1 um to their neighbours, which sets the width.
 set m9_pitch [expr {$strap_pitch / double($dbu)}]
 set m9_width [expr {min($widest, $m9_pitch / 2 - 1.0)}]
@@ -107,17 +107,22 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
   -pitch $m9_pitch -offset 2.0 -starts_with POWER
 
 # Vias of the band grid and the mesh
-# Vias above M5 get a cut pitch of 0.114 um: the default arrays break V6 spacing and the GDS
-# check of V8. On the partitions' 0.288 um straps V6 is a bar cut, which needs 0.322 um along x.
+# Vias above M5 get a cut pitch of 0.114 um along x and 0.144 um along y: the default arrays break
+# V6 spacing and the GDS check of V8, and at 0.114 um along y the V6 cuts stood 32 nm apart,
+# against the 45 nm of the sign-off deck. The stacks from M5 to M8 keep two rows of cuts, because
+# their M6 pads took the 2 um height of the M8 straps and broke the 640 nm width limit of M6.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.144} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition grid
-# Stacked vias join each M9 strap to every partition M6 strap of its net that it crosses.
+# Stacked vias join each M9 strap to every partition M6 strap of its net that it crosses. On the
+# partitions' 0.288 um straps V6 is a bar cut, which needs 0.322 um along x, and two columns
+# keep the M7 pads inside the 640 nm width limit of M7, which the 1.3 um pads of the full M9 width
+# broke.
 define_pdn_grid -name partitions -macro -cells [list [$partition_master getName]] -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.322 0.114}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.322 0.144} -max_columns 2
 
 pdngen
 
