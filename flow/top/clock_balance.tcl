@@ -118,9 +118,13 @@ proc delay_ahead {buffer count clock} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   lassign [$buffer getLocation] x y
-  set first [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] "${clock}_delay_*"]]
+  # Links that a balance removed leave gaps in the numbering, so each new link takes the next
+  # number whose cell and net names are both free.
+  set index 0
   for {set i 0} {$i < $count} {incr i} {
-    set index [expr {$first + $i}]
+    while {[$block findInst "${clock}_delay_$index"] ne "NULL" || [$block findNet "${clock}_delay_net_$index"] ne "NULL"} {
+      incr index
+    }
     set link [odb::dbInst_create $block $master "${clock}_delay_$index"]
     set net [odb::dbNet_create $block "${clock}_delay_net_$index"]
     $net setSigType CLOCK
@@ -182,8 +186,9 @@ set ::touched_clock_nets {}
 
 # Bring every branch of a tree to a target
 # A branch whose sinks arrive on average more than the tolerance early gets delay buffers ahead
-# of it, one for each step of delay that it lacks. One that arrives late loses delay buffers
-# that stand right ahead of it. A branch that is on time, or that could not be mended, is
+# of it, one for each step of delay that it lacks. One that arrives more than a whole step late
+# loses delay buffers that stand right ahead of it: with the tolerance on both sides, a leaf that
+# one link takes from 13 ps early to 17 ps late was mended back and forth. A branch that is on time, or that could not be mended, is
 # searched further down, since it may hold early and late parts. Returns the number of links
 # added and removed. The caller refreshes the wires and runs the pass again to see the result.
 proc balance_pass {buffer clock target tolerance step} {
@@ -198,7 +203,7 @@ proc balance_pass {buffer clock target tolerance step} {
     puts [format "balance: %s with %d sinks %+.1f ps, %d delay buffers added" [$buffer getName] [llength $sinks] $offset $count]
     return $count
   }
-  if {$offset > $tolerance} {
+  if {$offset > $step} {
     set count [expr {round($offset / $step)}]
     set removed 0
     while {$removed < $count && [remove_delay_ahead $buffer]} {
@@ -243,11 +248,11 @@ proc child_branches {buffer} {
 # Balance clk to the partitions' leaves and axi_clk to clk, in rounds until no edit is left
 # The target is the partitions' mean leaf arrival when the balance starts, and stays fixed, so
 # that delay added to early branches does not move it. A branch is mended only when it lies more
-# than half a link from the target, since each link adds about 25 ps at SS.
+# than 0.6 of a link early or a whole link late, since each link adds about 25 ps at SS.
 proc balance_trees {label rounds} {
   set block [ord::get_db_block]
   set step 25.0
-  set tolerance [expr {$step / 2}]
+  set tolerance [expr {0.6 * $step}]
   set axi_sinks [subtree_sinks [[$block findBTerm s_axi_aclk] getNet]]
   set target [partition_leaf_arrival func_ss ss]
   for {set round 0} {$round < $rounds} {incr round} {

@@ -96,7 +96,7 @@ proc reroute_and_extract {} {
 # Balance the trees on the extracted wires
 # The clock tree stage balanced them on global routes, which read the clk registers up to 130 ps
 # late against extraction, while the AXI tree, which is mostly cells, moved by 20 ps. The same
-# balance runs again here until no branch lies over half a link from its target, a detailed
+# balance runs again here until no branch lies outside its tolerance, a detailed
 # route and an extraction after each round.
 set ::refresh_command reroute_and_extract
 set port_registers [collect_port_registers]
