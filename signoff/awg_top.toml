@@ -1,6 +1,11 @@
 include = "signoff/awg_top.limits.toml"
 design = "designs/awg_top.json"
 
+# axi_clk is divided from the same PLL output as clk and enters aligned with it, rising on every
+# second rising edge of clk; the constraints time the two together (Clocks and the host
+# handshake, in the specification).
+related_clocks = [["clk", "axi_clk"]]
+
 # The final layout of the flow (make top-gds), with the partition's GDS merged in
 [files]
 synth = "build/awg_top/1_synth.v"
@@ -30,6 +35,13 @@ sdc = ["constraints/awg_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/awg_top.shift.sdc"]
+
+# Every host access covers one aligned 32-bit word, so address bits [1:0] are not read (Address
+# map, in the interface description).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte offset within the 32-bit word, which the slave ignores"
 
 # Scan is stitched in the layout, so the RTL has the ports but not the chains.
 [[inserted]]
