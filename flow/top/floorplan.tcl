@@ -231,10 +231,12 @@ foreach inst $partitions {
 
 # Place the host, trigger, clock, reset and own scan pins in the middle of the north edge
 # The AXI slave, registers and sequencer sit in the middle of the north band, where the
-# distribution to both halves of the row starts, and take about 120 um of it. The pins spread
-# over twice that, about 1.7 um a pin: at 0.9 um a pin, the input buffers, the hold buffers that
-# the inputs need behind a clock tree of over 700 ps, and the wires fanning out from the pins
-# left gcell edges over capacity at the north edge. The groups follow west to east.
+# distribution to both halves of the row starts, and take about 120 um of it. The window spans
+# twice that. It was widened while gcell edges at the middle of the north edge ran over capacity
+# among the input buffers and the hold buffers that the inputs need behind a clock tree of over
+# 600 ps. The pin placer still keeps each group together, so the host write pins stand 0.2 um
+# apart. With this window and a placement density of 0.50, the final global route has no edge
+# over capacity. The groups follow west to east.
 set middle_groups {
   {s_axi_awvalid s_axi_awready s_axi_awaddr[*] s_axi_w* s_axi_b*}
   {s_axi_arvalid s_axi_arready s_axi_araddr[*] s_axi_r*}
