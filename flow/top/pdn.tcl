@@ -118,11 +118,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partition grid
 # Stacked vias join each M9 strap to every partition M6 strap of its net that it crosses. On the
-# partitions' 0.288 um straps V6 is a bar cut, which needs 0.322 um along x, and two columns
-# keep the M7 pads inside the 640 nm width limit of M7, which the 1.3 um pads of the full M9 width
-# broke.
+# partitions' 0.288 um straps V6 is a bar cut 0.288 um long along x, so neighbouring bars at a
+# 0.322 um pitch stood 34 nm apart against the deck's 45 nm. One column keeps the M7 pad inside
+# the 640 nm width limit of M7, which the 1.3 um pads of the full M9 width broke; two rows fit
+# the strap.
 define_pdn_grid -name partitions -macro -cells [list [$partition_master getName]] -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.322 0.144} -max_columns 2
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.144} -max_columns 1
 
 pdngen
 

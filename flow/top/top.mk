@@ -73,9 +73,10 @@ top-check: $(TOP_DIR)/placed.def $(TOP_VIEWS)/awg_partition.lef
 top-early: $(TOP_DIR)/placed.def
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/placed.def
 
-# Pictures of the placed DEF
-top-images: $(TOP_DIR)/placed.def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/placed.def $(TOP_ENV) $(LAYOUT_VIEWER_TOP) $(TOP_FLOW)/images.tcl
+# Pictures of a stage's DEF, the placed one unless TOP_IMAGE_DEF names another (7_final.def)
+TOP_IMAGE_DEF ?= placed.def
+top-images: $(TOP_DIR)/$(TOP_IMAGE_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_DIR)/$(TOP_IMAGE_DEF) $(TOP_ENV) $(LAYOUT_VIEWER_TOP) $(TOP_FLOW)/images.tcl
 
 # Clock trees, routing, ECO and finish
 # Each stage times both modes at SS and FF with the partition views of the same corner. The ECO
