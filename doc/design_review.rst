@@ -9,9 +9,8 @@ of the plan gave the last two rows. Where the design's fix differs from the one
 that the review suggested, the row says so.
 
 Runs are named by testbench and ``+test=`` argument. Both testbenches run
-revision A0, because A1 is not built. The flow runs up to placement and a
-global route of the placed partition, so a check that needs a clock tree,
-routing or sign-off is not covered yet.
+revision A0, because A1 is not built. The flow runs both levels to GDS, and
+the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +32,11 @@ routing or sign-off is not covered yet.
        the rounded sum.
      - ``awg_partition_tb +test=rounding``: tree sums of exactly +0.5, -0.5,
        32767.5 and -32768.5 LSB and other ties, on A0.
-       ``+test=saturation`` adds the widest tree sums. Not covered yet: the
-       same run on A1, and a trial of the A1 change on a routed A0 database
-       (cell count, equivalence with the A1 RTL, SS slack of the rounding
-       stage).
+       ``+test=saturation`` adds the widest tree sums. ``make a1-trial``
+       moves the net to ``spare_0``'s tie-high on the routed partition: no
+       cell added or moved, no router violation, +85.9 ps of setup at SS
+       through the rounding stage. Not covered yet: the same bench run on A1
+       and the equivalence of the trial netlist with an A1 RTL.
    * - DR-2
      - The partition outline left out the 2 um macro halos. A 100 x 250 um
        core then runs at 93% utilization, and two rows of sample SRAMs leave
@@ -105,9 +105,12 @@ routing or sign-off is not covered yet.
        leaves the pins. It is both ``STATUS.playing`` and the A1 gate.
      - ``awg_top_tb +test=status`` on A0: ``busy`` rises at the decision
        edge and clears exactly 44 + 16 ``FIRE_LAST`` edges later, with
-       triggers around the clear. Not covered yet: the A1 run with triggers
-       at T, T+1, T+2, T+27 and at the edges just before and at the clearing
-       of ``busy``.
+       triggers around the clear. ``make a1-trial`` builds the gate from an
+       inverter and a NAND2 of the cluster at ``u_sequencer.trig_q`` on the
+       routed top: no cell added or moved, no router violation, but setup
+       misses by 113.2 ps at SS (pending list). Not covered yet: the A1 run
+       with triggers at T, T+1, T+2, T+27 and at the edges just before and at
+       the clearing of ``busy``.
    * - DR-7
      - At ``F = 2048`` the samples -32768, 32767, 32767, -32768 interpolate
        to 40959, which wraps to -24577.
@@ -124,10 +127,13 @@ routing or sign-off is not covered yet.
      - The top's tree balances to the partitions' leaf arrival, keeps its port
        registers within 30 ps of their mean and balances ``axi_clk`` to
        ``clk``.
-     - Not covered yet: the top's clock tree is not built, so no arrival
-       report at SS or FF and no flat timing with hold at FF exist. Up to
-       placement, the partition boundary is budgeted from the mean clock
-       arrival, and each partition's port registers are held beside it.
+     - The top's clock tree and ECO stages report the arrivals at SS and FF.
+       On the final top at SS: ``clk`` registers 638.1 ps, ``axi_clk``
+       registers 638.3 ps, partition leaves 644.1 ps, port registers of
+       ``clk`` within 15.2 ps of their mean. Flat timing of both final
+       netlists (``make flat-timing``) holds at FF with +7.1 ps and misses
+       setup at SS by 17.2 ps on the tx outputs, which the pending list
+       carries.
    * - DR-9
      - An A0 restart cuts the round in progress, and the plan left the
        short frame that follows unstated.

@@ -140,9 +140,9 @@ Every pin is on M5. Positions are x from the die's west edge, with partition
    * - ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``, ``clk``, ``rst_n``,
        ``trig_*``, ``scan_en``, ``scan_in[82:80]``, ``scan_out[82:80]``
      - north
-     - Window of 384.1 to 504.1, the middle 120 um. As placed, AW, W and B
-       at 427.9 to 440.0, AR and R at 440.2 to 451.2, clocks and resets at
-       491.1 to 491.7, trigger at 496.9 to 497.4, scan at 498.0 to 499.2
+     - Window of 324.1 to 564.1, the middle 240 um. As placed, AW, W and B
+       at 423.9 to 436.0, AR and R at 436.8 to 447.7, clocks and resets at
+       537.9 to 538.6, trigger at 547.2 to 547.5, scan at 552.3 to 553.5
    * - ``scan_in[10p + i]``, ``scan_out[10p + i]``
      - north
      - ``21.5 + 110.16p`` to ``25.2 + 110.16p``, straight above the scan

@@ -16,10 +16,10 @@ eight streams without backpressure. The ports, registers and address map are
 given in the Jinghu-AWG interface specification. The integration notes say what
 the chip around the design must provide.
 
-Revision A0 is synthesized and placed at both levels. Nothing is routed or
-signed off yet, so no clock tree, hold or IR-drop figure exists. Timing and
-power figures in this document are targets or estimates unless they are given
-as measured.
+Revision A0 is routed to GDS at both levels, and each level has had a whole
+run of the sign-off command; the README gives their verdicts and figures. The
+RTL is frozen (see RTL freeze). Timing and power figures in this document are
+targets or estimates unless they are given as measured.
 
 Levels and units
 ----------------
@@ -502,7 +502,8 @@ Revision A1
 
 Revision A1 changes two things, each built from spare cells with at most 30
 gates, with the placement of existing cells, the clock tree and every layer
-below M1 unchanged. The latency stays as in A0. A1 is not built yet.
+below M1 unchanged. The latency stays as in A0. A1 is not built yet, but
+both changes were tried on the routed A0 databases (see A1 trials).
 
 .. list-table:: A1 changes and their A0 hooks
    :header-rows: 1
@@ -537,6 +538,48 @@ A rounding incrementer made of spares would take at least 33 gates and ripple
 for longer than a cycle, which is why A0 carries the tie. Sums of exactly
 +0.5, -0.5, 32767.5 and -32768.5 output LSB show the difference between the
 revisions: A0 gives 0, -1, 32767 and -32768, A1 gives 1, 0, 32767 and -32768.
+
+A1 trials
+---------
+
+``make a1-trial`` finds each hook by name in the final A0 database, joins the
+nearest spare cells, routes the touched nets again in place and times the
+change on extracted wires. The trial's database is kept apart and never
+replaces A0.
+
+.. list-table:: A1 trials on the final A0 databases
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Change
+     - Spares and wiring
+     - Timing at SS and FF
+   * - Rounding
+     - The tie-high of ``spare_0``, 4.59 um from the tie-low cell; one net of
+       5.46 um; no cell added, moved or resized; no router violation
+     - Setup +85.9 ps through the rounding stage at SS, hold +90.5 ps at FF
+   * - Busy gate
+     - An inverter and a NAND2 of ``spare_0``, 2.67 and 2.56 um from
+       ``u_sequencer.trig_q``; no cell added, moved or resized; no router
+       violation
+     - Setup -113.2 ps at SS, hold +46.6 ps at FF: the A0 design does not
+       yet leave the timing room that the hook needs
+
+The busy gate misses because ``busy`` reaches the gate from a register whose
+output drives 17 loads (185 ps from its clock, with a 214 ps edge), and the
+fire count's increment follows the decision in the same cycle. The A0 path from
+``trig_q`` to the fire count has 76.7 ps of setup slack. The miss stands in the
+pending list. The first cause lies in the layout, which can buffer ``busy``'s
+other loads; the second would need the fire count to advance one cycle after
+the decision, an RTL change that the freeze leaves open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``720f745``, the last commit that changed
+``rtl/``. Later changes to the layout, the constraints and the benches keep the
+RTL as it is; an RTL change from here on needs its reason from a report, a
+review or a failing test, and is a revision of its own.
 
 Clocks and the host handshake
 -----------------------------
@@ -778,6 +821,24 @@ edges.
      - Set to the 8 ``clk`` cycles of the core reset, so that one reset pulse
        of the system meets both
      - 4
+
+Clock trees
+-----------
+
+Each partition has one tree for ``clk`` with a 25 ps skew bound; its SRAMs
+hang on the register tree and its port registers are held near the mean
+arrival. Its registers see 297 to 346 ps from the partition's clock pin at SS
+and 182 to 213 ps at FF.
+
+The top balances its ``clk`` registers to the partitions' leaf arrival, which
+is the arrival at a partition's clock pin plus its own latency from the view,
+keeps its port registers within 30 ps of their clock's mean, and brings
+``axi_clk`` to ``clk`` by a chain of delay buffers ahead of the AXI tree. The
+balance is made on global routes and made again on extracted wires after
+routing. On the final top the mean arrival at SS is 638.1 ps on ``clk`` and
+638.3 ps on ``axi_clk``, against 644.1 ps at the partitions' leaves, and the
+port registers of ``clk`` lie within 15.2 ps of their mean. ``scan_en`` gets a
+buffer tree at both levels.
 
 Scan
 ----
