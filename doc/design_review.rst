@@ -108,7 +108,7 @@ the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
        triggers around the clear. ``make a1-trial`` builds the gate from an
        inverter and a NAND2 of the cluster at ``u_sequencer.trig_q`` on the
        routed top: no cell added or moved, no router violation, but setup
-       misses by 113.2 ps at SS (pending list). Not covered yet: the A1 run
+       misses by 100.0 ps at SS (pending list). Not covered yet: the A1 run
        with triggers at T, T+1, T+2, T+27 and at the edges just before and at
        the clearing of ``busy``.
    * - DR-7
@@ -127,13 +127,12 @@ the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
      - The top's tree balances to the partitions' leaf arrival, keeps its port
        registers within 30 ps of their mean and balances ``axi_clk`` to
        ``clk``.
-     - The top's clock tree and ECO stages report the arrivals at SS and FF.
-       On the final top at SS: ``clk`` registers 638.1 ps, ``axi_clk``
-       registers 638.3 ps, partition leaves 644.1 ps, port registers of
-       ``clk`` within 15.2 ps of their mean. Flat timing of both final
-       netlists (``make flat-timing``) holds at FF with +7.1 ps and misses
-       setup at SS by 17.2 ps on the tx outputs, which the pending list
-       carries.
+     - The top's clock tree and ECO stages report the arrivals at SS and FF;
+       ``runs/top_backend.rst`` gives them through the build. On the final
+       top at SS the mean arrival is 596.1 ps on ``clk`` and 603.1 ps on
+       ``axi_clk``. Flat timing of both final netlists
+       (``make flat-timing``) gives +2.9 ps of setup at SS and +7.7 ps of
+       hold at FF in the functional mode.
    * - DR-9
      - An A0 restart cuts the round in progress, and the plan left the
        short frame that follows unstated.

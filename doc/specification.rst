@@ -559,19 +559,19 @@ replaces A0.
        5.46 um; no cell added, moved or resized; no router violation
      - Setup +85.9 ps through the rounding stage at SS, hold +90.5 ps at FF
    * - Busy gate
-     - An inverter and a NAND2 of ``spare_0``, 2.67 and 2.56 um from
+     - An inverter and a NAND2 of ``spare_0``, 1.38 and 1.49 um from
        ``u_sequencer.trig_q``; no cell added, moved or resized; no router
        violation
-     - Setup -113.2 ps at SS, hold +46.6 ps at FF: the A0 design does not
+     - Setup -100.0 ps at SS, hold +79.7 ps at FF: the A0 design does not
        yet leave the timing room that the hook needs
 
 The busy gate misses because ``busy`` reaches the gate from a register whose
-output drives 17 loads (185 ps from its clock, with a 214 ps edge), and the
-fire count's increment follows the decision in the same cycle. The A0 path from
-``trig_q`` to the fire count has 76.7 ps of setup slack. The miss stands in the
-pending list. The first cause lies in the layout, which can buffer ``busy``'s
-other loads; the second would need the fire count to advance one cycle after
-the decision, an RTL change that the freeze leaves open.
+output drives 17 loads (191 ps from its clock, with a 179 ps edge), and the
+decision feeds the load of the busy counter and the fire count's increment in
+the same cycle. The A0 path from ``trig_q`` has 57.3 ps of setup slack. The
+miss stands in the pending list. The first cause lies in the layout, which can
+buffer ``busy``'s other loads; the second would need the counters to follow
+the decision one cycle later, an RTL change that the freeze leaves open.
 
 RTL freeze
 ----------
@@ -835,9 +835,8 @@ is the arrival at a partition's clock pin plus its own latency from the view,
 keeps its port registers within 30 ps of their clock's mean, and brings
 ``axi_clk`` to ``clk`` by a chain of delay buffers ahead of the AXI tree. The
 balance is made on global routes and made again on extracted wires after
-routing. On the final top the mean arrival at SS is 638.1 ps on ``clk`` and
-638.3 ps on ``axi_clk``, against 644.1 ps at the partitions' leaves, and the
-port registers of ``clk`` lie within 15.2 ps of their mean. ``scan_en`` gets a
+routing. On the final top the mean arrival at SS is 596.1 ps on ``clk`` and
+603.1 ps on ``axi_clk`` (353.2 and 348.2 ps at FF). ``scan_en`` gets a
 buffer tree at both levels.
 
 Scan

@@ -5,7 +5,7 @@ The top goes from its placed database (``4_place.odb``) to a merged GDS in six
 make targets. Each stage times both modes at SS for setup and at FF for hold
 with the partition views of the same corner, and writes its own database under
 ``build/awg_top``. The figures below come from the flow's own timing of the
-build at commit ``e950c0b``, on global routes up to the route stage and on
+build at commit ``7e75f08``, on global routes up to the route stage and on
 extracted wires from the ECO on.
 
 .. list-table::
@@ -50,8 +50,8 @@ partitions' pins would clock the top's registers some 330 ps before the
 registers they exchange data with, so the top's registers are balanced to the
 partitions' leaf arrival instead: the pin's arrival plus the middle of the
 view's shortest and longest clock tree path. The tree builder counts the views'
-latency into its balance, and on global routes its registers' mean lay 17 ps
-from the partitions' leaves, but the branch that crosses the partition row to
+latency into its balance, and on global routes its registers' mean lay 17 to
+38 ps from the partitions' leaves, but the branch that crosses the partition row to
 the output stage in the south band arrived about 115 ps early (an earlier
 build), and extraction then read the clk
 registers up to 130 ps earlier than the global routes. Both are mended the same
@@ -68,30 +68,33 @@ lies a whole link late.
      - ``axi_clk`` registers
      - Partition leaves
    * - Tree built, global routes
-     - 729.2
-     - 144.5
-     - 712.5
+     - 684.1
+     - 160.4
+     - 646.5
    * - Balanced in the clock tree stage
-     - 734.8
-     - 703.7
-     - 711.4
+     - 687.0
+     - 649.5
+     - 662.7
    * - Routed, extracted
-     - 634.0
-     - 685.7
-     - 637.7
+     - 548.7
+     - 628.7
+     - 592.7
    * - Balanced again in the ECO
-     - 637.8
-     - 638.2
-     - 644.1
+     - 596.0
+     - 603.1
+     - 621.1
    * - Final, extracted
-     - 638.1
-     - 638.3
+     - 596.1
+     - 603.1
      - not reported by the finish stage
 
-At FF the final means are 376.8 ps on ``clk`` and 369.0 ps on ``axi_clk``.
-The port registers of ``clk`` lie from -15.2 to +13.5 ps of their mean after
-the ECO's balance, and those of ``axi_clk`` from -4.5 to +0.2 ps. The AXI tree
-has 21 links ahead of its root and the clk tree 5 in its branches.
+At FF the final means are 353.2 ps on ``clk`` and 348.2 ps on ``axi_clk``,
+against 379.4 ps at the partitions' leaves. The port registers of ``clk`` lie
+from -9.2 to +6.5 ps of their mean after the ECO's balance, and those of
+``axi_clk`` from -4.3 to +0.6 ps. The AXI tree has 19 links and the clk tree
+14. The balance can only add delay, or take out links it added, so the
+partitions' leaves, which arrive 25 ps after the top's registers at SS once
+the registers' branches are mended, stay there.
 
 Hold and the derate
 -------------------
@@ -99,7 +102,7 @@ Hold and the derate
 Trees of over 600 ps carry a 5% derate on every branch that a path does not
 share, which is 30 to 70 ps between the two clocks, which share nothing,
 between a partition and the top, and from an input port, whose budget counts
-from the mean arrival. Hold repair therefore placed 3,101 hold cells, most of
+from the mean arrival. Hold repair therefore placed 3,024 hold cells, most of
 them HB delay cells, which the top's repair may use: the partitions' registered
 outputs into the output stage, the host inputs and the crossings between the
 two clocks took most of them. Before the HB cells were freed, the same repair
@@ -127,33 +130,33 @@ capacity before or after repair, and the detailed route leaves 0 violations.
      - Cells
      - SLVT
    * - Clock trees, repaired on global routes
-     - +32.1 ps
-     - -55.8 ps
-     - 11,221
-     - 10.6%
+     - +38.7 ps
+     - -36.2 ps
+     - 11,227
+     - 10.5%
    * - Route, repaired on global routes
-     - +24.7 ps
-     - +6.2 ps
-     - 12,404
-     - 10.8%
+     - +32.0 ps
+     - +7.4 ps
+     - 12,228
+     - 10.6%
    * - Routed, extracted
-     - -59.1 ps
-     - -14.9 ps
+     - -71.2 ps
+     - -36.6 ps
      -
      -
    * - ECO, after balance and repair
-     - +3.3 ps
-     - +7.1 ps
-     - 12,559
-     - 10.4%
+     - +4.0 ps
+     - +7.7 ps
+     - 12,476
+     - 10.2%
    * - Final, extracted
-     - +1.4 ps
-     - +7.1 ps
-     - 12,559
-     - 10.4%
+     - +4.0 ps
+     - +7.7 ps
+     - 12,476
+     - 10.2%
 
-The top's own cells take 1,444 um2, 7.2% of its rows; the rest of the core is
-the partitions. Extraction read setup 84 ps worse than the global routes in
+The top's own cells take 1,431 um2, 7.1% of its rows; the rest of the core is
+the partitions. Extraction read setup 103 ps worse than the global routes in
 this build, the reverse of the partition, because the paths that
 cross the partition row run on single long M7 wires.
 
@@ -164,6 +167,8 @@ Weaknesses seen
   wire of about 270 um with no place for a repeater, and its far end has edges
   of about 190 ps (the tree builder warns of it). No register pin sees that
   slew, since a buffer in the south band takes it up.
-- The tx outputs meet their budget by 1 to 2 ps after the hold cells that
-  their FF hold needed; flat timing misses them by 17.2 ps (signoff/pending).
-- The A1 busy gate misses setup by 113.2 ps in its trial (signoff/pending).
+- The tx outputs meet their budget by a few picoseconds after the hold cells
+  that their FF hold needed; an earlier build missed them by 17.2 ps in flat
+  timing, and the final one meets them with 2.9 ps.
+- The partitions' leaves arrive 25 ps after the top's registers at SS.
+- The A1 busy gate misses setup by 100.0 ps in its trial (signoff/pending).
