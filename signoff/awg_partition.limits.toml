@@ -35,3 +35,8 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 8.0 }
 [[goal]]
 figure = "bench_channel_rate_msps"
 min = 88.1
+
+# outline at RTL freeze: 105.786 x 266.220 um die, 1:2.52 at 62% utilization with the macro halos
+[[goal]]
+figure = "die_area_um2"
+max = 28170

@@ -67,3 +67,9 @@ max = 46
 [[goal]]
 figure = "bench_trigger_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: eight partitions of 105.786 x 266.220 um in one row, channels of at most
+# 10 um and the bands of the frozen floorplan (927.4 x 293.22 um; 888.138 um wide with 4.4 um channels)
+[[goal]]
+figure = "die_area_um2"
+max = 272000
