@@ -28,8 +28,9 @@ stitch_top_chains
 # Buffer the ports
 # Every port that switches gets its own buffer, which the sign-off check asks for. This waits
 # for the chains, because the top's own scan ports have no load before them. The buffers are
-# placed at their ports.
-buffer_ports
+# placed at their ports. They are LVT, because the smallest buffer that the repair would choose
+# is SLVT, and the 464 port buffers alone took the top's SLVT share over 25%.
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 
 # Repair slew, load and fan-out
 # scan_en, the reset registers and the distribution fan-out to eight partitions get their

@@ -16,9 +16,10 @@ TOP_COMMON := flow/common/platform.tcl $(TOP_FLOW)/config.tcl $(TOP_FLOW)/views.
 TOP_ENV := DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) FUNC_SDC=$(TOP_FUNC_SDC) PARTITION_VIEWS=$(TOP_VIEWS)
 
 # Partition views
-# They come from the partition's latest stage database, so the top can start before the
-# partition is routed. On a clean tree that is the placed database that the partition rules make.
-TOP_PARTITION_DB := $(or $(lastword $(sort $(wildcard build/awg_partition/[0-9]_*.odb))),build/awg_partition/4_place.odb)
+# They come from the partition's final database. A top balanced to the views of an earlier
+# stage is balanced to the wrong latency, and on a clean tree one make call would take the
+# placed database's views, whose clock is still ideal.
+TOP_PARTITION_DB := build/awg_partition/7_final.odb
 TOP_PARTITION_STAGE := $(basename $(notdir $(TOP_PARTITION_DB)))
 TOP_VIEWS_ENV := DESIGN=awg_partition RESULTS_DIR=build/awg_partition FUNC_SDC=constraints/awg_partition.func.sdc \
                  VIEWS_STAGE=$(TOP_PARTITION_STAGE) VIEWS_DIR=$(TOP_VIEWS) \
