@@ -30,7 +30,7 @@ proc check_flavours {label} {
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match FILLER* $master]} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![regexp {^(FILLER|TAPCELL)} $master]} {
       incr flavours($flavour)
       incr cells
     }

@@ -5,7 +5,8 @@ source flow/top/config.tcl
 source flow/top/views.tcl
 source flow/top/scenes.tcl
 source flow/common/clock.tcl
-source flow/top/clock_balance.tcl
+source flow/top/clock_arrival.tcl
+source flow/top/clock_structure.tcl
 
 open_top_scenes 4_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,24 +19,107 @@ file mkdir $report_dir
 # has 19 ohm/um.
 set_wire_rc -clock -layer M5
 
-# Build the trees of clk and axi_clk
-# The partitions are sinks of the clk tree, and the tree builder counts their own latency from
-# their views into the balance. The buffers are LVT, which is free under the SLVT cap.
+# Open the channels
+# Placement kept the bands' logic out of them, and from here on they take the clock branches and
+# repeaters.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Repeat the nets that cross the partition row
+# A net with cells in both bands would run over a partition on one M7 wire of about 270 um, with
+# no place for a repeater. Two repeaters in the nearest channel, at a third and two thirds of
+# the row's height, take the far band's pins.
+set partition_box [[lindex [sorted_partitions] 0] getBBox]
+set row_low [microns_of [$partition_box yMin]]
+set row_high [microns_of [$partition_box yMax]]
+set row_middle [expr {($row_low + $row_high) / 2}]
+set centres [channel_centres]
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set north [expr {[microns_of $driver_y] > $row_middle}]
+  set far {}
+  set far_x 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if {([microns_of $y] > $row_middle) != $north} {
+      lappend far $iterm
+      set far_x [expr {$far_x + [microns_of $x]}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set x [expr {([microns_of $driver_x] + $far_x / [llength $far]) / 2}]
+  set channel [lindex $centres 0]
+  foreach centre $centres {
+    if {abs($centre - $x) < abs($channel - $x)} {
+      set channel $centre
+    }
+  }
+  set heights [list [expr {$row_low + 2 * ($row_high - $row_low) / 3}] [expr {$row_low + ($row_high - $row_low) / 3}]]
+  if {!$north} {
+    set heights [lreverse $heights]
+  }
+  set source $net
+  foreach y $heights stop {0 1} {
+    set repeater [clock_buffer cross_${crossing}_$stop BUFx4_ASAP7_75t_L $channel $y]
+    feed $repeater $source
+    set source [odb::dbNet_create $block cross_net_${crossing}_$stop]
+    [$repeater findITerm Y] connect $source
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  incr crossing
+}
+puts "cts: $crossing nets across the partition row repeated in the channels"
+
+# Build the clock structures
+# The delay lines start at their derived lengths (see the specification, Clock distribution)
+# and are calibrated on global routes below.
+build_clock_structure 11 7
+build_axi_structure 17
+
+# Build the group trees
+# The tree builder fans each group net out to its registers, and leaves the trunk, taps,
+# branches and delay lines as they are.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 source tools/cts_options.tcl
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers {*}$tree_builder_options
+clock_tree_synthesis -clk_nets [group_nets] -buf_list $tree_buffers {*}$tree_builder_options
+detailed_placement
+global_connect
 
 # Time the trees on global routes
 # The port budgets count from the registers' mean arrival once the trees stand, so the
-# constraints are read again. Nets between the bands cross the partitions on M7 alone, and the
-# clock trunks to the partitions are long, so the placement's estimate reads the clk registers
-# about 90 ps early against the global routes. Balance and repairs therefore read the global
-# routes, which are routed again after every change of a net.
+# constraints are read again. Balance and repairs read the global routes, which are routed
+# again after every change of a net.
 set ::clock_tree_built 1
 read_modes
 global_route -congestion_report_file $report_dir/5_cts_congestion.rpt
 estimate_parasitics -global_routing
 report_balance "cts: built"
+report_groups "cts: built"
 global_route -start_incremental
 proc refresh_routes {} {
   global_route -end_incremental
@@ -43,22 +127,16 @@ proc refresh_routes {} {
   estimate_parasitics -global_routing
 }
 
-# Balance the trees on the global routes
-# The tree builder balanced the registers against the partitions' leaves on the placement's
-# estimate. On global routes the branch that crosses the partition row to the output stage's
-# registers in the south band arrives about 115 ps before the rest. Every branch is brought to
-# the mean leaf arrival of all sinks of clk, partitions included. axi_clk enters aligned with
-# clk and is timed with it, so its registers must be clocked with those of clk. The clk registers
-# wait for the partitions' own trees, about 330 ps at SS behind their pins, while the small AXI
-# tree is done in about 100 ps, so a chain of buffers ahead of the AXI tree's root makes up the
-# difference.
+# Calibrate the delay lines on the global routes
 set ::refresh_command refresh_routes
-balance_trees "cts: balance" 4
+calibrate_groups "cts: calibrate" 4 1
+report_groups "cts: calibrated"
 
 # Bring the port registers to the mean of their clock
 # The sign-off check holds every register on a port path to within 5% of the period (35 ps) of
-# the mean arrival, and the specification asks 30 ps. Each leaf buffer whose port registers lie
-# over 10 ps from the mean is fed one level up or sized again, whichever brings them nearest.
+# the mean arrival, and the specification asks 30 ps. Each leaf buffer of the group trees whose
+# port registers lie over 10 ps from the mean is sized again. It keeps its feed, so that no
+# group driver is left without loads.
 set port_registers [collect_port_registers]
 proc port_register_pins {leaf} {
   global port_registers
@@ -76,11 +154,11 @@ foreach {port clock} {clk clk s_axi_aclk axi_clk} {
   set mean_arrival [mean_clock_arrival $clock func_ss]
   foreach leaf [leaf_buffers [[$block findBTerm $port] getNet]] {
     set pins [port_register_pins $leaf]
-    if {![llength $pins] || abs([mean_rise_arrival $pins $clock] - $mean_arrival) <= 10} {
+    if {![string match clkbuf* [$leaf getName]] || ![llength $pins] || abs([mean_rise_arrival $pins $clock] - $mean_arrival) <= 10} {
       continue
     }
     set before [expr {[mean_rise_arrival $pins $clock] - $mean_arrival}]
-    lassign [tune_clock_buffer $leaf $pins [clock_feeds $leaf] $mean_arrival $clock refresh_routes] feed size offset
+    lassign [tune_clock_buffer $leaf $pins [list [[$leaf findITerm A] getNet]] $mean_arrival $clock refresh_routes] feed size offset
     puts [format "cts: %s with %d port registers, %+.1f ps, fed from %s as %s, %+.1f ps" \
       [$leaf getName] [llength $pins] $before $feed $size $offset]
     incr tuned
@@ -92,8 +170,8 @@ puts "cts: [dict size $port_registers] port registers, $tuned leaf buffers tuned
 detailed_placement
 global_connect
 refresh_routes
-report_balance "cts: balanced"
-report_port_spread "cts: balanced"
+report_balance "cts: tuned"
+report_port_spread "cts: tuned"
 report_scenes "cts: before repair"
 
 # Repair on the global routes
@@ -102,7 +180,7 @@ report_scenes "cts: before repair"
 set setup_margin 10
 set hold_margin 10
 repair_design_all
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

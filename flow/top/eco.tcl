@@ -5,7 +5,8 @@ source flow/top/config.tcl
 source flow/top/views.tcl
 source flow/top/scenes.tcl
 source flow/common/clock.tcl
-source flow/top/clock_balance.tcl
+source flow/top/clock_arrival.tcl
+source flow/top/clock_structure.tcl
 
 open_top_scenes 6_2_route
 set ::clock_tree_built 1
@@ -43,7 +44,7 @@ proc snapshot_cells {} {
 }
 
 # Destroy the wires of every net on a new, resized or moved cell, and of the clock nets that the
-# balance changed
+# calibration changed
 proc destroy_touched_wires {} {
   global before
   set block [ord::get_db_block]
@@ -93,21 +94,23 @@ proc reroute_and_extract {} {
   snapshot_cells
 }
 
-# Balance the trees on the extracted wires
-# The clock tree stage balanced them on global routes, which read the clk registers up to 130 ps
-# late against extraction, while the AXI tree, which is mostly cells, moved by 20 ps. The same
-# balance runs again here until no branch lies outside its tolerance, a detailed
-# route and an extraction after each round.
+# Calibrate the delay lines on the extracted wires
+# The clock tree stage calibrated them on global routes. The same calibration runs again here
+# until every group lies within its tolerance, with a detailed route and an extraction after
+# each round.
 set ::refresh_command reroute_and_extract
 set port_registers [collect_port_registers]
+find_clock_structure
 report_balance "eco: routed"
+report_groups "eco: routed"
 report_port_spread "eco: routed"
 global_route -start_incremental
 snapshot_cells
-balance_trees "eco: balance" 4
-report_balance "eco: balanced"
-report_port_spread "eco: balanced"
-report_scenes "eco: balanced"
+calibrate_groups "eco: calibrate" 4
+report_groups "eco: calibrated"
+report_balance "eco: calibrated"
+report_port_spread "eco: calibrated"
+report_scenes "eco: calibrated"
 
 # Count what the ECO must mend
 # Hold must keep 2 ps, which the sign-off extraction may take from the flow's.
@@ -135,7 +138,7 @@ proc eco_misses {hold_target} {
 set misses [eco_misses $hold_target]
 if {![llength $misses]} {
   global_route -end_incremental
-  puts "eco: no timing to mend after the balance"
+  puts "eco: no timing to mend after the calibration"
   exit
 }
 puts "eco: mending [join $misses {, }]"
@@ -143,7 +146,7 @@ puts "eco: mending [join $misses {, }]"
 # Repair on the extracted wires
 # Setup keeps 5 ps, because routing the mended nets again moved setup by a picosecond or two.
 repair_design_all
-repair_timing -setup -setup_margin 5
+repair_setup 5 -few_cells
 repair_timing -hold -hold_margin $hold_target
 detailed_placement
 global_connect

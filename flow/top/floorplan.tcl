@@ -177,10 +177,34 @@ if {$off_track > 0} {
 }
 
 # Cut the rows round the partitions and place the taps
-# Row pieces in the channels are narrower than 10 um and are dropped, so the top's cells stay in
-# the two bands. A tap every 25 um keeps every cell inside the 30 um that the kit allows.
+# The channels keep their rows, 0.54 um clear of the partitions on either side, for the clock
+# branches to the south band and the repeaters of the nets that cross the partition row. Each
+# row piece there ends in a tap on both sides. A tap every 25 um keeps every cell inside the
+# 30 um that the kit allows.
+set channel_halo 0.54
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $channel -halo_width_y $row_halo -row_min_width 10
+  -halo_width_x $channel_halo -halo_width_y $row_halo -row_min_width 2
+
+# Keep the logic out of the channels
+# Placement would spread the bands' logic into the channel rows beside the partitions' pins. A
+# blockage over each channel holds them free until the clock stage, which removes it. It leaves
+# the taps at the ends of the channel rows out, because legalization rejects a fixed cell under
+# a blockage, and the placer takes a soft one for free room.
+set tap_width [microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+set row_low [expr {$core_space + $row_y - $row_halo}]
+set row_high [expr {$core_space + $row_y + $partition_h + $row_halo}]
+set channel_edges [list $core_space]
+foreach inst $partitions {
+  lappend channel_edges [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]
+}
+lappend channel_edges [expr {$core_space + $core_w}]
+foreach {west east} $channel_edges {
+  set west [expr {$west + ($west == $core_space ? 0 : $channel_halo) + $tap_width}]
+  set east [expr {$east - ($east == $core_space + $core_w ? 0 : $channel_halo) - $tap_width}]
+  odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu $row_low] \
+    [ord::microns_to_dbu $east] [ord::microns_to_dbu $row_high]
+}
+puts "floorplan: [expr {[llength $channel_edges] / 2}] channels held free of logic"
 
 # Place each stream's pins under its own partition
 # tx bit k of stream p leaves straight below the matching smp pin of u_partition_p, on the same
@@ -240,7 +264,7 @@ foreach inst $partitions {
 set middle_groups {
   {s_axi_awvalid s_axi_awready s_axi_awaddr[*] s_axi_w* s_axi_b*}
   {s_axi_arvalid s_axi_arready s_axi_araddr[*] s_axi_r*}
-  {s_axi_aclk s_axi_aresetn clk rst_n}
+  {s_axi_aresetn rst_n}
   {trig_strobe trig_set[*]}
   {scan_en scan_in[80] scan_out[80] scan_in[81] scan_out[81] scan_in[82] scan_out[82]}
 }
@@ -255,6 +279,14 @@ foreach group $middle_groups count $counts {
   set_io_pin_constraint -pin_names $names -group -order
   set start $end
 }
+
+# Place the clock pins above the middle of the clock trunk
+# The trunk's first node stands midway between the clock pins of the outer partitions, and the
+# pins right above it spare the trunk a buffer and its wire.
+set trunk_x [expr {([lindex [pin_center [[lindex $partitions 0] findITerm clk]] 0] \
+                    + [lindex [pin_center [[lindex $partitions end] findITerm clk]] 0]) / 2}]
+place_pin -pin_name clk -layer M5 -location [list $trunk_x $die_h] -force_to_die_boundary
+place_pin -pin_name s_axi_aclk -layer M5 -location [list [expr {$trunk_x + 2.0}] $die_h] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # Swap the flops for scan flops
@@ -265,9 +297,11 @@ swap_scan_flops
 # The partition's budgets give the top about 330 ps from its registers to a partition input and
 # 300 ps from a partition output, so the distribution's last stage and the first return stage
 # of copy p stay in the lowest 12 rows of the north band above it, and the output stage of
-# stream p in the south band below it. The rest of the north band stays open to the AXI slave
-# and registers, which other cells may not enter a region. The registers are found from the
-# partition's pins through buffers, inverters and the AND gates of synchronous resets.
+# stream p in the south band below it. The registers are found from the partition's pins
+# through buffers, inverters and the AND gates of synchronous resets, and those gates join the
+# registers, because a reset gate left free was placed in the north band, so that the path from
+# a sample pin to its output register crossed the partition row twice. The rest of the north
+# band stays open to the AXI slave and registers, which other cells may not enter a region.
 proc port_registers {iterm} {
   set found {}
   set pending [list [list [$iterm getNet] [$iterm isInputSignal]]]
@@ -289,6 +323,7 @@ proc port_registers {iterm} {
       if {[string match SDFH* $master]} {
         lappend found $inst
       } elseif {[regexp {^(INV|BUF)} $master] || (!$towards_driver && [string match AND2* $master])} {
+        lappend found $inst
         set through [expr {$towards_driver ? [$inst findITerm A] : [$inst findITerm Y]}]
         lappend pending [list [$through getNet] $towards_driver]
       }

@@ -18,6 +18,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # gcell edges there stayed over capacity after global routing.
 set density 0.50
 
+# Take the channel rows out for placement
+# The global placer spreads cells over the partitions wherever rows stand beside them, and
+# legalization then pulls them into the channels, far from their nets. The channel rows are put
+# back once the stage is placed, for the clock branches and repeaters of the clock stage.
+set block [ord::get_db_block]
+set channel_rows {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] getDX] < [ord::microns_to_dbu 10]} {
+    lappend channel_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+
 # Place the cells for timing and wire length
 global_placement -timing_driven -density $density
 
@@ -70,6 +84,13 @@ estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup
 detailed_placement
+
+# Put the channel rows back
+foreach entry $channel_rows {
+  lassign $entry name site x y orient direction count spacing
+  odb::dbRow_create $block $name $site $x $y $orient $direction $count $spacing
+}
+puts "place: [llength $channel_rows] channel rows put back"
 check_placement -verbose
 
 # Join the supply pins of the repair buffers

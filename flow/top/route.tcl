@@ -37,13 +37,15 @@ report_scenes "route: global"
 puts "route: [report_entries $congestion_report] gcell edges over capacity before repair"
 
 # Repair on the global routes
-# Setup is repaired to zero. Hold keeps 5 ps, half the clock tree stage's margin: the stage's
+# Setup is repaired to zero, a few cells at a time: the misses are a few picoseconds at a few
+# ends, and a repair that sized all cells together swapped about 900 of them to SLVT, which took
+# the share over 25%. Hold keeps 5 ps, half the clock tree stage's margin: the stage's
 # own global routes move hold by up to 20 ps either way, and a margin of 10 ps there added
 # another 1,900 hold buffers for 113 failing ends.
 set hold_margin 5
 global_route -start_incremental
 repair_design_all
-repair_timing -setup -setup_margin 0
+repair_setup 0 -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -21,18 +21,31 @@ proc open_top_scenes {stage} {
   set_mode func
   source $platform_dir/setRC.tcl
   bar_cells
+  bar_slvt_buffers
   free_delay_cells
   hold_top_spares
 }
 
-# Free the hold buffers for repair
-# The top's trees run over 650 ps at SS, so every path between a partition and the top, between
-# the two clocks and from an input port carries tens of picoseconds of derate on branches that
-# it does not share. The partitions' registered outputs reach the output stage's registers with
-# little more than that, and hold repair with plain buffers took over 3,000 of them. The HB cells
-# hold more delay in one cell.
+# Keep the slew and hold buffers out of SLVT
+# From the clock tree on, repair chose SLVT for most of its slew and hold buffers, which took the
+# top's SLVT share over 25% of its cells. Setup repair may still use SLVT buffers.
+proc bar_slvt_buffers {} {
+  set_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+}
+
+proc repair_setup {margin args} {
+  unset_dont_use {BUF*_ASAP7_75t_SL}
+  repair_timing -setup -setup_margin $margin {*}$args
+  set_dont_use {BUF*_ASAP7_75t_SL}
+}
+
+# Free the larger hold buffers for repair
+# Every path between the two clocks, which share no branch, and from an input port, whose budget
+# counts from the mean arrival, carries tens of picoseconds of derate at FF on clock paths of
+# about 500 ps at SS. With all four HB cells free, repair met those with about 1,300 HB1 cells of
+# some 15 ps each. The two larger ones hold more delay in one cell.
 proc free_delay_cells {} {
-  unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+  unset_dont_use {HB3xp67_ASAP7* HB4xp67_ASAP7*}
 }
 
 # Keep the spares and the trigger register's hook as they are

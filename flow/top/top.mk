@@ -93,7 +93,7 @@ top-finish: $(TOP_DIR)/7_final.odb
 top-gds: $(TOP_DIR)/7_final.gds
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_BACKEND_VIEWS) \
-                      $(call content,$(TOP_DIR)/stamps/cts,$(TOP_FLOW)/cts.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_balance.tcl tools/cts_options.tcl \
+                      $(call content,$(TOP_DIR)/stamps/cts,$(TOP_FLOW)/cts.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl tools/cts_options.tcl \
                       $(TOP_BACKEND_TCL))
 	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_DIR)/5_cts.log
 
@@ -103,7 +103,7 @@ $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/5_cts.odb $(call content,$(TOP_DIR)/stamps/
 	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
 
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_2_route.odb \
-                        $(call content,$(TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_balance.tcl \
+                        $(call content,$(TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl \
                         $(TOP_BACKEND_TCL))
 	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/6_3_eco.log
 
