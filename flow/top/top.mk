@@ -66,8 +66,12 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/4_place.odb $(call content,$(TOP_DIR)/stamps/d
 	STAGE=4_place DEF_FILE=$@ $(TOP_ENV) $(PNR_TOP) flow/common/write_def.tcl 2>&1 | tee $(TOP_DIR)/placed_def.log
 
 # Hold the placed top to the floorplan and scan targets
+# The check must also reject the placed DEF with one logic cell moved into a channel.
 top-check: $(TOP_DIR)/placed.def $(TOP_VIEWS)/awg_partition.lef
 	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/placed.def \
+	  --partition-lef $(TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
+	python3 scripts/misplace_cell.py $(TOP_DIR)/placed.def $(TOP_DIR)/placed_misplaced.def
+	! python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/placed_misplaced.def \
 	  --partition-lef $(TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
 
 # Constraints and taps on the placed DEF (the sign-off configuration is signoff/awg_top.toml)
