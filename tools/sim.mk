@@ -22,3 +22,13 @@ scan-sim-%:
 
 xcheck-%:
 	$(SIM_CHECK) --check xcheck --level $* $(SIM_$*) $(SIM_NETLIST_OPTIONS)
+
+# Testbench run in the simulator
+# BENCH is a variant that tb/bench_config.py wrote, for example
+# make bench-sim BENCH=build/tb_work/config/top_a1 BENCH_TOP=awg_top_tb BENCH_ARGS="+test=gate +revision=A1"
+BENCH_MODELS = $(addprefix -v ,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)))
+
+.PHONY: bench-sim
+bench-sim:
+	poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -nospecify $(BENCH_MODELS) -f $(BENCH).f \
+	  --top $(BENCH_TOP) $(BENCH_ARGS)
