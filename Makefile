@@ -131,6 +131,9 @@ clean-partition:
 	rm -rf $(PARTITION_DIR)
 
 include flow/top/top.mk
+include eco/eco.mk
+include tb/bench.mk
+include scripts/checks.mk
 
 # Scan shift and four-state checks of each level's latest stage
 .PHONY: partition-scan-sim top-scan-sim partition-xcheck top-xcheck

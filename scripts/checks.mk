@@ -1,0 +1,52 @@
+# Own checks of the layout and clocks
+
+.PHONY: spare-coverage spare-coverage-bad clock-levels clock-levels-bad
+CHECKS_DIR ?= build/checks
+
+# Spare gates by 30 um square
+# Each level's final layout is counted in the terms of the partition's floorplan check. The bad
+# case runs first, so that it is seen whatever the levels give, and it must be rejected for its
+# bare squares, not for some other fault.
+SPARE_PARTITION_LAYOUT ?= $(PARTITION_DIR)/7_final.odb
+SPARE_TOP_LAYOUT ?= $(TOP_DIR)/7_final.odb
+
+spare-coverage: spare-coverage-bad $(SPARE_PARTITION_LAYOUT) $(SPARE_TOP_LAYOUT)
+	DESIGN=$(PARTITION) RESULTS_DIR=$(CHECKS_DIR) LAYOUT=$(SPARE_PARTITION_LAYOUT) \
+	  RESULTS_FILE=$(CHECKS_DIR)/spares_$(PARTITION).txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spares_$(PARTITION).log
+	DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) LAYOUT=$(SPARE_TOP_LAYOUT) LEFS=$(TOP_VIEWS)/$(PARTITION).lef \
+	  RESULTS_FILE=$(CHECKS_DIR)/spares_$(TOP).txt $(PNR_TOP) scripts/spare_coverage.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spares_$(TOP).log
+
+spare-coverage-bad:
+	@mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/spares_bad.txt
+	! DESIGN=spare_bare RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_bare.def \
+	  RESULTS_FILE=$(CHECKS_DIR)/spares_bad.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spares_bad.log
+	grep -q "^bare_squares [1-9]" $(CHECKS_DIR)/spares_bad.txt
+
+# Clock arrival across both levels
+# Both final netlists are linked with their extracted wires as for flat timing, a session for
+# each corner, and the figures are held to the specification's limits. The bad cases hold a skew
+# and a port register beyond their limits, and a corner cut off before its end.
+CLOCK_LEVELS_TCL := scripts/clock_levels.tcl flow/common/scenes.tcl $(COMMON_TCL) $(TOP_FUNC_SDC)
+CLOCK_LEVELS_ENV = DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) PARTITION=$(PARTITION) FUNC_SDC=$(TOP_FUNC_SDC) \
+                   TOP_NETLIST=$(TOP_HANDOFF)/$(TOP).v PARTITION_NETLIST=$(TOP_VIEWS)/$(PARTITION).v
+
+clock-levels: clock-levels-bad $(CHECKS_DIR)/clock_levels_ss.txt $(CHECKS_DIR)/clock_levels_ff.txt
+	python3 scripts/check_clock_levels.py $(filter %.txt,$^) | tee $(CHECKS_DIR)/clock_levels.log
+
+clock-levels-bad:
+	@mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_clock_levels.py tests/cases/clock_levels_bad.txt | tee $(CHECKS_DIR)/clock_levels_bad.log
+	grep -q "FAIL  clk ss skew" $(CHECKS_DIR)/clock_levels_bad.log
+	grep -q "FAIL  clk ff port registers" $(CHECKS_DIR)/clock_levels_bad.log
+	! python3 scripts/check_clock_levels.py tests/cases/clock_levels_cut.txt | tee $(CHECKS_DIR)/clock_levels_cut.log
+	grep -q "has no end line" $(CHECKS_DIR)/clock_levels_cut.log
+
+$(CHECKS_DIR)/clock_levels_%.txt: $(TOP_HANDOFF)/$(TOP)_%.lib $(TOP_VIEWS)/$(PARTITION)_%.lib \
+                                  $(call content,$(CHECKS_DIR)/stamps/clock_levels,$(CLOCK_LEVELS_TCL))
+	@mkdir -p $(CHECKS_DIR)
+	CORNER=$* TOP_SPEF=$(TOP_HANDOFF)/$(TOP)_$*.spef PARTITION_SPEF=$(TOP_VIEWS)/$(PARTITION)_$*.spef RESULTS_FILE=$@ \
+	  $(CLOCK_LEVELS_ENV) $(PNR_TOP) scripts/clock_levels.tcl 2>&1 | tee $(CHECKS_DIR)/clock_levels_$*.log
