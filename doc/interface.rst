@@ -546,9 +546,34 @@ Outside a firing every ``tx_*`` pin is 0. ``STATUS.playing`` is 1 from edge
 ``T + 1`` until edge ``T + 45 + 16L``, which clears it, and ``FIRE_COUNT``
 increments at ``T + 1``.
 
-In revision A0 every trigger is accepted. In revision A1 a trigger is accepted
-only when ``playing`` is 0 in the cycle after edge ``T``. An ignored trigger
-changes nothing that you can see.
+In revision A0 every trigger is accepted. In revision A1 a trigger sampled at
+edge ``T'`` is accepted only when ``playing`` is 0 in the cycle before ``T'``
+and the trigger input register did not take a trigger at ``T' - 1``. Outside a
+reset the register takes only the triggers that are accepted. An ignored
+trigger changes nothing that you can see. The table gives the boundary after a
+trigger accepted at ``T`` with length ``L``.
+
+.. list-table:: Triggers after a trigger accepted at T
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Trigger sampled at
+     - A0
+     - A1
+   * - ``T + 1``
+     - Accepted, restarts the firing with a one-sample frame
+     - Ignored, because the register holds the trigger of ``T``
+   * - ``T + 2`` to ``T + 44 + 16L``
+     - Accepted, restarts the firing
+     - Ignored, because ``playing`` is 1
+   * - ``T + 45 + 16L``, the edge that clears ``playing``
+     - Accepted, the firing from ``T`` has ended
+     - Ignored, because ``playing`` is still 1 in the cycle before
+   * - ``T + 46 + 16L`` and later
+     - Accepted
+     - Accepted
+
+In A1 a strobe held high therefore fires every ``16L + 46`` cycles.
 
 Restart in A0
 -------------
@@ -618,10 +643,11 @@ Where requests meet
      - The write goes first.
    * - Triggers in consecutive cycles
      - A0 restarts at the second one (one-sample frame). A1 ignores the
-       second.
-   * - Trigger around the end of a firing in A1
-     - A trigger sampled at ``T + 44 + 16L`` or earlier is ignored. One
-       sampled at ``T + 45 + 16L`` is accepted.
+       second and every later one up to ``T + 45 + 16L``.
+   * - Trigger around the end of a firing
+     - A0 accepts a trigger sampled at ``T + 45 + 16L`` or ``T + 46 + 16L``.
+       A1 ignores one sampled at ``T + 45 + 16L``, the edge that clears
+       ``playing``, or earlier, and accepts one sampled at ``T + 46 + 16L``.
    * - Core reset in mid-transfer
      - SLVERR for every accepted access not yet answered. A write leaves its
        32 bits old or new and the rest of the SRAM word unchanged. ``RDATA``
@@ -637,7 +663,11 @@ Where requests meet
      - Not accepted: every AXI ready is low.
    * - Trigger while the core reset is asserted
      - Ignored. A trigger sampled at the first edge that samples ``rst_n``
-       high is accepted with the normal latency.
+       high (``R``) is accepted with the normal latency. In A1 the trigger
+       register has no reset and goes on taking a trigger at every edge
+       after one at which it took none, so a trigger at ``R`` is ignored
+       when the register took one at ``R - 1``. A strobe held high across
+       ``R`` is then accepted at ``R + 1``.
 
 Known limitation of A0
 ----------------------

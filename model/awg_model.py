@@ -386,28 +386,41 @@ class Trigger:
     fire_last: int                 # FIRE_LAST before the decision edge
 
 
-def accept_triggers(triggers: list[Trigger], revision: str = "A0") -> list[Trigger]:
-    """Triggers that issue a fire command; A1 drops those that see busy."""
+def accept_triggers(triggers: list[Trigger], revision: str = "A0", resets: list[Reset] = ()) -> list[Trigger]:
+    """Triggers that issue a fire command.
+
+    A0 accepts every trigger. In A1 the trigger register takes a trigger only when busy and the
+    register itself were both low after the edge before, so a trigger at T+1 to T+45+16L of an
+    accepted one at T is ignored and T+46+16L is the first that fires again. In both revisions a
+    trigger whose decision edge falls in a reset (given as for the sequencer, rst_n at the pin)
+    is ignored, and the reset clears busy but not the trigger register.
+    """
+    def in_reset(edge):
+        return any(edge in reset.register_edges() for reset in resets)
+
     accepted = []
-    busy_until = None              # busy is high after edges set..clear-1
-    busy_from = None
+    taken = None                   # last edge at which the trigger register took a trigger
     for trigger in sorted(triggers, key=lambda t: t.edge):
-        busy = busy_from is not None and busy_from <= trigger.edge < busy_until
-        if revision == "A1" and busy:
+        if revision == "A1":
+            if taken == trigger.edge - 1 or busy_after_edge(accepted, trigger.edge - 1, resets):
+                continue
+        taken = trigger.edge
+        if in_reset(trigger.edge + TRIGGER_TO_FIRE):
             continue
         accepted.append(trigger)
-        busy_from = trigger.edge + TRIGGER_TO_FIRE
-        busy_until = busy_clear_edge(trigger.edge, trigger.fire_last)
     return accepted
 
 
-def busy_after_edge(accepted: list[Trigger], edge: int) -> int:
+def busy_after_edge(accepted: list[Trigger], edge: int, resets: list[Reset] = ()) -> int:
     """STATUS.playing after the given edge."""
     current = None
     for trigger in accepted:
         if trigger.edge + TRIGGER_TO_FIRE <= edge:
             current = trigger
     if current is None:
+        return 0
+    decision = current.edge + TRIGGER_TO_FIRE
+    if any(decision <= reset_edge <= edge for reset in resets for reset_edge in reset.register_edges()):
         return 0
     return int(edge < busy_clear_edge(current.edge, current.fire_last))
 
@@ -546,9 +559,48 @@ def self_check() -> int:
     triggers = [Trigger(t, 0, 1) for t in (0, 1, 2, 27, 61, 62)]
     check.expect("A0 accepts every trigger", [t.edge for t in accept_triggers(triggers, "A0")],
                  [0, 1, 2, 27, 61, 62])
-    check.expect("A1 ignores while busy", [t.edge for t in accept_triggers(triggers, "A1")], [0, 61])
+    check.expect("A1 ignores while busy", [t.edge for t in accept_triggers(triggers, "A1")], [0, 62])
     accepted = accept_triggers(triggers, "A1")
-    check.expect("busy window", [busy_after_edge(accepted, e) for e in (0, 1, 60, 61, 62)], [0, 1, 1, 0, 1])
+    check.expect("busy window", [busy_after_edge(accepted, e) for e in (0, 1, 60, 61, 62, 63)],
+                 [0, 1, 1, 0, 0, 1])
+
+    print("A1 trigger boundary")
+    for last in (0, 1, 3, 4095):
+        clear = busy_clear_edge(0, last)
+        offsets = list(range(1, clear + 3))
+        ignored = [k for k in offsets
+                   if len(accept_triggers([Trigger(0, 0, last), Trigger(k, 1, last)], "A1")) == 1]
+        check.expect(f"L = {last}: T+1 to T+{clear} ignored, T+{clear + 1} accepted", ignored,
+                     list(range(1, clear + 1)))
+    held = [Trigger(t, 0, 1) for t in range(200)]
+    check.expect("A0 restarts on a held strobe", len(accept_triggers(held, "A0")), 200)
+    check.expect("A1 fires every 16L + 46 edges on a held strobe",
+                 [t.edge for t in accept_triggers(held, "A1")], [0, 62, 124, 186])
+    check.expect("A1 ignores T+1 and T+2", [t.edge for t in accept_triggers(
+                 [Trigger(t, 0, 0) for t in (5, 6, 7)], "A1")], [5])
+
+    print("triggers around a core reset")
+    reset = [Reset(100, 8)]                # A = 100, R = 108, sequencer in reset at 101 to 108
+    for revision in ("A0", "A1"):
+        check.expect(f"{revision} accepts a trigger at R", [t.edge for t in accept_triggers(
+                     [Trigger(108, 0, 0)], revision, reset)], [108])
+        check.expect(f"{revision} ignores a trigger at R-1", accept_triggers(
+                     [Trigger(107, 0, 0)], revision, reset), [])
+    pair = [Trigger(107, 0, 0), Trigger(108, 0, 0), Trigger(109, 0, 0)]
+    check.expect("A0 accepts R and R+1 after R-1", [t.edge for t in accept_triggers(pair, "A0", reset)],
+                 [108, 109])
+    check.expect("A1 ignores R after R-1 and accepts R+1",
+                 [t.edge for t in accept_triggers(pair, "A1", reset)], [109])
+    held = [Trigger(t, 0, 3) for t in range(95, 113)]
+    check.expect("A1 takes every second edge of a strobe held in reset",
+                 [t.edge for t in accept_triggers(held, "A1", reset)], [95, 108])
+    accepted = accept_triggers(held, "A1", reset)
+    check.expect("reset clears busy", [busy_after_edge(accepted, e, reset) for e in (96, 100, 101, 108, 109)],
+                 [1, 1, 0, 0, 1])
+    check.expect("A1 ignores a trigger in reset once busy is cleared", [t.edge for t in accept_triggers(
+                 [Trigger(90, 0, 3), Trigger(102, 0, 0)], "A1", reset)], [90])
+    check.expect("A1 accepts the first trigger after the reset", [t.edge for t in accept_triggers(
+                 [Trigger(90, 0, 3), Trigger(110, 0, 0)], "A1", reset)], [90, 110])
 
     print(f"self-check: {check.passed} passed, {check.failed} failed")
     return 1 if check.failed else 0

@@ -1,22 +1,35 @@
 #!/usr/bin/env python3
 # A1 trial results against the pending list
-#
-# Each trial report starts with '# A1 trial of CHANGE on STAGE' and holds the figures that
-# flow/common/a1_trial.tcl notes. A figure that misses its rule passes only with a pending row
-# a1_trial_CHANGE_FIGURE, and such a row fails once the figure is met. A report without one of
-# the figures fails.
 
 import argparse
 import re
 import sys
 
 # Figure, the pattern that reads it, and its rule
+# A figure that misses its rule passes only with a pending row a1_trial_CHANGE_FIGURE, and such a
+# row fails once the figure is met. A report without one of the figures fails.
 FIGURES = [
     ("spares", r"^spare cells used: (\d+) ", lambda value: value <= 30),
+    ("function", r"^function check: (\d+) of [1-9]\d* rows differ from ", lambda value: value == 0),
     ("router_drc", r"^router violations after the change: (\d+)$", lambda value: value == 0),
-    ("cells_moved", r"^cells added, moved or changed: (\d+)$", lambda value: value == 0),
+    ("cells_moved", r"^cells added, removed, moved or changed: (\d+)$", lambda value: value == 0),
+    ("clock_nets", r"^clock nets changed: (\d+) of [1-9]\d*$", lambda value: value == 0),
     ("setup", r"^func_ss setup slack through the changed pins: (-?[0-9.]+) ps$", lambda value: value >= 0),
     ("hold", r"^func_ff hold slack through the changed pins: (-?[0-9.]+) ps$", lambda value: value >= 0),
+]
+
+# Lines that only describe the change
+NOTES = [
+    r"^hook \S+ found, ",
+    r"^hook \S+ D net \S+ follows trig_strobe$",
+    r"^trig_strobe taken from net \S+, passing by \d+ of \d+ delay cells$",
+    r"^nearest spare \S+ at [0-9.]+ um$",
+    r"^rounding input \S+ is not 1$",
+    r"^net \S+: ([0-9.]+ um on \S.*|no wire)$",
+    r"^func_(ss|ff) (setup|hold) slack into \S+: -?[0-9.]+ ps$",
+    r"^func_(ss|ff) worst (setup|hold) slack of the whole level: -?[0-9.]+ ps$",
+    r"^A0 func_(ss|ff) (setup|hold) slack (into \S+|through the hook pins): -?[0-9.]+ ps$",
+    r"^A0 func_(ss|ff) worst (setup|hold) slack of the whole level: -?[0-9.]+ ps$",
 ]
 
 
@@ -31,8 +44,13 @@ def read_pending(path):
 
 
 def check(path, pending):
-    with open(path) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
+    print(f"a1 trial: reading {path}")
+    try:
+        with open(path) as handle:
+            lines = [line.strip() for line in handle if line.strip()]
+    except OSError as error:
+        print(f"  FAIL  {path}: {error.strerror}")
+        return 1
     if not lines:
         print(f"  FAIL  {path}: empty")
         return 1
@@ -42,6 +60,11 @@ def check(path, pending):
         return 1
     change = header.group(1)
     failures = 0
+    known = [pattern for _, pattern, _ in FIGURES] + NOTES
+    for line in lines[1:]:
+        if not any(re.match(pattern, line) for pattern in known):
+            print(f"  FAIL  {path}: unread line '{line}'")
+            failures += 1
     for name, pattern, rule in FIGURES:
         key = f"a1_trial_{change}_{name}"
         values = [float(match.group(1)) for line in lines[1:] for match in [re.match(pattern, line)] if match]

@@ -1,18 +1,14 @@
-# Trial of a revision A1 change on a routed A0 database
-# The A0 hook is found by name, the nearest spare cells that the change needs are taken, their
-# tied inputs are joined to the hook's nets, the touched nets are routed again in place, and
-# the result is timed on extracted wires. The trial is written to a database of its own and never
-# replaces the A0 layout. Every cell keeps its place: only connections and wires change.
-#
-# Settings from the environment:
-#   CHANGE       rounding (the partition, DR-1) or busy_gate (the top, DR-6)
-#   STAGE        the routed stage to start from
-#   REPORT_FILE  the trial's figures
+# A1 trial on a routed A0 database
 
 source flow/common/platform.tcl
 source flow/common/scenes.tcl
 
+# Read the settings
+# CHANGE is rounding (the partition) or busy_gate (the top). STAGE names the routed database and
+# its SPEF in RESULTS_DIR. The trial's database, SPEF and router report are written beside
+# REPORT_FILE and never replace the A0 layout.
 set change $::env(CHANGE)
+set report_file $::env(REPORT_FILE)
 set report_lines {}
 proc note {line} {
   global report_lines
@@ -36,20 +32,34 @@ set ::clock_tree_built 1
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# Note every cell's master and place, to show afterwards that none moved or changed
+# Note every cell's master and place, and every clock net's wire
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+proc clock_wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set wire [$net getWire]
+      dict set wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    }
+  }
+  return $wires
+}
+set clock_wires_before [clock_wires]
 
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Find the nearest unused spare of a master kind, such as tiehix1, in clusters that still have one
+proc microns {dbu_value} {
+  return [expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Find the nearest unused spare of a master kind, such as tiehix1
 proc nearest_spare {kind x y used} {
   set best ""
   set best_distance 1e30
@@ -68,11 +78,8 @@ proc nearest_spare {kind x y used} {
   if {$best eq ""} {
     error "a1 trial: no spare $kind left"
   }
+  note [format "nearest spare %s at %.2f um" [$best getName] [microns $best_distance]]
   return $best
-}
-
-proc microns {dbu_value} {
-  return [expr {$dbu_value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 # Free a spare gate's inputs from the cluster's tie
@@ -88,10 +95,186 @@ proc free_inputs {inst} {
   }
 }
 
+# Logic values from the cell library
+# A net's value is worked out from the library functions of the cells that drive it, as 0, 1 or
+# X. An input that is X in a function is tried at both values, so a gate whose output does not
+# depend on it still gives 0 or 1.
+proc lib_function {master pin} {
+  global lib_functions
+  if {![info exists lib_functions($master/$pin)]} {
+    set lib_pin [lindex [get_lib_pins */$master/$pin] 0]
+    if {$lib_pin eq ""} {
+      error "a1 trial: no library pin $master/$pin"
+    }
+    set lib_functions($master/$pin) [get_property $lib_pin function]
+  }
+  return $lib_functions($master/$pin)
+}
+
+proc function_names {function} {
+  return [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+}
+
+proc function_value {function values} {
+  set unknown {}
+  foreach name [function_names $function] {
+    if {[dict get $values $name] eq "X"} {
+      lappend unknown $name
+    }
+  }
+  set body [string map {* && + ||} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$row(&)}]]
+  set results {}
+  for {set pattern 0} {$pattern < (1 << [llength $unknown])} {incr pattern} {
+    array set row $values
+    set bit 0
+    foreach name $unknown {
+      set row($name) [expr {($pattern >> $bit) & 1}]
+      incr bit
+    }
+    lappend results [expr {[expr $body] ? 1 : 0}]
+  }
+  set results [lsort -unique $results]
+  return [expr {[llength $results] == 1 ? $results : "X"}]
+}
+
+# Read a flop's state and next-state function from its library file
+proc flop_model {master} {
+  global flop_models
+  if {![info exists flop_models($master)]} {
+    set library [get_property [lindex [get_lib_cells */$master] 0] library]
+    set file [get_property $library filename]
+    set handle [open $file rb]
+    if {[file extension $file] eq ".gz"} {
+      zlib push gunzip $handle
+    }
+    set text [read $handle]
+    close $handle
+    set start [string first "cell ($master)" $text]
+    set end [string first "cell (" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    if {$start < 0 || ![regexp {ff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)} $body -> state complement]
+        || ![regexp {next_state\s*:\s*"([^"]*)"} $body -> next_state]} {
+      error "a1 trial: no flop function for $master in $file"
+    }
+    set flop_models($master) [list $state $complement $next_state]
+  }
+  return $flop_models($master)
+}
+
+# Work out a net's value
+# Values already noted in net_values are taken as they stand. A register passes the value that
+# its D pin holds before the edge, down to the given number of register levels, which is the
+# state that a held input such as a reset settles to. Loops give X.
+proc net_value {net levels} {
+  global net_values
+  set name [$net getName]
+  if {[info exists net_values($name)]} {
+    return $net_values($name)
+  }
+  if {[info exists net_values($name@$levels)]} {
+    return $net_values($name@$levels)
+  }
+  set net_values($name@$levels) X
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return X
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set function [lib_function $master [[$driver getMTerm] getName]]
+  set sequential [[$inst getMaster] isSequential]
+  if {$sequential && $levels == 0} {
+    return X
+  }
+  if {$sequential} {
+    lassign [flop_model $master] state complement next_state
+    set pins [function_names $next_state]
+  } else {
+    set pins [function_names $function]
+  }
+  set inputs {}
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    set input_net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    dict set inputs $pin [expr {$input_net eq "NULL" ? "X" : [net_value $input_net [expr {$levels - $sequential}]]}]
+  }
+  if {$sequential} {
+    set held [function_value $next_state $inputs]
+    set inputs [dict create $state $held $complement [expr {$held eq "X" ? "X" : !$held}]]
+  }
+  set value [function_value $function $inputs]
+  set net_values($name@$levels) $value
+  return $value
+}
+
+# Tell whether a flop's output holds its D value or the complement in the functional mode
+proc output_polarity {inst pin} {
+  global net_values
+  set master [[$inst getMaster] getName]
+  lassign [flop_model $master] state complement next_state
+  set inputs {}
+  foreach name [function_names $next_state] {
+    set net [[$inst findITerm $name] getNet]
+    dict set inputs $name [expr {$net eq "NULL" ? "X" : [net_value $net 0]}]
+  }
+  set outputs {}
+  foreach data {0 1} {
+    dict set inputs D $data
+    set held [function_value $next_state $inputs]
+    set states [dict create $state $held $complement [expr {$held eq "X" ? "X" : !$held}]]
+    lappend outputs [function_value [lib_function $master $pin] $states]
+  }
+  switch $outputs {
+    {0 1} { return true }
+    {1 0} { return inverted }
+  }
+  error "a1 trial: [$inst getName]/$pin does not follow D in the functional mode"
+}
+
+# Find the worst slack of the paths that a list of pins selects
+proc path_slack {kind scene selection pins} {
+  set worst 1e30
+  foreach pin $pins {
+    foreach path [find_timing_paths -path_delay $kind -scenes $scene $selection $pin -group_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  if {$worst > 1e20} {
+    error "a1 trial: no $kind path $selection $pins in $scene"
+  }
+  return $worst
+}
+
+# Note the setup slack at SS and the hold slack at FF through some pins and into some ends
+proc time_pins {prefix label through_pins end_pins} {
+  foreach scene {func_ss func_ff} kind {max min} check {setup hold} {
+    set worst [path_slack $kind $scene -through $through_pins]
+    if {[llength $end_pins]} {
+      set into [path_slack $kind $scene -to $end_pins]
+      note [format "%s%s %s slack into %s: %.1f ps" $prefix $scene $check [join [lmap pin $end_pins {get_full_name $pin}] {, }] $into]
+      set worst [expr {min($worst, $into)}]
+    }
+    note [format "%s%s %s slack through the %s: %.1f ps" $prefix $scene $check $label $worst]
+    note [format "%s%s worst %s slack of the whole level: %.1f ps" $prefix $scene $check [sta::worst_slack -$kind -scene $scene]]
+  }
+}
+
+# Time A0 on the stage's own SPEF, for comparison
+# Extraction drops the router's patches from the session, so A0 is not extracted again here.
+read_spef $results_dir/$::env(STAGE).spef
+
 # Paths that the change touches are timed through these pins
 set through_pins {}
+set end_pins {}
 set touched_nets {}
 set used_spares {}
+set function_rows 0
+set function_wrong 0
 
 if {$change eq "rounding"} {
   # DR-1: the rounding input moves from the kept tie-low cell to a spare tie-high
@@ -104,8 +287,6 @@ if {$change eq "rounding"} {
   note "hook u_predistorter.u_round_tie.u_tie_low found, net [$round_net getName] with [llength $loads] loads"
   lassign [center $tie] x y
   set high [nearest_spare tiehix1 $x $y {}]
-  lassign [center $high] hx hy
-  note [format "nearest spare tie-high %s at %.2f um" [$high getName] [microns [expr {abs($hx - $x) + abs($hy - $y)}]]]
   lappend used_spares [$high getName]
   set high_net [odb::dbNet_create $block a1_round_high]
   $high setDoNotTouch 0
@@ -113,19 +294,32 @@ if {$change eq "rounding"} {
   $round_net setDoNotTouch 0
   # The tie is a constant, so the rounding stage is timed through the outputs of its loads.
   foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $high_net
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal]} {
         lappend through_pins [get_pins [[$iterm getInst] getName]/[[$output getMTerm] getName]]
       }
     }
   }
+  time_pins "A0 " "hook pins" $through_pins {}
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $high_net
+  }
   lappend touched_nets $round_net $high_net
+
+  # Check that every rounding input is now 1
+  foreach iterm $loads {
+    array unset net_values
+    incr function_rows
+    if {[net_value [$iterm getNet] 0] ne "1"} {
+      incr function_wrong
+      note "rounding input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not 1"
+    }
+  }
+  set function_text "round_bit = 1"
 } else {
-  # DR-6: accept = trig_q && !busy from an inverter and a NAND2 of the cluster at the register.
-  # Both registers have only QN, so the readers of trig_q's QN net read !accept, which becomes
-  # NAND2(!QN(trig_q), QN(busy)). The scan chain's SI pin stays on QN.
+  # DR-6: the trigger register takes trig_strobe & !busy & !trig_q
+  # Synthesis names a register after its signal with a suffix for its kind.
   proc find_register {pattern} {
     set names [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
     if {[llength $names] != 1} {
@@ -135,54 +329,184 @@ if {$change eq "rounding"} {
   }
   set trigger [find_register {u_sequencer.trig_q$*}]
   set busy [find_register {u_sequencer.busy$*}]
+  set strobe_port [[$block findBTerm trig_strobe] getNet]
+  set reset_port [[$block findBTerm rst_n] getNet]
+  set scan_port [[$block findBTerm scan_en] getNet]
+
+  # Find each register's output polarity
+  # The functional mode holds scan_en low. Both registers are scan flops with QN only, so each QN
+  # is expected to carry the complement of what the register took at its D pin.
+  array unset net_values
+  set net_values([$scan_port getName]) 0
+  foreach register [list $trigger $busy] {
+    set polarity([$register getName]) [output_polarity $register QN]
+  }
+
+  # Show that trig_q's D follows the pin
+  # Buffers and hold cells lie between the port and D, and an odd number of inverters would
+  # leave the register holding the complement.
+  set strobe_net [[$trigger findITerm D] getNet]
+  set follows {}
+  foreach strobe {0 1} {
+    array unset net_values
+    set net_values([$scan_port getName]) 0
+    set net_values([$strobe_port getName]) $strobe
+    lappend follows [net_value $strobe_net 0]
+  }
+  if {$follows ne {0 1}} {
+    error "a1 trial: D of [$trigger getName] gives $follows for trig_strobe 0 and 1, not the pin"
+  }
+
+  # Show that busy's D is 0 in a held reset
+  # busy resets to 0, so a D that is 0 while rst_n is held low carries busy and not its
+  # complement. One register level is passed, that of the reset register at the pin.
+  array unset net_values
+  set net_values([$scan_port getName]) 0
+  set net_values([$reset_port getName]) 0
+  set busy_reset [net_value [[$busy findITerm D] getNet] 1]
+  if {$busy_reset ne "0"} {
+    error "a1 trial: D of [$busy getName] is $busy_reset in reset, not 0, so its polarity is unknown"
+  }
+
   set trigger_net [[$trigger findITerm QN] getNet]
   set busy_net [[$busy findITerm QN] getNet]
-  set readers {}
-  foreach iterm [$trigger_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-      lappend readers $iterm
+  foreach register [list $trigger $busy] net [list $trigger_net $busy_net] signal {trig_q busy} {
+    if {$polarity([$register getName]) ne "inverted"} {
+      error "a1 trial: QN of [$register getName] carries $signal itself, and the gates below take its complement"
+    }
+    note "hook [$register getName] found, QN net [$net getName] carries !$signal"
+  }
+  note "hook [$trigger getName] D net [$strobe_net getName] follows trig_strobe"
+  set hook_pins [list [get_pins [$trigger getName]/QN] [get_pins [$busy getName]/QN]]
+  time_pins "A0 " "hook pins" $hook_pins [list [get_pins [$trigger getName]/D]]
+
+  # Find the delay cells between the pin's own buffer and the register
+  # Hold repair puts buffers and hold cells in front of trig_q, because the pin's hold budget is
+  # 0 ps. Each is a tap for trig_strobe, listed from the register back, with the arrival at its
+  # output on the A0 path from the pin at SS and at FF.
+  set trigger_d [get_pins [$trigger getName]/D]
+  foreach scene {func_ss func_ff} kind {max min} {
+    set path [lindex [find_timing_paths -path_delay $kind -scenes $scene -from [get_ports trig_strobe] -to $trigger_d] 0]
+    foreach point [$path points] {
+      dict set arrival $scene [get_full_name [$point pin]] [sta::time_sta_ui [$point arrival]]
     }
   }
-  note "hooks [$trigger getName] (net [$trigger_net getName], [llength $readers] readers besides scan) and [$busy getName] found"
+  set taps {}
+  set net $strobe_net
+  while {true} {
+    set drivers [lsearch -inline -all -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    lappend taps [list $net [get_full_name [get_pins [$inst getName]/[[$driver getMTerm] getName]]]]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [lib_function [[$inst getMaster] getName] [[$driver getMTerm] getName]] ne "A"
+        || [[$input getNet] getBTerms] ne ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {![llength $taps]} {
+    error "a1 trial: no cell drives D of [$trigger getName]"
+  }
+
+  # Gates of the change, each as kind, output net and input pins
+  # A NAND2 of the two QN nets gives busy | trig_q, an inverter makes it the free flag, and an
+  # AND2 of that with trig_strobe is the new D. trig_strobe passes a single gate, because its
+  # path from the pin has the least room.
+  set signal_nets [dict create strobe $strobe_net busy_n $busy_net trigger_n $trigger_net]
+  set gates {
+    {nand2x1 a1_held {A busy_n B trigger_n}}
+    {invx2   a1_free {A a1_held}}
+    {and2x2  a1_take {A a1_free B strobe}}
+  }
   lassign [center $trigger] x y
-  set inverter [nearest_spare invx2 $x $y {}]
-  set nand [nearest_spare nand2x1 $x $y {}]
-  foreach inst [list $inverter $nand] {
-    lassign [center $inst] sx sy
-    note [format "nearest spare %s at %.2f um" [$inst getName] [microns [expr {abs($sx - $x) + abs($sy - $y)}]]]
+  foreach gate $gates {
+    lassign $gate kind output
+    set inst [nearest_spare $kind $x $y $used_spares]
     lappend used_spares [$inst getName]
     free_inputs $inst
+    set output_iterm [$inst findITerm Y]
+    if {[$output_iterm getNet] ne "NULL"} {
+      $output_iterm disconnect
+    }
+    set net [odb::dbNet_create $block $output]
+    $output_iterm connect $net
+    dict set signal_nets $output $net
+    dict set gate_cells $output $inst
+    lappend through_pins [get_pins [$inst getName]/Y]
   }
-  set accept [odb::dbNet_create $block a1_accept]
-  set not_accept [odb::dbNet_create $block a1_not_accept]
-  [$inverter findITerm A] connect $trigger_net
-  [$inverter findITerm Y] connect $accept
-  [$nand findITerm A] connect $accept
-  [$nand findITerm B] connect $busy_net
-  foreach iterm [list [$inverter findITerm Y] [$nand findITerm Y]] {
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-      $iterm disconnect
+  foreach gate $gates {
+    lassign $gate kind output inputs
+    set inst [dict get $gate_cells $output]
+    foreach {pin signal} $inputs {
+      [$inst findITerm $pin] connect [dict get $signal_nets $signal]
     }
   }
-  [$inverter findITerm Y] connect $accept
-  [$nand findITerm Y] connect $not_accept
-  foreach iterm $readers {
-    $iterm disconnect
-    $iterm connect $not_accept
+  set d_iterm [$trigger findITerm D]
+  $d_iterm disconnect
+  $d_iterm connect [dict get $signal_nets a1_take]
+  lappend touched_nets $strobe_net $busy_net $trigger_net {*}[lmap gate $gates {dict get $signal_nets [lindex $gate 1]}]
+
+  # The readers of both QN nets take one load more, and the register's D is the new end.
+  lappend through_pins {*}$hook_pins
+  lappend end_pins [get_pins [$trigger getName]/D]
+
+  # Choose the tap for trig_strobe
+  # The gates take the place of the last delay cells: with the gates on the D net, the tap nearest
+  # the register is taken whose estimate keeps 20 ps of setup at SS and the clock tree stage's
+  # 10 ps of hold at FF. The cells it passes by stay in place and drive nothing.
+  set setup_target 20.0
+  set hold_target 10.0
+  set gate_setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -scenes func_ss -from [get_ports trig_strobe] -to $trigger_d] 0] slack]]
+  set gate_hold [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -scenes func_ff -from [get_ports trig_strobe] -to $trigger_d] 0] slack]]
+  lassign [lindex $taps 0] tap_net last_output
+  set chosen 0
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    set output [lindex $taps $index 1]
+    set setup [expr {$gate_setup + [dict get $arrival func_ss $last_output] - [dict get $arrival func_ss $output]}]
+    set hold [expr {$gate_hold - [dict get $arrival func_ff $last_output] + [dict get $arrival func_ff $output]}]
+    puts [format "a1 trial: tap %s behind %d delay cells, estimate setup %.1f ps, hold %.1f ps" \
+      [[lindex $taps $index 0] getName] $index $setup $hold]
+    if {$setup >= $setup_target && $hold >= $hold_target} {
+      set chosen $index
+      break
+    }
   }
-  lappend through_pins [get_pins [$nand getName]/Y]
-  lappend touched_nets $trigger_net $busy_net $accept $not_accept
-  foreach inst [list $inverter $nand] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched_nets $net] < 0} {
-        lappend touched_nets $net
+  set tap_net [lindex $taps $chosen 0]
+  note "trig_strobe taken from net [$tap_net getName], passing by $chosen of [expr {[llength $taps] - 1}] delay cells"
+  if {$chosen > 0} {
+    set strobe_input [[dict get $gate_cells a1_take] findITerm B]
+    $strobe_input disconnect
+    $strobe_input connect $tap_net
+    lappend touched_nets $tap_net
+  }
+
+  # Check the built function over the three inputs
+  foreach strobe {0 1} {
+    foreach busy_value {0 1} {
+      foreach trigger_value {0 1} {
+        array unset net_values
+        set net_values([$scan_port getName]) 0
+        set net_values([$strobe_port getName]) $strobe
+        set net_values([$busy_net getName]) [expr {!$busy_value}]
+        set net_values([$trigger_net getName]) [expr {!$trigger_value}]
+        set got [net_value [$d_iterm getNet] 0]
+        set expected [expr {$strobe && !$busy_value && !$trigger_value}]
+        incr function_rows
+        if {$got ne $expected} {
+          incr function_wrong
+        }
+        puts "a1 trial: trig_strobe $strobe busy $busy_value trig_q $trigger_value gives D $got, expected $expected"
       }
     }
   }
+  set function_text "trig_strobe & !busy & !trig_q"
 }
 note "spare cells used: [llength $used_spares] ([join $used_spares {, }])"
+note "function check: $function_wrong of $function_rows rows differ from $function_text"
 
 # Route the touched nets again in place
 global_route -start_incremental
@@ -193,8 +517,7 @@ foreach net $touched_nets {
   }
 }
 global_route -end_incremental
-set report_dir [file dirname $::env(REPORT_FILE)]
-set drc_report [file rootname $::env(REPORT_FILE)]_drc.rpt
+set drc_report [file rootname $report_file]_drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -verbose 0
 set violations 0
 if {[file exists $drc_report]} {
@@ -204,19 +527,29 @@ if {[file exists $drc_report]} {
 }
 note "router violations after the change: $violations"
 
-# Show that no cell moved or changed master
+# Show that no cell was added, removed, moved or changed
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)]} {
+  if {![info exists before($name)]
+      || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     incr moved
-    continue
   }
-  if {$before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    incr moved
+  unset -nocomplain before($name)
+}
+incr moved [array size before]
+note "cells added, removed, moved or changed: $moved"
+
+# Show that the clock tree kept its wires
+set clock_changed 0
+set clock_wires_after [clock_wires]
+dict for {name length} $clock_wires_before {
+  if {![dict exists $clock_wires_after $name] || [dict get $clock_wires_after $name] != $length} {
+    incr clock_changed
   }
 }
-note "cells added, moved or changed: $moved"
+incr clock_changed [expr {[dict size $clock_wires_after] - [dict size $clock_wires_before]}]
+note "clock nets changed: $clock_changed of [dict size $clock_wires_before]"
 
 # Layers and length of each rerouted net
 foreach net $touched_nets {
@@ -236,30 +569,20 @@ foreach net $touched_nets {
   }
   note [format "net %s: %.2f um on %s" [$net getName] [microns [$wire getLength]] [join [lsort [dict keys $layers]] {, }]]
 }
-write_db [file rootname $::env(REPORT_FILE)].odb
+write_db [file rootname $report_file].odb
 
 # Time the change on extracted wires
+# Timing keeps the parasitics of the A0 SPEF until the extraction is written and read back.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(REPORT_FILE)].spef
-write_spef $spef
-read_spef $spef
-foreach scene {func_ss func_ff} {
-  set kind [expr {$scene eq "func_ss" ? "max" : "min"}]
-  set worst 1e30
-  foreach pin $through_pins {
-    foreach path [find_timing_paths -path_delay $kind -scenes $scene -through $pin -group_path_count 1] {
-      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
-    }
-  }
-  if {$worst > 1e20} {
-    error "a1 trial: no path through the changed pins in $scene"
-  }
-  note [format "%s %s slack through the changed pins: %.1f ps" $scene [expr {$kind eq "max" ? "setup" : "hold"}] $worst]
-  note [format "%s worst %s slack of the whole level: %.1f ps" $scene [expr {$kind eq "max" ? "setup" : "hold"}] \
-    [sta::worst_slack -$kind -scene $scene]]
+write_spef [file rootname $report_file].spef
+read_spef [file rootname $report_file].spef
+time_pins "" "changed pins" $through_pins $end_pins
+foreach scene {func_ss func_ff} kind {max min} {
+  set selection [expr {[llength $end_pins] ? [list -to $end_pins] : [list -through [lindex $through_pins 0]]}]
+  report_checks -path_delay $kind -scenes $scene {*}$selection -fields {slew cap fanout} -digits 1
 }
 
-set handle [open $::env(REPORT_FILE) w]
+set handle [open $report_file w]
 puts $handle "# A1 trial of $change on $::env(STAGE), written by flow/common/a1_trial.tcl"
 puts $handle [join $report_lines "\n"]
 close $handle
