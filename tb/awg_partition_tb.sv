@@ -479,6 +479,8 @@ module awg_partition_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("revision=%s", revision));
+    if (revision != "A0" && revision != "A1")
+      finish_fail($sformatf("unknown revision '%s'", revision));
     random_state = (seed == 0) ? 32'h1234_5678 : seed * 32'h9E37_79B9;
     void'(next_random());
     suffix = (revision == "A1") ? "_a1" : "";

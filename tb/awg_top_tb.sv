@@ -91,6 +91,8 @@ module awg_top_tb;
 
   // Run selection
   string  test_name = "";
+  string  revision = "A0";
+  bit     revision_a1 = 1'b0;
   int     seed = 1;
   real    period_ns = 0.709;
   longint watchdog_cycles = 200000;
@@ -155,6 +157,225 @@ module awg_top_tb;
     $display("[edge %0d] %s: %s", cycle, test_name, name);
   endfunction
 
+  // Core-side probes
+  // The sign-off keeps its bench outside the design, because it also runs it on netlists and on
+  // flattened RTL, where these names do not exist. The probes and the checks on them are
+  // therefore built only with CORE_PROBES defined.
+`ifdef CORE_PROBES
+  localparam bit CORE_PROBES_ON = 1'b1;
+  wire        probe_act = dut.u_registers.act;
+  wire        probe_rst_n = dut.u_registers.rst_n;
+  wire        probe_write = dut.u_registers.request_write;
+  wire [19:2] probe_address = dut.u_registers.request_address;
+  wire        probe_memory = dut.u_registers.load_valid;
+  wire [2:0]  probe_partition = dut.u_registers.load_partition;
+  wire        probe_register = dut.u_registers.register_window;
+  wire [7:0]  probe_partition_load = dut.partition_load_valid;
+`else
+  localparam bit CORE_PROBES_ON = 1'b0;
+  wire        probe_act = 1'b0;
+  wire        probe_rst_n = 1'b0;
+  wire        probe_write = 1'b0;
+  wire [19:2] probe_address = '0;
+  wire        probe_memory = 1'b0;
+  wire [2:0]  probe_partition = '0;
+  wire        probe_register = 1'b0;
+  wire [7:0]  probe_partition_load = '0;
+`endif
+
+  // DR-5 assertion: one core-side action per host transfer
+  // A write is a transfer from the edge that has taken both its address and its data, a read
+  // from the edge that takes its address. The core side acts on it at the edge at which the
+  // registers, out of reset, see a new request toggle. A transfer answered OKAY or DECERR must
+  // have had exactly one action, of the kind its answer names. One answered SLVERR, or dropped
+  // by an AXI reset, may have had none, because a reset can cut it off before or after the core
+  // side saw it. A write of which a core reset finds only the address or only the data taken
+  // must have none and be answered SLVERR. Every memory action must reach exactly one partition
+  // as a load request two edges later, unless a core reset clears the distribution first.
+  typedef struct {
+    bit          address_taken;
+    bit          data_taken;
+    bit          open;
+    logic [19:2] address;
+    longint      accepted;
+    int          actions;
+    bit          mapped;
+    bit          split;
+  } transfer_t;
+
+  transfer_t  dr5_write = '{default: '0};
+  transfer_t  dr5_read = '{default: '0};
+  bit         dr5_core_reset_seen = 1'b0;
+  bit         dr5_axi_reset_seen = 1'b0;
+  bit         dr5_armed = 1'b0;
+  bit         slave_in_reset = 1'b0;
+  int         dr5_transfers = 0;
+  int         dr5_actions = 0;
+  int         dr5_cut = 0;
+  int         dr5_cut_unseen = 0;
+  int         dr5_split = 0;
+  int         dr5_loads = 0;
+  logic [7:0] load_expect_s1 = '0;
+  logic [7:0] load_expect_s2 = '0;
+
+  function automatic string transfer_text(input transfer_t t, input bit write);
+    return $sformatf("%s of %h accepted at edge %0d", write ? string'("write") : string'("read"), {t.address, 2'b00},
+                     t.accepted);
+  endfunction
+
+  function automatic void dr5_act(inout transfer_t t, input bit write);
+    dr5_actions++;
+    if (!t.open) begin
+      report_error($sformatf("DR-5 assertion: core-side %s of %h with no host transfer waiting for it",
+                             write ? string'("write") : string'("read"), {probe_address, 2'b00}));
+      return;
+    end
+    t.actions++;
+    if (t.split)
+      report_error($sformatf("DR-5 assertion: core-side action for the %s, which a core reset split",
+                             transfer_text(t, write)));
+    if (t.actions > 1)
+      report_error($sformatf("DR-5 assertion: second core-side action for the %s", transfer_text(t, write)));
+    if (probe_address !== t.address)
+      report_error($sformatf("DR-5 assertion: core-side action on %h for the %s", {probe_address, 2'b00},
+                             transfer_text(t, write)));
+    t.mapped = probe_memory === 1'b1 || probe_register === 1'b1;
+  endfunction
+
+  function automatic void dr5_answer(inout transfer_t t, input bit write, input logic [1:0] resp);
+    if (!t.open)
+      return;
+    if (t.split && resp !== SLVERR)
+      report_error($sformatf("DR-5 assertion: %s, which a core reset split, answered %b", transfer_text(t, write),
+                             resp));
+    if (t.split)
+      dr5_split++;
+    if (resp === SLVERR) begin
+      dr5_cut++;
+      if (t.actions == 0)
+        dr5_cut_unseen++;
+    end else if (t.actions == 0) begin
+      report_error($sformatf("DR-5 assertion: %s answered %b with no core-side action", transfer_text(t, write),
+                             resp));
+    end else if (t.mapped != (resp === OKAY)) begin
+      report_error($sformatf("DR-5 assertion: %s answered %b, but the core side took it as %s", transfer_text(t, write),
+                             resp, t.mapped ? string'("mapped") : string'("unmapped")));
+    end
+    t = '{default: '0};
+  endfunction
+
+  function automatic void dr5_drop(inout transfer_t t);
+    if (t.open) begin
+      dr5_cut++;
+      if (t.actions == 0)
+        dr5_cut_unseen++;
+    end
+    t = '{default: '0};
+  endfunction
+
+  function automatic void dr5_axi_edge();
+    if (s_axi_bvalid === 1'b1 && s_axi_bready)
+      dr5_answer(dr5_write, 1'b1, s_axi_bresp);
+    if (s_axi_rvalid === 1'b1 && s_axi_rready)
+      dr5_answer(dr5_read, 1'b0, s_axi_rresp);
+    if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      if (dr5_write.address_taken)
+        report_error("DR-5 assertion: a second write address was taken before the write was answered");
+      dr5_write.address_taken = 1'b1;
+      dr5_write.address = s_axi_awaddr[19:2];
+    end
+    if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+      if (dr5_write.data_taken)
+        report_error("DR-5 assertion: second write data was taken before the write was answered");
+      dr5_write.data_taken = 1'b1;
+    end
+    if (dr5_write.address_taken && dr5_write.data_taken && !dr5_write.open) begin
+      dr5_write.open = 1'b1;
+      dr5_write.accepted = cycle;
+      dr5_transfers++;
+    end
+    if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+      if (dr5_read.open)
+        report_error("DR-5 assertion: a second read was taken before the first was answered");
+      dr5_read = '{default: '0};
+      dr5_read.open = 1'b1;
+      dr5_read.address = s_axi_araddr[19:2];
+      dr5_read.accepted = cycle;
+      dr5_transfers++;
+    end
+    // The slave clears every register at an edge at which its registered reset is low.
+    if (slave_in_reset) begin
+      dr5_drop(dr5_write);
+      dr5_drop(dr5_read);
+      dr5_axi_reset_seen = 1'b1;
+    end
+    slave_in_reset = s_axi_aresetn !== 1'b1;
+  endfunction
+
+  always @(posedge clk) begin : dr5_monitor
+    if (dr5_armed) begin
+      if (probe_partition_load !== load_expect_s2)
+        report_error($sformatf("DR-5 assertion: partition load requests %b, expected %b", probe_partition_load,
+                               load_expect_s2));
+      if (probe_act === 1'b1 && probe_rst_n === 1'b1) begin
+        if (probe_write === 1'b1)
+          dr5_act(dr5_write, 1'b1);
+        else
+          dr5_act(dr5_read, 1'b0);
+      end
+    end
+    if (dr5_armed && probe_partition_load !== 8'd0)
+      dr5_loads++;
+    load_expect_s2 = probe_rst_n === 1'b1 ? load_expect_s1 : 8'd0;
+    load_expect_s1 = probe_rst_n === 1'b1 && probe_memory === 1'b1 ? 8'd1 << probe_partition : 8'd0;
+    if (!cycle[0] && CORE_PROBES_ON)
+      dr5_axi_edge();
+    if (probe_rst_n === 1'b0) begin
+      dr5_core_reset_seen = 1'b1;
+      if (dr5_write.address_taken != dr5_write.data_taken)
+        dr5_write.split = 1'b1;
+    end
+    dr5_armed = CORE_PROBES_ON && dr5_core_reset_seen && dr5_axi_reset_seen;
+  end
+
+  function automatic void dr5_report();
+    string still_open;
+    if (!CORE_PROBES_ON) begin
+      $display("DR-5: not checked, the bench was built without CORE_PROBES");
+      return;
+    end
+    still_open = dr5_write.open || dr5_read.open ? string'(", one still open") : string'("");
+    $display("DR-5: %0d host transfers, %0d core-side actions, %0d partition load requests", dr5_transfers,
+             dr5_actions, dr5_loads);
+    $display("DR-5: %0d transfers cut off by a reset, %0d of them before the core side saw them, %0d writes split%s",
+             dr5_cut, dr5_cut_unseen, dr5_split, still_open);
+  endfunction
+
+  // Bad input of the DR-5 assertion
+  // +inject=double_action forces the registers' request high for one cycle after the sixth
+  // action, which gives that transfer a second action.
+  localparam int INJECT_AFTER_ACTIONS = 6;
+
+  initial begin : inject
+    string name;
+    if ($value$plusargs("inject=%s", name)) begin
+      if (name != "double_action") begin
+        report_error($sformatf("unknown +inject=%s", name));
+      end else if (!CORE_PROBES_ON) begin
+        report_error("+inject=double_action needs a bench built with CORE_PROBES");
+      end else begin
+        wait (dr5_actions == INJECT_AFTER_ACTIONS);
+        @(negedge clk);
+        $display("[edge %0d] inject: core-side request forced high for one cycle", cycle);
+`ifdef CORE_PROBES
+        force dut.u_registers.act = 1'b1;
+        @(negedge clk);
+        release dut.u_registers.act;
+`endif
+      end
+    end
+  end
+
   // Figures of the sustained workload
   bit     print_figures = 1'b0;
   longint latency_max = -1;
@@ -167,6 +388,7 @@ module awg_top_tb;
       $display("FIGURE trigger_latency_cycles %0d", latency_max);
       $display("FIGURE trigger_latency_spread_cycles %0d", latency_max - latency_min);
     end
+    dr5_report();
     $display("%s: %0d edges, %0d errors", test_name, cycle, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -195,7 +417,7 @@ module awg_top_tb;
 
   task automatic load_case(input string name);
     string path;
-    path = {"tests/cases/top_", name, ".hex"};
+    path = {"tests/cases/top_", name, revision_a1 ? string'("_a1") : string'(""), ".hex"};
     case_words[0] = 32'd0;
     $readmemh(path, case_words);
     if (case_words[0] !== CASE_MAGIC) begin
@@ -636,18 +858,54 @@ module awg_top_tb;
     r_hold_data = s_axi_rdata;
   endfunction
 
+  // Trigger register
+  // A0 takes every strobe. A1 takes one only when busy and the register
+  // itself were both low after the edge before, in reset too, so a strobe
+  // that a reset ignores can still hold off the next one. The gate test plans
+  // its triggers with the model's verdict, which this rule must match.
+  bit trigger_taken = 1'b0;
+  bit trigger_verdict [longint];
+
+  function automatic bit trigger_takes();
+    logic [1:0] busy;
+    if (trig_strobe !== 1'b1)
+      return 1'b0;
+    if (!revision_a1)
+      return 1'b1;
+    if (trigger_taken)
+      return 1'b0;
+    busy = busy_values(cycle - 1);
+    if (busy == 2'b11)
+      report_error("testbench: busy before this trigger can be either value, so its A1 verdict is open");
+    return busy == 2'b01;
+  endfunction
+
   // Edge monitor
   // One block handles every edge so that the stream, the AXI channels, the
   // reset and the trigger are judged in a fixed order.
   always @(posedge clk) begin
     firing_t f;
     logic [127:0] either;
+    bit taken;
+    bit accepted;
     if (stream_on && cycle - 1 >= stream_from)
       check_streams(cycle - 1);
     if (stream_on)
       measure_edge(cycle - 1);
     if (!cycle[0] && axi_monitor_on)
       check_axi_edge();
+    taken = trigger_takes();
+    if (trigger_verdict.exists(cycle)) begin
+      accepted = taken && rst_n === 1'b1;
+      if (accepted != trigger_verdict[cycle]) begin
+        report_error($sformatf("testbench: its %s rule %s the trigger, the model %s it", revision,
+                               accepted ? string'("accepts") : string'("ignores"),
+                               trigger_verdict[cycle] ? string'("accepts") : string'("ignores")));
+        taken = trigger_verdict[cycle] || (taken && rst_n !== 1'b1);
+      end
+      trigger_verdict.delete(cycle);
+    end
+    trigger_taken = taken;
     if (rst_n !== 1'b1) begin
       if (!core_low) begin
         core_low = 1'b1;
@@ -674,7 +932,7 @@ module awg_top_tb;
       end
     end else begin
       core_low = 1'b0;
-      if (trig_strobe === 1'b1 && stream_on) begin
+      if (taken && stream_on) begin
         f.trigger = cycle;
         f.launch = cycle + TRIGGER_TO_PINS;
         f.kill = NEVER;
@@ -1850,6 +2108,151 @@ module awg_top_tb;
     check_registers();
   endtask
 
+  // Test: trigger scenarios with the model's verdicts
+  // Each scenario of the case file starts from an idle stream with its own
+  // FIRE_LAST and plans its triggers, and perhaps a core reset, each trigger
+  // with the model's verdict for this revision. The stream checker, a STATUS
+  // read while the scenario plays and FIRE_COUNT after it show which triggers
+  // the design took.
+  int scenario_count = 0;
+  int scenario_triggers = 0;
+  int scenario_taken = 0;
+
+  task automatic run_scenario(input string name, input int last, input int offsets [$], input int sets [$],
+                              input bit verdicts [$], input int expected, input int reset_first, input int reset_length);
+    longint first;
+    int taken;
+    taken = 0;
+    foreach (verdicts[i])
+      taken += verdicts[i];
+    if (taken != expected)
+      report_error($sformatf("case scenario %s gives %0d verdicts to take, its end line %0d", name, taken, expected));
+    wait_idle(random_range(2, 5));
+    if (int'(fire_last_value) != last || fire_last_ambiguous)
+      write_fire_last(last);
+    // Alternate the first trigger between the two phases of the AXI clock.
+    first = cycle + 6;
+    if (first[0] != scenario_count[0])
+      first++;
+    $display("[edge %0d] gate: %s, FIRE_LAST %0d, %0d triggers, %0d to take", first, name, last, offsets.size(),
+             taken);
+    foreach (offsets[i]) begin
+      plan_trigger(first + offsets[i], sets[i]);
+      trigger_verdict[first + offsets[i]] = verdicts[i];
+    end
+    if (reset_length > 0) begin
+      // Sample rst_n low first at edge first + reset_first. The reset sets
+      // FIRE_LAST to 1023, which the case has no data for, so the firings
+      // after it are checked without their data.
+      do
+        @(posedge clk);
+      while (cycle < first + reset_first - 1);
+      @(negedge clk);
+      rst_n = 1'b0;
+      firing_data_known = 1'b0;
+      repeat (reset_length) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+    while (cycle <= first + offsets[offsets.size() - 1])
+      @(posedge clk);
+    read_word(register_address(1), 1'b1);
+    if (reset_length > 0) begin
+      // End the long firing with another reset, and load the registers again.
+      wait_edges(60);
+      read_word(register_address(3), 1'b1);
+      core_reset(CORE_RESET_MIN);
+      firing_data_known = 1'b1;
+      write_enables(case_mask);
+    end
+    wait_idle();
+    read_word(register_address(3), 1'b1);
+    scenario_count++;
+    scenario_triggers += offsets.size();
+    scenario_taken += taken;
+  endtask
+
+  task automatic test_gate();
+    string path;
+    int handle;
+    string line;
+    string name;
+    int last;
+    int fields [4];
+    int offsets [$];
+    int sets [$];
+    bit verdicts [$];
+    int reset_first;
+    int reset_length;
+    path = "tests/cases/top_gate.txt";
+    load_case("restart");
+    case_mask = case_enables();
+    start_phase("load");
+    power_up();
+    load_groups(32'h1);
+    write_enables(case_mask);
+
+    start_phase($sformatf("trigger scenarios of %s, %s verdicts", path, revision));
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      report_error($sformatf("cannot open %s", path));
+      finish_bench();
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() < 2 || line.getc(0) == "#")
+        continue;
+      case (line.getc(0))
+        "S": begin
+          if ($sscanf(line, "S %s %d", name, last) != 2) begin
+            report_error($sformatf("%s: cannot read '%s'", path, line));
+            finish_bench();
+          end
+          offsets.delete();
+          sets.delete();
+          verdicts.delete();
+          reset_first = 0;
+          reset_length = 0;
+        end
+        "R": begin
+          if ($sscanf(line, "R %d %d", reset_first, reset_length) != 2 || reset_first < 4 || reset_length < 1) begin
+            report_error($sformatf("%s: cannot read '%s'", path, line));
+            finish_bench();
+          end
+        end
+        "T": begin
+          if ($sscanf(line, "T %d %d %d %d", fields[0], fields[1], fields[2], fields[3]) != 4) begin
+            report_error($sformatf("%s: cannot read '%s'", path, line));
+            finish_bench();
+          end
+          offsets.push_back(fields[0]);
+          sets.push_back(fields[1]);
+          verdicts.push_back(revision_a1 ? fields[3] != 0 : fields[2] != 0);
+        end
+        "E": begin
+          if ($sscanf(line, "E %d %d", fields[0], fields[1]) != 2 || offsets.size() == 0) begin
+            report_error($sformatf("%s: cannot read '%s'", path, line));
+            finish_bench();
+          end
+          run_scenario(name, last, offsets, sets, verdicts, revision_a1 ? fields[1] : fields[0], reset_first,
+                       reset_length);
+          offsets.delete();
+        end
+        default: begin
+          report_error($sformatf("%s: cannot read '%s'", path, line));
+          finish_bench();
+        end
+      endcase
+    end
+    $fclose(handle);
+    if (offsets.size() != 0)
+      report_error($sformatf("%s: scenario %s has no end line", path, name));
+    if (scenario_count == 0)
+      report_error($sformatf("%s holds no scenario", path));
+    $display("gate: %0d scenarios, %0d triggers, %0d taken by the %s verdicts", scenario_count, scenario_triggers,
+             scenario_taken, revision);
+    check_registers();
+  endtask
+
   // Test: STATUS.playing, FIRE_COUNT and FIRE_LAST capture
   // A register read samples its value at some edge between its acceptance
   // and its response. Sweeping the acceptance across a firing's set and clear
@@ -2361,6 +2764,12 @@ module awg_top_tb;
     measure.open = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%s", revision));
+    if (revision != "A0" && revision != "A1") begin
+      report_error($sformatf("unknown revision '%s'", revision));
+      finish_bench();
+    end
+    revision_a1 = revision == "A1";
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0100_0193);
     if (random_state == 0)
       random_state = 32'h1;
@@ -2370,6 +2779,7 @@ module awg_top_tb;
       "reads": watchdog_cycles = 40000;
       "firing": watchdog_cycles = 200000;
       "restart": watchdog_cycles = 120000;
+      "gate": watchdog_cycles = 120000;
       "status": watchdog_cycles = 160000;
       "latency": watchdog_cycles = 40000;
       "reset_core", "reset_axi", "reset_both": watchdog_cycles = 200000;
@@ -2377,12 +2787,14 @@ module awg_top_tb;
       "workload": watchdog_cycles = 300000;
       default: watchdog_cycles = 1000;
     endcase
-    $display("test %s, seed %0d, clk %0.3f ns, s_axi_aclk %0.3f ns", test_name, seed, period_ns, 2.0 * period_ns);
+    $display("test %s, seed %0d, revision %s, clk %0.3f ns, s_axi_aclk %0.3f ns", test_name, seed, revision, period_ns,
+             2.0 * period_ns);
     case (test_name)
       "host": test_host();
       "reads": test_reads();
       "firing": test_firing();
       "restart": test_restart();
+      "gate": test_gate();
       "status": test_status();
       "latency": test_latency();
       "reset_core": test_reset(RESET_CORE);
