@@ -210,8 +210,10 @@ $(FLAT_DIR)/flat_%.txt: $(TOP_HANDOFF)/$(TOP)_%.lib $(TOP_HANDOFF)/$(TOP)_ss.lib
 # then on the top, one run at a time, since the top's levels check reads the partition's run, and
 # the project's own checks follow. Each run is recorded in runs/signoff.csv.
 .PHONY: signoff
+# The sign-off runs take seven cores, which keeps the top's within memory.
+SIGNOFF_CORES := 7
 signoff: partition partition-gds top top-gds top-handoff
-	signoff run signoff/$(PARTITION).toml --record
-	signoff run signoff/$(TOP).toml --record
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) flat-timing a1-trial partition-equiv top-equiv partition-scan-sim top-scan-sim \
-	  partition-xcheck top-xcheck flow-results
+	  partition-xcheck top-xcheck flow-results top-check spare-coverage clock-levels dr5-bench dr5-bad

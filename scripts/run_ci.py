@@ -26,6 +26,10 @@ STEPS = [
     ("top scan shift", "make top-scan-sim"),
     ("top four-state", "make top-xcheck"),
     ("flat timing", "make flat-timing"),
+    ("clock across levels", "make clock-levels"),
+    ("spare coverage", "make spare-coverage"),
+    ("DR-5 assertion", "make dr5-bad dr5-bench"),
+    ("A1 benches", "make a1-bench a1-bad"),
     ("A1 trial", "make a1-trial"),
     ("flow results", "make flow-results"),
 ]
