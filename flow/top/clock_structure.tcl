@@ -92,13 +92,20 @@ proc feed {buffer net} {
 
 # Chain delay links behind a net
 # The links stand side by side in one row, and the chain ends in a group driver, whose net the
-# tree builder fans out to the group's registers. Returns the group driver.
-set ::link_cell BUFx4_ASAP7_75t_L
+# tree builder fans out to the group's registers. Returns the group driver. A line's links should
+# slow from FF to SS as its partition's tree does, which holds more wire than a chain of cells.
+# SLVT links do that on the north lines and the AXI line. With LVT ones the AXI group, which has
+# no trunk, lay 34 ps late at SS and 13 ps early at FF. The south lines, whose channel branch
+# holds about 270 um of wire, keep LVT links, since with SLVT ones their groups lay up to 23 ps
+# early at SS and 11 ps late at FF.
+proc link_cell {name} {
+  return [expr {[string match clk_south_* $name] ? "BUFx4_ASAP7_75t_L" : "BUFx4_ASAP7_75t_SL"}]
+}
 set ::group_driver_cell BUFx8_ASAP7_75t_L
 proc delay_line {name net count x y} {
   set step [expr {$count > 0 ? 0.432 : 0.0}]
   for {set i 0} {$i < $count} {incr i} {
-    set link [clock_buffer ${name}_link_$i $::link_cell [expr {$x + $i * $step}] $y]
+    set link [clock_buffer ${name}_link_$i [link_cell $name] [expr {$x + $i * $step}] $y]
     feed $link $net
     set net [clock_net $link ${name}_link_net_$i]
   }
@@ -148,7 +155,7 @@ proc change_links {driver change} {
       }
       set input [$first findITerm A]
       set source [$input getNet]
-      set link [clock_buffer ${name}_link_$index $::link_cell [microns_of [expr {$x - ($i + 1) * 1728}]] [microns_of $y]]
+      set link [clock_buffer ${name}_link_$index [link_cell $name] [microns_of [expr {$x - ($i + 1) * 1728}]] [microns_of $y]]
       feed $link $source
       set net [clock_net $link ${name}_link_net_$index]
       feed $first $net
@@ -388,7 +395,7 @@ proc group_list {} {
 
 # Bring every group to its partition's leaves
 # Each group's delay line gains or loses whole links for its offset, and the rounds go on until
-# every group lies within 0.6 of a link. A link takes about 32 ps at SS and 18 ps at FF. The AXI
+# every group lies within 0.6 of a link of about 25 ps at SS. The AXI
 # group is brought to the mean of the two middle partitions, whose groups hold the slave's core
 # side. Where sizing is asked for, each group driver then takes the size that brings its group
 # nearest.

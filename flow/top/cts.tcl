@@ -98,8 +98,8 @@ puts "cts: $crossing nets across the partition row repeated in the channels"
 # Build the clock structures
 # The delay lines start at their derived lengths (see the specification, Clock distribution)
 # and are calibrated on global routes below.
-build_clock_structure 11 7
-build_axi_structure 17
+build_clock_structure 12 7
+build_axi_structure 23
 
 # Build the group trees
 # The tree builder fans each group net out to its registers, and leaves the trunk, taps,
