@@ -9,7 +9,8 @@ of the plan gave the last two rows. Where the design's fix differs from the one
 that the review suggested, the row says so.
 
 Runs are named by testbench and ``+test=`` argument. Both testbenches run
-revision A0, because A1 is not built. The flow runs both levels to GDS, and
+revision A0, and with ``+revision=A1`` the RTL of revision A1 that ``make
+a1-rtl`` writes (``make a1-bench``). The flow runs both levels to GDS, and
 the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
 
 .. list-table::
@@ -35,8 +36,10 @@ the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
        ``+test=saturation`` adds the widest tree sums. ``make a1-trial``
        moves the net to ``spare_0``'s tie-high on the routed partition: no
        cell added or moved, no router violation, +85.9 ps of setup at SS
-       through the rounding stage. Not covered yet: the same bench run on A1
-       and the equivalence of the trial netlist with an A1 RTL.
+       through the rounding stage. ``+test=ties`` runs 64 tree sums on and
+       beside the ties on A0 and on A1 (``make a0-cases``, ``make
+       a1-bench``). Not covered yet: the equivalence of an A1 netlist with
+       the A1 RTL.
    * - DR-2
      - The partition outline left out the 2 um macro halos. A 100 x 250 um
        core then runs at 93% utilization, and two rows of sample SRAMs leave
@@ -95,22 +98,30 @@ the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
      - ``awg_top_tb +test=reads``: reads of distinct data back to back with
        random ``RREADY``, on an idle lane and while a firing plays, so that
        core-side answers fall in both phases. The AXI monitor flags a
-       response without a waiting request. Not covered yet: an assertion that
-       counts one core action per transfer.
+       response without a waiting request. The DR-5 assertion counts the
+       core-side actions of every host transfer in the twelve sign-off runs
+       of the top bench, built with ``CORE_PROBES`` (``make dr5-bench``), and
+       fails on a forced second action (``make dr5-bad``). The sign-off's own
+       bench runs leave it out, because its design check refuses a bench
+       that reaches inside the design.
    * - DR-6
      - With triggers at T and T+1, a ``playing`` flag set one cycle after the
        fire command lets the second trigger restart the firing in A1.
      - moderate
      - ``busy`` is set at the decision edge and cleared after the last sample
-       leaves the pins. It is both ``STATUS.playing`` and the A1 gate.
+       leaves the pins. It is ``STATUS.playing``, and in A1 it gates the
+       trigger input register together with the register's own output, so
+       that the trigger at T+1 is ignored too.
      - ``awg_top_tb +test=status`` on A0: ``busy`` rises at the decision
        edge and clears exactly 44 + 16 ``FIRE_LAST`` edges later, with
-       triggers around the clear. ``make a1-trial`` builds the gate from an
-       inverter and a NAND2 of the cluster at ``u_sequencer.trig_q`` on the
-       routed top: no cell added or moved, no router violation, but setup
-       misses by 100.0 ps at SS (pending list). Not covered yet: the A1 run
-       with triggers at T, T+1, T+2, T+27 and at the edges just before and at
-       the clearing of ``busy``.
+       triggers around the clear. ``+test=gate`` on A1: 126 scenarios with
+       triggers at T+1 to T+4, T+26 to T+29, every edge from T+42+16L to
+       T+47+16L and around the core reset, against the model (``make
+       a1-bench``), and failing on the gate at ``accept`` (``make a1-bad``).
+       ``make a1-trial`` builds the gate from a NAND2, an inverter and an
+       AND2 of the spares beside ``u_sequencer.trig_q`` on the routed top:
+       no cell added or moved, no router violation, +42.9 ps of setup at SS
+       and +30.4 ps of hold at FF on the changed paths.
    * - DR-7
      - At ``F = 2048`` the samples -32768, 32767, 32767, -32768 interpolate
        to 40959, which wraps to -24577.

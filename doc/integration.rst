@@ -171,7 +171,8 @@ What the chip must provide
        edge that samples the trigger. In A0 a trigger restarts a firing in
        progress, and triggers less than 4 cycles apart hold off host writes
        to channels 0 and 1 of every partition while they last. In A1 a
-       trigger is ignored while ``STATUS.playing`` is set.
+       trigger is ignored while ``STATUS.playing`` is set, at the edge that
+       clears it, and in the cycle after an accepted trigger.
    * - SerDes
      - Captures every stream at every rising edge of ``clk`` without
        backpressure, within the 250 ps output budget. It sits next to the

@@ -141,7 +141,7 @@ trigger and cleared at the edge after the last sample of the firing leaves the
 pins. It is kept by a 17-bit down counter, which the decision loads with
 ``16L + 43``, and ``busy`` clears at the edge after the counter reaches zero.
 A restart loads the counter again. ``busy`` is the ``playing`` bit of
-``STATUS`` and the gate that revision A1 adds.
+``STATUS``, and revision A1 gates the trigger input register with it.
 
 Pipeline and latency
 --------------------
@@ -503,7 +503,9 @@ Revision A1
 Revision A1 changes two things, each built from spare cells with at most 30
 gates, with the placement of existing cells, the clock tree and every layer
 below M1 unchanged. The latency stays as in A0. A1 is not built yet, but
-both changes were tried on the routed A0 databases (see A1 trials).
+both changes were tried on the routed A0 databases (see A1 trials). Its RTL
+is A0's with the patches in ``eco/`` applied, which ``make a1-rtl`` writes to
+``build/a1/rtl``.
 
 .. list-table:: A1 changes and their A0 hooks
    :header-rows: 1
@@ -520,19 +522,38 @@ both changes were tried on the routed A0 databases (see A1 trials).
      - The net moves to the spare ``TIEHIx1_ASAP7_75t_R``. The output rounds
        half up ahead of the existing saturation.
    * - Busy gate
-     - Every reader of the trigger input register ``u_sequencer.trig_q``
-       goes through one net, ``accept``, and ``busy`` is available beside it.
-       The path to the decision must leave timing room at SS for one more
-       gate, and a spare cluster stands at the register.
-     - One spare gate makes ``accept = trig_q && !busy``. A trigger is
-       accepted only when ``busy`` is low in the cycle after edge T, so a
-       trigger sampled while any channel is still playing is ignored.
+     - The trigger input register ``u_sequencer.trig_q`` takes
+       ``trig_strobe`` from the pin, and every reader of the trigger goes
+       through it, as ``accept = trig_q``. A spare cluster stands at the
+       register, and ``busy``'s register output is available beside it. The
+       path from the pin must leave timing room at SS for the gates.
+     - Spare gates make the register's D input
+       ``trig_strobe & !busy & !trig_q``, and ``accept`` stays ``trig_q``. A
+       trigger is taken only when ``busy`` and ``trig_q`` were both low in
+       the cycle before its edge.
+
+The gate sits in front of the trigger input register and not on ``accept``,
+because ``accept`` feeds the load of the busy counter, the fire count and
+``fire_start`` in the same cycle and has no room for a gate, while the path
+from the pin and from ``busy``'s register ends at one flop.
 
 An ignored trigger issues no fire command, leaves ``busy``, ``FIRE_COUNT`` and
-the firing in progress unchanged, and does not capture ``FIRE_LAST``. Because
-``busy`` rises at the decision edge, a trigger one cycle after an accepted one
-is ignored. A trigger sampled at the edge that clears ``busy`` is accepted. A1
-never restarts a firing, so its streams carry no short frames.
+the firing in progress unchanged, and does not capture ``FIRE_LAST``. For a
+trigger accepted at edge ``T`` with length ``L``, ``busy`` is high from
+``T + 1`` until ``T + 45 + 16L`` clears it. A trigger sampled at ``T + 1``
+meets ``trig_q`` high, and one sampled at ``T + 2`` to ``T + 45 + 16L``
+meets ``busy`` high, so all of them are ignored. The first trigger that A1
+accepts again is sampled at ``T + 46 + 16L``, one edge after ``busy``
+clears. A strobe held high therefore fires every ``16L + 46`` cycles. A1 never
+restarts a firing, so its streams carry no short frames.
+
+The trigger input register has no reset, and the sequencer's reset clears
+``busy`` from edge A+1 on (see Resets). In reset the register therefore takes
+a trigger at every edge after one at which it took none, and a strobe held
+high is taken at every second edge. As in A0, a trigger sampled at R-1 or
+earlier is ignored. A trigger sampled at R is accepted with the normal
+latency, unless the register took one at R-1. The interface specification
+gives the boundary edge by edge beside A0's.
 
 A rounding incrementer made of spares would take at least 33 gates and ripple
 for longer than a cycle, which is why A0 carries the tie. Sums of exactly
@@ -545,7 +566,12 @@ A1 trials
 ``make a1-trial`` finds each hook by name in the final A0 database, joins the
 nearest spare cells, routes the touched nets again in place and times the
 change on extracted wires. The trial's database is kept apart and never
-replaces A0.
+replaces A0. Before it connects a gate, the busy gate's trial works out from
+the cell library's functions which register output carries ``busy`` or its
+complement. The scan flops have only a QN output, so both ``trig_q`` and
+``busy`` are read from nets that carry their complement. After the edit it
+evaluates the register's new D input over all eight rows of ``trig_strobe``,
+``busy`` and ``trig_q``.
 
 .. list-table:: A1 trials on the final A0 databases
    :header-rows: 1
@@ -559,20 +585,22 @@ replaces A0.
        5.46 um; no cell added, moved or resized; no router violation
      - Setup +85.9 ps through the rounding stage at SS, hold +90.5 ps at FF
    * - Busy gate
-     - An inverter and a NAND2 of ``spare_0``, 1.38 and 1.49 um from
-       ``u_sequencer.trig_q``; no cell added, moved or resized; no router
-       violation
-     - Setup -100.0 ps at SS, hold +79.7 ps at FF: the A0 design does not
-       yet leave the timing room that the hook needs
+     - A NAND2 and an inverter of ``spare_0`` and the AND2 of ``spare_41``,
+       3.65, 3.92 and 3.00 um from ``u_sequencer.trig_q``; ``trig_strobe``
+       taken in front of the last of three delay cells; no cell added,
+       removed, moved or resized; clock nets unchanged; no router violation
+     - Setup +94.3 ps into ``trig_q`` and +42.9 ps on every changed path at
+       SS, hold +30.4 ps at FF; the level keeps its +25.4 ps and +9.1 ps
 
-The busy gate misses because ``busy`` reaches the gate from a register whose
-output drives 17 loads (191 ps from its clock, with a 179 ps edge), and the
-decision feeds the load of the busy counter and the fire count's increment in
-the same cycle. The A0 path from ``trig_q`` has 57.3 ps of setup slack. The
-miss stands in the pending list. The first cause lies in the layout, which can
-buffer ``busy``'s other loads; the second would need the counters to follow
-the decision one cycle later, an RTL change that the freeze leaves open.
-
+Hold repair leaves three delay cells between the pin's buffer and ``trig_q``,
+because the pin's hold budget is 0 ps, and with them the A0 path from the pin
+has 41.4 ps of setup slack at SS and 47.0 ps of hold slack at FF. With the
+AND2 behind all three cells the setup slack was -6.1 ps. The trial therefore takes
+``trig_strobe`` at the delay cell nearest the register whose estimate keeps
+20 ps of setup and 10 ps of hold, so the gates replace the last hold cell,
+which stays in place unconnected at its output. The worst changed path is now
+the decision from ``trig_q``, whose QN takes one load more: 42.9 ps against
+57.8 ps in A0.
 RTL freeze
 ----------
 
@@ -631,6 +659,34 @@ give, and not to the partition clock pins. The top's port registers stay
 within 30 ps of their clock's mean arrival, and the ``axi_clk`` tree is
 balanced to the same mean arrival as ``clk``. Flat timing across both levels
 shows whether the balance holds. No tree is built yet, so these are targets.
+
+The trees of both levels are held together to the limits below, on the final
+netlists and extracted wires of both levels linked as one design. An arrival
+is that of the rising edge at a register's clock pin, counted from the top's
+clock port and taken midway between its early and late values. The partitions'
+SRAM clock pins count only for the insertion delay.
+
+.. list-table:: Clock limits across both levels
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - At most at SS
+     - At most at FF
+   * - A port register of the top, from the mean of the top's registers of
+       its clock
+     - 30 ps
+     - 30 ps
+   * - The mean of the top's registers of each clock, from the mean of the
+       partitions' registers
+     - 20 ps
+     - 20 ps
+   * - Skew of each clock over the registers of both levels
+     - 150 ps
+     - 100 ps
+   * - Largest insertion delay to a register or SRAM clock pin
+     - 800 ps
+     -
 
 The partition boundary is budgeted from the mean arrival of ``clk`` at the
 registers. The top's distribution registers launch every partition input, and
@@ -830,14 +886,61 @@ hang on the register tree and its port registers are held near the mean
 arrival. Its registers see 297 to 346 ps from the partition's clock pin at SS
 and 182 to 213 ps at FF.
 
-The top balances its ``clk`` registers to the partitions' leaf arrival, which
-is the arrival at a partition's clock pin plus its own latency from the view,
-keeps its port registers within 30 ps of their clock's mean, and brings
-``axi_clk`` to ``clk`` by a chain of delay buffers ahead of the AXI tree. The
-balance is made on global routes and made again on extracted wires after
-routing. On the final top the mean arrival at SS is 596.1 ps on ``clk`` and
-603.1 ps on ``axi_clk`` (353.2 and 348.2 ps at FF). ``scan_en`` gets a
-buffer tree at both levels.
+The top's clocks are built from the floorplan rather than by the tree builder
+alone. Every top register exchanges data with one partition, or with the
+registers beside it, so each register group shares most of its clock path with
+the partition that it talks to, and only the partition's own tree and the
+group's delay stand apart. The 5% derate then falls on about 340 ps at SS
+instead of on two whole trees of about 600 ps.
+
+* A trunk runs along the north band from the ``clk`` pin to a tap above each
+  partition's clock pin. The pins of partition ``p`` lie at
+  ``x = 61.07 + 110.16p`` um, and the trunk is a binary tree over them. Its
+  first node stands midway between the outer pins (``x = 446.6`` um) with the
+  ``clk`` pin right above it, its next nodes midway in each half (220.3 um
+  out), then in each quarter (110.2 um further) and then over each pin
+  (55.1 um further). The tree is symmetric, so every tap sees the same cells
+  and lengths of wire. Edges of 120 um or more get a repeater in their middle,
+  so the longest wire between two buffers is 110 um and every edge stays
+  under 100 ps at SS. The nodes are SLVT BUFx16f, and the taps and repeaters
+  SLVT BUFx12f, because their delay counts into every register's insertion.
+* Each tap drives its partition's ``clk`` pin over about 1 um, a north delay
+  line, and a south branch. The north delay line is a row of SLVT BUFx4 links
+  ending in a group driver, and the tree builder fans the driver's net out to
+  every north-band register nearest that partition in x. The middle groups
+  therefore also hold the registers and the sequencer.
+* The south branch runs down the channel on the side of the partition that
+  faces the middle of the row, through four repeaters at the north band, at
+  two thirds and one third of the row's height, and at the south band (about
+  90 um apart), and then through a south delay line of LVT BUFx4 links to
+  the output stage below the partition.
+* ``axi_clk`` enters next to ``clk`` and drives a delay line of SLVT links
+  straight from its pin to the group driver of the AXI slave's registers.
+
+A group is on time when its registers' mean arrival equals its partition's
+leaf arrival, the arrival at the partition's clock pin plus the middle of the
+shortest and longest clock path of its view. The AXI group is held to the mean
+of the two middle partitions, whose groups hold the slave's core side. The
+partition's own tree takes 341 ps at SS and 202 ps at FF, the group tree about
+60 ps and the driver about 30 ps, so a north delay line starts with 12 links of
+about 22 ps, and a south one, whose branch takes about 130 ps, with 7 links of
+about 30 ps. The AXI line starts with 23, since it also stands for the trunk.
+The lines are
+calibrated on global routes in the clock tree stage and again on extracted
+wires after routing. Each round adds or takes out whole links for the offset
+taken midway between SS and FF, until no group lies more than 15 ps off.
+A line should slow from FF to SS as its partition's tree does. Chains of LVT
+cells slow more than the tree, which holds more wire, so the AXI group, with
+LVT links and no trunk, lay 34 ps late at SS and 13 ps early at FF. SLVT links
+slow less and bring the north and AXI groups within 10 ps at both corners. The
+south lines keep LVT links, because their branch already holds about 270 um of
+wire, and with SLVT links they lay up to 23 ps early at SS and 11 ps late at
+FF. The midway offset splits what is left between the corners. In the clock tree stage each
+group driver then takes the size, from BUFx4 to BUFx16f, that brings its group
+nearest. The port registers are held within 30 ps of their clock's mean by
+sizing their leaf buffers.
+
+``scan_en`` gets a buffer tree at both levels.
 
 Scan
 ----
@@ -1082,9 +1185,15 @@ band. Signals use M1 to M7, and M8 and M9 carry power.
      - 0.287 mm2
 
 As built, the partitions stand unrotated at ``x = 5.616 + 110.16p`` um and
-``y = 14.04`` um, with channels of 4.374 um. A channel only keeps neighbouring
-copies apart and lets M5 pass between the bands, because the top routes over
-the partitions on M7 and their pins face north and south. The top's own logic
+``y = 14.04`` um, with channels of 4.374 um. The top routes over the
+partitions on M7 and their pins face north and south, so a channel carries only
+the M5 supply pair that joins the bands' grids and rows of cells 0.54 um clear
+of the partitions on either side, each row piece ending in a tap on both sides.
+Placement keeps the bands' logic out of them. From the clock tree stage on
+they hold the clock branches to the south band and two repeaters of every net
+that has pins in both bands, at a third and two thirds of the row's height
+(about 90 um apart), so that no such net runs over a partition on one wire of
+about 270 um. The top's own logic
 came to 4,157 cells of about 670 um2, so both bands have their least height of
 10.8 um, at which an M8 strap of each supply still crosses them. The
 distribution's second stage and first return stage of each partition are held
