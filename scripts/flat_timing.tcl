@@ -81,5 +81,24 @@ foreach mode {func shift} {
     > [file rootname $::env(RESULTS_FILE)]_${mode}_setup.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 3 -digits 1 -format full_clock_expanded \
     > [file rootname $::env(RESULTS_FILE)]_${mode}_hold.rpt
+
+  # List the five worst ends each way
+  # The eight partition copies give the same path eight times, so a path counts once for all.
+  foreach {kind check} {max setup min hold} {
+    set ends [open [file rootname $::env(RESULTS_FILE)]_${mode}_${check}_ends.txt w]
+    set seen {}
+    foreach path [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 100 -endpoint_path_count 1 \
+                    -sort_by_slack] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      set key [regsub -all {u_partition_[0-9]+} "$start $end" {u_partition_*}]
+      if {[dict exists $seen $key] || [dict size $seen] == 5} {
+        continue
+      }
+      dict set seen $key 1
+      puts $ends [format "%8.1f  %s -> %s" [get_property $path slack] $start $end]
+    }
+    close $ends
+  }
 }
 close $results
