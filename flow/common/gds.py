@@ -32,6 +32,9 @@ config = options.lefdef_config
 # The reader takes a relative LEF path from the DEF's folder, so each is made absolute.
 config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + cell_lefs + [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
+# Leave the DEF's placement regions out, because the reader draws them on a layer that the kit
+# does not name.
+config.produce_regions = False
 libraries = []
 for path in cell_gds:
     library = db.Layout()

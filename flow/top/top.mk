@@ -145,3 +145,12 @@ top-equiv: equiv-$(TOP)
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# Picture of the whole routed top with its partitions, from the merged GDS (doc/images/awg_top.png)
+# M6 to M9 are left out, since the straps and the top's M7 routes hide the partitions.
+.PHONY: top-picture
+top-picture: $(TOP_DIR)/7_final.gds
+	@mkdir -p $(TOP_DIR)/images
+	$(PYTHON_EXE) scripts/gds_picture.py $< $(TOP_DIR)/images/awg_top.png \
+	  --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  --hide M6 --hide M7 --hide M8 --hide M9 --width 1400
