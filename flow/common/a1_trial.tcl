@@ -1,19 +1,24 @@
-# A1 trial on a routed A0 database
+# A1 change on a routed A0 database
 
 source flow/common/platform.tcl
 source flow/common/scenes.tcl
 
 # Read the settings
 # CHANGE is rounding (the partition) or busy_gate (the top). STAGE names the routed database and
-# its SPEF in RESULTS_DIR. The trial's database, SPEF and router report are written beside
-# REPORT_FILE and never replace the A0 layout.
+# its SPEF in RESULTS_DIR. The database, SPEF and router report are written beside REPORT_FILE
+# and never replace the A0 layout. A1_RUN is trial (the default) or stage: the A1 stage makes the
+# same change and keeps its database as revision A1.
 set change $::env(CHANGE)
 set report_file $::env(REPORT_FILE)
+set a1_run [expr {[info exists ::env(A1_RUN)] ? $::env(A1_RUN) : "trial"}]
+if {$a1_run ni {trial stage}} {
+  error "a1: unknown run $a1_run"
+}
 set report_lines {}
 proc note {line} {
-  global report_lines
+  global report_lines a1_run
   lappend report_lines $line
-  puts "a1 trial: $line"
+  puts "a1 $a1_run: $line"
 }
 
 if {$change eq "rounding"} {
@@ -26,29 +31,35 @@ if {$change eq "rounding"} {
   source flow/top/scenes.tcl
   open_top_scenes $::env(STAGE)
 } else {
-  error "a1 trial: unknown change $change"
+  error "a1 $::a1_run: unknown change $change"
 }
 set ::clock_tree_built 1
 read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Note every cell's master and place, and every clock net's wire
+# Note every cell's master and place, and every net's wire
+# A wire is known by its length, its size in the database and its bounding box, so that a net
+# that the router redid is found without comparing every segment.
 array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-proc clock_wires {} {
+proc net_wires {} {
   set wires {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      set wire [$net getWire]
-      dict set wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      set shape {}
+    } else {
+      set box [$wire getBBox]
+      set shape [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    dict set wires [$net getName] [list [$net getSigType] $shape]
   }
   return $wires
 }
-set clock_wires_before [clock_wires]
+set wires_before [net_wires]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -76,23 +87,35 @@ proc nearest_spare {kind x y used} {
     }
   }
   if {$best eq ""} {
-    error "a1 trial: no spare $kind left"
+    error "a1 $::a1_run: no spare $kind left"
   }
   note [format "nearest spare %s at %.2f um" [$best getName] [microns $best_distance]]
   return $best
 }
 
-# Free a spare gate's inputs from the cluster's tie
+# List the input pins and the driving cells of a net
+proc input_iterms {net} {
+  return [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+}
+
+proc driver_insts {net} {
+  return [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}}] ""]
+}
+
+# Free a spare gate's inputs from the cluster's tie, and return the tie nets
 # The spare and its tie net carry dont_touch, which is lifted for the edit.
 proc free_inputs {inst} {
   $inst setDoNotTouch 0
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne "NULL"} {
       $net setDoNotTouch 0
       $iterm disconnect
+      lappend nets $net
     }
   }
+  return $nets
 }
 
 # Logic values from the cell library
@@ -104,7 +127,7 @@ proc lib_function {master pin} {
   if {![info exists lib_functions($master/$pin)]} {
     set lib_pin [lindex [get_lib_pins */$master/$pin] 0]
     if {$lib_pin eq ""} {
-      error "a1 trial: no library pin $master/$pin"
+      error "a1 $::a1_run: no library pin $master/$pin"
     }
     set lib_functions($master/$pin) [get_property $lib_pin function]
   }
@@ -154,7 +177,7 @@ proc flop_model {master} {
     set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
     if {$start < 0 || ![regexp {ff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)} $body -> state complement]
         || ![regexp {next_state\s*:\s*"([^"]*)"} $body -> next_state]} {
-      error "a1 trial: no flop function for $master in $file"
+      error "a1 $::a1_run: no flop function for $master in $file"
     }
     set flop_models($master) [list $state $complement $next_state]
   }
@@ -233,7 +256,7 @@ proc output_polarity {inst pin} {
     {0 1} { return true }
     {1 0} { return inverted }
   }
-  error "a1 trial: [$inst getName]/$pin does not follow D in the functional mode"
+  error "a1 $::a1_run: [$inst getName]/$pin does not follow D in the functional mode"
 }
 
 # Find the worst slack of the paths that a list of pins selects
@@ -245,7 +268,7 @@ proc path_slack {kind scene selection pins} {
     }
   }
   if {$worst > 1e20} {
-    error "a1 trial: no $kind path $selection $pins in $scene"
+    error "a1 $::a1_run: no $kind path $selection $pins in $scene"
   }
   return $worst
 }
@@ -260,6 +283,12 @@ proc time_pins {prefix label through_pins end_pins} {
       set worst [expr {min($worst, $into)}]
     }
     note [format "%s%s %s slack through the %s: %.1f ps" $prefix $scene $check $label $worst]
+  }
+}
+
+# Note the worst setup slack at SS and hold slack at FF of the whole level, in both modes
+proc time_level {prefix} {
+  foreach scene {func_ss func_ff shift_ss shift_ff} kind {max min max min} check {setup hold setup hold} {
     note [format "%s%s worst %s slack of the whole level: %.1f ps" $prefix $scene $check [sta::worst_slack -$kind -scene $scene]]
   }
 }
@@ -280,32 +309,94 @@ if {$change eq "rounding"} {
   # DR-1: the rounding input moves from the kept tie-low cell to a spare tie-high
   set tie [$block findInst {u_predistorter.u_round_tie.u_tie_low}]
   if {$tie eq "NULL"} {
-    error "a1 trial: the rounding tie u_predistorter.u_round_tie.u_tie_low is missing"
+    error "a1 $::a1_run: the rounding tie u_predistorter.u_round_tie.u_tie_low is missing"
   }
   set round_net [[$tie findITerm L] getNet]
-  set loads [lsearch -all -inline -not [lmap iterm [$round_net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
-  note "hook u_predistorter.u_round_tie.u_tie_low found, net [$round_net getName] with [llength $loads] loads"
+  note "hook u_predistorter.u_round_tie.u_tie_low found, net [$round_net getName] with [llength [input_iterms $round_net]] loads"
+
+  # Read the tie's loads from the synthesized netlist
+  # Placement repair gives loads of a tie net tie cells of their own, each named after its load
+  # with a number (LOAD_N), so part of the rounding input reaches the sum tree from copies off the
+  # hook net. Each load that synthesis gave the tie must now be driven by the tie or by such a
+  # copy, and all of them move.
+  set handle [open $results_dir/1_synth.v]
+  set synthesized [split [read $handle] ";"]
+  close $handle
+  set synthesized_net ""
+  foreach statement $synthesized {
+    if {[regexp {^\s*TIELOx1_ASAP7_75t_R\s+\\?u_predistorter\.u_round_tie\.u_tie_low\s*\(\s*\.L\(\s*([^\s()]+)\s*\)} $statement -> synthesized_net]} {
+      break
+    }
+  }
+  if {$synthesized_net eq ""} {
+    error "a1 $::a1_run: the synthesized netlist has no rounding tie u_predistorter.u_round_tie.u_tie_low"
+  }
+  set loads {}
+  set round_nets {}
+  foreach statement $synthesized {
+    if {[string first "($synthesized_net)" $statement] < 0
+        || ![regexp {^\s*\S+\s+\\?(\S+)\s*\(} $statement -> name] || $name eq [$tie getName]} {
+      continue
+    }
+    foreach {-> pin connected} [regexp -all -inline {\.(\w+)\(\s*([^\s()]+)\s*\)} $statement] {
+      if {$connected ne $synthesized_net} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      set drivers [expr {$net eq "NULL" ? {} : [driver_insts $net]}]
+      if {[llength $drivers] != 1} {
+        error "a1 $::a1_run: rounding input $name/$pin has [llength $drivers] drivers, not one"
+      }
+      set driver [lindex $drivers 0]
+      set driver_name [$driver getName]
+      set copy [expr {[string match "${name}_*" $driver_name]
+                      && [regexp {^_[0-9]+$} [string range $driver_name [string length $name] end]]}]
+      if {![string match TIELO* [[$driver getMaster] getName]] || !($driver eq $tie || $copy)} {
+        error "a1 $::a1_run: rounding input $name/$pin is driven by $driver_name, not the rounding tie or a copy of it"
+      }
+      if {$copy && $net ni $round_nets} {
+        note "hook $driver_name found, net [$net getName] with [llength [input_iterms $net]] loads, a copy of the rounding tie"
+      }
+      lappend loads $iterm
+      lappend round_nets $net
+    }
+  }
+  set round_nets [lsort -unique $round_nets]
+  if {[llength [input_iterms $round_net]] > 0 && $round_net ni $round_nets} {
+    lappend round_nets $round_net
+  }
+  foreach net $round_nets {
+    if {[llength [input_iterms $net]] != [llength [lsearch -all -exact [lmap iterm $loads {$iterm getNet}] $net]]} {
+      error "a1 $::a1_run: net [$net getName] has loads that synthesis did not give the rounding tie"
+    }
+  }
   lassign [center $tie] x y
   set high [nearest_spare tiehix1 $x $y {}]
   lappend used_spares [$high getName]
   set high_net [odb::dbNet_create $block a1_round_high]
   $high setDoNotTouch 0
   [$high findITerm H] connect $high_net
-  $round_net setDoNotTouch 0
+  foreach net $round_nets {
+    $net setDoNotTouch 0
+  }
+
   # The tie is a constant, so the rounding stage is timed through the outputs of its loads.
-  foreach iterm $loads {
-    foreach output [[$iterm getInst] getITerms] {
+  foreach inst [lsort -unique [lmap iterm $loads {$iterm getInst}]] {
+    foreach output [$inst getITerms] {
       if {[$output isOutputSignal]} {
-        lappend through_pins [get_pins [[$iterm getInst] getName]/[[$output getMTerm] getName]]
+        lappend through_pins [get_pins [$inst getName]/[[$output getMTerm] getName]]
       }
     }
   }
   time_pins "A0 " "hook pins" $through_pins {}
+  time_level "A0 "
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $high_net
   }
-  lappend touched_nets $round_net $high_net
+  lappend touched_nets {*}$round_nets $high_net
 
   # Check that every rounding input is now 1
   foreach iterm $loads {
@@ -323,7 +414,7 @@ if {$change eq "rounding"} {
   proc find_register {pattern} {
     set names [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
     if {[llength $names] != 1} {
-      error "a1 trial: found [llength $names] registers $pattern, not one"
+      error "a1 $::a1_run: found [llength $names] registers $pattern, not one"
     }
     return [[ord::get_db_block] findInst [lindex $names 0]]
   }
@@ -354,7 +445,7 @@ if {$change eq "rounding"} {
     lappend follows [net_value $strobe_net 0]
   }
   if {$follows ne {0 1}} {
-    error "a1 trial: D of [$trigger getName] gives $follows for trig_strobe 0 and 1, not the pin"
+    error "a1 $::a1_run: D of [$trigger getName] gives $follows for trig_strobe 0 and 1, not the pin"
   }
 
   # Show that busy's D is 0 in a held reset
@@ -365,20 +456,21 @@ if {$change eq "rounding"} {
   set net_values([$reset_port getName]) 0
   set busy_reset [net_value [[$busy findITerm D] getNet] 1]
   if {$busy_reset ne "0"} {
-    error "a1 trial: D of [$busy getName] is $busy_reset in reset, not 0, so its polarity is unknown"
+    error "a1 $::a1_run: D of [$busy getName] is $busy_reset in reset, not 0, so its polarity is unknown"
   }
 
   set trigger_net [[$trigger findITerm QN] getNet]
   set busy_net [[$busy findITerm QN] getNet]
   foreach register [list $trigger $busy] net [list $trigger_net $busy_net] signal {trig_q busy} {
     if {$polarity([$register getName]) ne "inverted"} {
-      error "a1 trial: QN of [$register getName] carries $signal itself, and the gates below take its complement"
+      error "a1 $::a1_run: QN of [$register getName] carries $signal itself, and the gates below take its complement"
     }
     note "hook [$register getName] found, QN net [$net getName] carries !$signal"
   }
   note "hook [$trigger getName] D net [$strobe_net getName] follows trig_strobe"
   set hook_pins [list [get_pins [$trigger getName]/QN] [get_pins [$busy getName]/QN]]
   time_pins "A0 " "hook pins" $hook_pins [list [get_pins [$trigger getName]/D]]
+  time_level "A0 "
 
   # Find the delay cells between the pin's own buffer and the register
   # Hold repair puts buffers and hold cells in front of trig_q, because the pin's hold budget is
@@ -409,7 +501,7 @@ if {$change eq "rounding"} {
     set net [$input getNet]
   }
   if {![llength $taps]} {
-    error "a1 trial: no cell drives D of [$trigger getName]"
+    error "a1 $::a1_run: no cell drives D of [$trigger getName]"
   }
 
   # Gates of the change, each as kind, output net and input pins
@@ -423,11 +515,12 @@ if {$change eq "rounding"} {
     {and2x2  a1_take {A a1_free B strobe}}
   }
   lassign [center $trigger] x y
+  set tie_nets {}
   foreach gate $gates {
     lassign $gate kind output
     set inst [nearest_spare $kind $x $y $used_spares]
     lappend used_spares [$inst getName]
-    free_inputs $inst
+    lappend tie_nets {*}[free_inputs $inst]
     set output_iterm [$inst findITerm Y]
     if {[$output_iterm getNet] ne "NULL"} {
       $output_iterm disconnect
@@ -449,6 +542,7 @@ if {$change eq "rounding"} {
   $d_iterm disconnect
   $d_iterm connect [dict get $signal_nets a1_take]
   lappend touched_nets $strobe_net $busy_net $trigger_net {*}[lmap gate $gates {dict get $signal_nets [lindex $gate 1]}]
+  lappend touched_nets {*}[lsort -unique $tie_nets]
 
   # The readers of both QN nets take one load more, and the register's D is the new end.
   lappend through_pins {*}$hook_pins
@@ -468,7 +562,7 @@ if {$change eq "rounding"} {
     set output [lindex $taps $index 1]
     set setup [expr {$gate_setup + [dict get $arrival func_ss $last_output] - [dict get $arrival func_ss $output]}]
     set hold [expr {$gate_hold - [dict get $arrival func_ff $last_output] + [dict get $arrival func_ff $output]}]
-    puts [format "a1 trial: tap %s behind %d delay cells, estimate setup %.1f ps, hold %.1f ps" \
+    puts [format "a1 $::a1_run: tap %s behind %d delay cells, estimate setup %.1f ps, hold %.1f ps" \
       [[lindex $taps $index 0] getName] $index $setup $hold]
     if {$setup >= $setup_target && $hold >= $hold_target} {
       set chosen $index
@@ -499,7 +593,7 @@ if {$change eq "rounding"} {
         if {$got ne $expected} {
           incr function_wrong
         }
-        puts "a1 trial: trig_strobe $strobe busy $busy_value trig_q $trigger_value gives D $got, expected $expected"
+        puts "a1 $::a1_run: trig_strobe $strobe busy $busy_value trig_q $trigger_value gives D $got, expected $expected"
       }
     }
   }
@@ -540,16 +634,34 @@ foreach inst [$block getInsts] {
 incr moved [array size before]
 note "cells added, removed, moved or changed: $moved"
 
-# Show that the clock tree kept its wires
+# Show that the clock tree kept its wires, and that the router redid only the touched nets
+# A net that is new or gone counts as changed.
+set wires_after [net_wires]
+set touched_names [lmap net $touched_nets {$net getName}]
+set clock_nets 0
 set clock_changed 0
-set clock_wires_after [clock_wires]
-dict for {name length} $clock_wires_before {
-  if {![dict exists $clock_wires_after $name] || [dict get $clock_wires_after $name] != $length} {
-    incr clock_changed
+set rerouted 0
+set rerouted_untouched {}
+foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_after]]] {
+  set old [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
+  set new [expr {[dict exists $wires_after $name] ? [dict get $wires_after $name] : {}}]
+  set clock [expr {[lindex $old 0] eq "CLOCK" || [lindex $new 0] eq "CLOCK"}]
+  incr clock_nets $clock
+  if {$old eq $new} {
+    continue
+  }
+  incr clock_changed $clock
+  incr rerouted
+  if {$name ni $touched_names} {
+    lappend rerouted_untouched $name
   }
 }
-incr clock_changed [expr {[dict size $clock_wires_after] - [dict size $clock_wires_before]}]
-note "clock nets changed: $clock_changed of [dict size $clock_wires_before]"
+note "clock nets changed: $clock_changed of $clock_nets"
+note "nets rerouted: $rerouted of [dict size $wires_after]"
+note "untouched nets rerouted: [llength $rerouted_untouched]"
+foreach name [lrange $rerouted_untouched 0 9] {
+  puts "a1 $a1_run: untouched net $name was rerouted"
+}
 
 # Layers and length of each rerouted net
 foreach net $touched_nets {
@@ -577,12 +689,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $report_file].spef
 read_spef [file rootname $report_file].spef
 time_pins "" "changed pins" $through_pins $end_pins
+time_level ""
+report_scenes "a1 $a1_run"
 foreach scene {func_ss func_ff} kind {max min} {
   set selection [expr {[llength $end_pins] ? [list -to $end_pins] : [list -through [lindex $through_pins 0]]}]
   report_checks -path_delay $kind -scenes $scene {*}$selection -fields {slew cap fanout} -digits 1
 }
 
 set handle [open $report_file w]
-puts $handle "# A1 trial of $change on $::env(STAGE), written by flow/common/a1_trial.tcl"
+puts $handle "# A1 $a1_run of $change on $::env(STAGE), written by flow/common/a1_trial.tcl"
 puts $handle [join $report_lines "\n"]
 close $handle
