@@ -134,6 +134,8 @@ include flow/top/top.mk
 include eco/eco.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/xor.mk
+include scripts/handoff.mk
 
 # Scan shift and four-state checks of each level's latest stage
 .PHONY: partition-scan-sim top-scan-sim partition-xcheck top-xcheck

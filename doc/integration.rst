@@ -7,11 +7,94 @@ on M9. The AXI4-Lite port, the trigger, the clocks, the resets and the scan
 ports sit on the north edge, and the eight sample streams on the south edge,
 each below its partition. The chip around it provides the clocks, the resets,
 the trigger, the host, the SerDes and the power feed described here. The ports
-are listed in the Jinghu-AWG interface specification.
+are listed in the Jinghu-AWG interface description, section Top ports.
 
-The block is placed but not yet routed or signed off. The port budgets below
-are the ones that its constraints hold it to, and the power figures are
-estimates.
+The block contains eight copies of the partition ``awg_partition`` (105.786 x
+266.220 um, routed up to M6, supply straps on M6), which is handed off as a
+level of its own beside it. Both levels come in two revisions. A0 is the
+routed design, and A1 is a metal-only respin of it that changes the rounding
+in the partition and the trigger input at the top.
+
+Both levels are routed to GDS, and the verdicts of their sign-off runs stand
+in the Jinghu-AWG README, section Status. The port budgets below are the ones
+that the constraints hold the block to, and the bump plan is an estimate.
+
+Hand-off folders
+----------------
+
+``make handoff`` writes one folder for each revision and level:
+``build/handoff/A0/awg_partition``, ``build/handoff/A0/awg_top``,
+``build/handoff/A1/awg_partition`` and ``build/handoff/A1/awg_top``.
+``make handoff-a0`` and ``make handoff-a1`` write one revision. Every file is
+named after its level (``LEVEL`` below), and ``SHA256SUMS`` in each folder
+lists the files with their checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - ``LEVEL.gds``
+     - Layout, merged from the final DEF and the kit's cell layouts. The top's
+       holds the partition's layout in all eight places.
+     -
+   * - ``LEVEL.lef``
+     - Abstract: outline, signal pins on M5, supply pins on the top metal
+       (M9 for the top, M6 for the partition), and every layer that the level
+       uses closed as an obstruction over the whole outline
+     -
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing model on extracted wires, with the clock tree's insertion delay
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C); functional
+       mode
+   * - ``LEVEL.v``
+     - Netlist without fillers, taps or supply pins. The top's instantiates
+       ``awg_partition`` as ``u_partition_0`` to ``u_partition_7``.
+     -
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Extracted parasitics
+     - One for each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints, written out from the final database
+     - ``func`` and ``shift``
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - Final database and its DEF
+     -
+
+Every view of a folder comes from the same final database: ``7_final`` of the
+level build for A0, and the database of the ECO stage for A1. The A0 partition
+views are the ones that the top was built and timed with.
+
+Each Liberty file is written in a session of its own, because with several
+corners loaded every view takes the slow clock-to-output, which hides hold
+misses one level up. The models are written from the functional constraints
+without their ``set_driving_cell`` lines, because the writer counts the clock
+port's driving cell into every arc (about 25 ps), which would make hold at the
+next level look better than flat timing shows. Time the shift mode from the
+netlist, the SPEF and the shift constraints. The top's models time the
+partitions by the partition view of the same corner.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. Each comes from the session of its corner, and they
+differ at most in the last digit of a few hundred values.
+
+The constraint files of the project count every port budget from the mean
+clock arrival at the level's registers, which they find through a helper of
+the sign-off command. The hand-off files are written out from the final
+database at SS on the extracted wires, so each budget names the clock pin of
+the register nearest that mean (``-reference_pin``) and needs no helper. They
+keep the driving cells and loads, and give times in picoseconds.
+
+The ``.odb`` file is in the place-and-route tool's own format. Other tools read
+the DEF with the kit's technology and cell LEF files, the SRAMs' LEF files and,
+for the top, the partition's LEF.
+
+The SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) have no layout in the
+kit, so their cells are empty in both GDS files. They have a typical timing
+view only, which the partition's constraints derate by 10%, so every partition
+view at SS and FF rests on an estimate for the SRAM paths.
 
 Clocks
 ------
@@ -124,6 +207,40 @@ the test multiplexer, and about 50 um of wire and one gate input at the AXI
 interconnect. The scan data pins carry nothing in the functional mode, so they
 get a tenth of the cycle there.
 
+Partition boundary
+------------------
+
+The partition is timed as the top drives it. The top's distribution registers
+launch every partition input, and its output stage and return registers
+capture every output. The budgets count from the mean arrival of ``clk`` at
+the partition's own registers, and the same budgets, wires and cells hold in
+the shift mode with the 10 ns shift clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Ports
+     - Delay (min to max)
+     - Driving cell
+     - Load
+   * - Inputs except ``clk`` and ``scan_en``
+     - 30 to 330 ps input
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - ``clk``
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     -
+   * - North and south outputs
+     - -20 to 300 ps output
+     -
+     - 4 fF
+
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode,
+as at the top. The partition's constraints derive the split of each boundary
+cycle between the two levels.
+
 Pin windows
 -----------
 
@@ -140,9 +257,11 @@ Every pin is on M5. Positions are x from the die's west edge, with partition
    * - ``s_axi_*``, ``s_axi_aclk``, ``s_axi_aresetn``, ``clk``, ``rst_n``,
        ``trig_*``, ``scan_en``, ``scan_in[82:80]``, ``scan_out[82:80]``
      - north
-     - Window of 324.1 to 564.1, the middle 240 um. As placed, AW, W and B
-       at 423.9 to 436.0, AR and R at 436.8 to 447.7, clocks and resets at
-       537.9 to 538.6, trigger at 547.2 to 547.5, scan at 552.3 to 553.5
+     - Window of 324.1 to 564.1, the middle 240 um. ``clk`` at 446.652 and
+       ``s_axi_aclk`` at 448.620, above the middle of the top's clock trunk.
+       As placed, AW, W and B at 425.6 to 437.7, AR and R at 442.1 to 453.1,
+       the resets at 541.0 to 541.2, the trigger at 545.4 to 546.0 and scan
+       at 551.8 to 552.9
    * - ``scan_in[10p + i]``, ``scan_out[10p + i]``
      - north
      - ``21.5 + 110.16p`` to ``25.2 + 110.16p``, straight above the scan
@@ -188,6 +307,64 @@ What the chip must provide
    * - Power feed
      - VDD and VSS bumps on the top's M9 at the positions below
 
+Revision A1
+-----------
+
+A1 is built from A0's final databases. Spare cells already placed in A0 take
+each change, and only the nets that a change touches are routed again, so the
+placement, the clock trees, the fill and every layer below M1 stay as in A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Change
+     - A0
+     - A1
+   * - Rounding, in the partition
+     - The bits below the output LSB are dropped: sums of +0.5 and -0.5
+       output LSB give 0 and -1
+     - The sum rounds half up ahead of the saturation: the same sums give 1
+       and 0
+   * - Trigger, at the top
+     - A trigger restarts a firing in progress
+     - A trigger is ignored while ``STATUS.playing`` is set, at the edge that
+       clears it, and in the cycle after an accepted trigger
+   * - Abstracts (``LEVEL.lef``)
+     -
+     - Equal to A0's at both levels, so pins, outline and obstructions do not
+       change
+   * - Other views
+     -
+     - Written again from the A1 databases in the same way as A0's
+
+The specification, section Revision A1, gives both changes, and its section
+A1 trials gives their timing.
+
+``make xor-a1`` compares the GDS of each level of A1 with A0's, layer by layer,
+with the partitions merged into the top. It names each layer from the
+platform's KLayout technology and layer properties, and takes the stack from
+M1 up from the technology's connections. Every other layer, V0 and the front
+end included, must not differ, and a layer without a name fails the
+comparison. The comparison of the builds in these folders gave the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Level
+     - Below M1
+     - M1 and above (XOR polygons)
+   * - ``awg_partition``
+     - No difference
+     - 55: M2 22, M3 15, M4 3, V1 6, V2 7, V3 2
+   * - ``awg_top``
+     - No difference
+     - 860 on M2 to M7 and V1 to V6, which include the eight partition copies
+
+The top's comparison still fails, on the unnamed layer described under Open
+items, which holds no difference either.
+
 Bump plan
 ---------
 
@@ -197,7 +374,7 @@ the stacked vias down to the partitions' M6 straps and for the bump contact.
 The figures below rest on about 0.75 W at the typical corner, which includes
 the SRAMs' typical-only power, and on the mesh as built (M8 straps of 2.0 um,
 each net every 10.24 um, and M9 straps of 1.56 um, each net every 5.12 um).
-They are estimates, because no IR analysis has been run.
+They are estimates.
 
 .. list-table:: Derivation
    :header-rows: 1
@@ -253,5 +430,18 @@ the share.
    * - Nearest neighbours
      - 41.9 um vertically, 49.3 um horizontally
 
-The static IR analysis of the routed top gives the actual drop and confirms or
-replaces this plan.
+The static drop that the sign-off run measures on the routed top stands in the
+Jinghu-AWG README, section Status. These bump positions stay the plan until an
+IR analysis with them in place confirms or replaces it.
+
+Open items
+----------
+
+- The top's GDS, in both revisions, carries the DEF's 16 placement regions on
+  layer 31/0, which the kit does not name. It is no mask layer, and
+  ``make xor-a1`` fails the top on it until the GDS merge stops writing the
+  regions.
+- The SRAMs have no layout and a typical timing view only (see Hand-off
+  folders).
+- The Liberty views cover the functional mode only.
+- The bump plan is an estimate (see Bump plan).
