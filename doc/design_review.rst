@@ -34,12 +34,12 @@ the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
      - ``awg_partition_tb +test=rounding``: tree sums of exactly +0.5, -0.5,
        32767.5 and -32768.5 LSB and other ties, on A0.
        ``+test=saturation`` adds the widest tree sums. ``make a1-trial``
-       moves the net to ``spare_0``'s tie-high on the routed partition: no
-       cell added or moved, no router violation, +85.9 ps of setup at SS
-       through the rounding stage. ``+test=ties`` runs 64 tree sums on and
-       beside the ties on A0 and on A1 (``make a0-cases``, ``make
-       a1-bench``). Not covered yet: the equivalence of an A1 netlist with
-       the A1 RTL.
+       moves all three loads of the tie to ``spare_0``'s tie-high on the
+       routed partition: no cell added or moved, no router violation,
+       +83.9 ps of setup at SS through the rounding stage. ``+test=ties``
+       runs 64 tree sums on and beside the ties on A0 and on A1 (``make
+       a0-cases``, ``make a1-bench``). ``make partition-a1-equiv`` proves the
+       A1 stage netlist equal to the A1 RTL.
    * - DR-2
      - The partition outline left out the 2 um macro halos. A 100 x 250 um
        core then runs at 93% utilization, and two rows of sample SRAMs leave
@@ -120,8 +120,9 @@ the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
        a1-bench``), and failing on the gate at ``accept`` (``make a1-bad``).
        ``make a1-trial`` builds the gate from a NAND2, an inverter and an
        AND2 of the spares beside ``u_sequencer.trig_q`` on the routed top:
-       no cell added or moved, no router violation, +42.9 ps of setup at SS
-       and +30.4 ps of hold at FF on the changed paths.
+       no cell added or moved, no router violation, +30.6 ps of setup at SS
+       and +31.6 ps of hold at FF on the changed paths, and ``make
+       top-a1-equiv`` proves the A1 stage netlist equal to the A1 RTL.
    * - DR-7
      - At ``F = 2048`` the samples -32768, 32767, 32767, -32768 interpolate
        to 40959, which wraps to -24577.
@@ -135,15 +136,17 @@ the A1 changes are tried on the routed A0 databases by ``make a1-trial``.
        distribution 100 to 150 ps early against the partitions' leaves, so
        about a thousand inputs need hold fixes and the outputs lose setup.
      - moderate
-     - The top's tree balances to the partitions' leaf arrival, keeps its port
-       registers within 30 ps of their mean and balances ``axi_clk`` to
-       ``clk``.
-     - The top's clock tree and ECO stages report the arrivals at SS and FF;
-       ``runs/top_backend.rst`` gives them through the build. On the final
-       top at SS the mean arrival is 596.1 ps on ``clk`` and 603.1 ps on
-       ``axi_clk``. Flat timing of both final netlists
-       (``make flat-timing``) gives +2.9 ps of setup at SS and +7.7 ps of
-       hold at FF in the functional mode.
+     - The top's clock runs on a trunk to a tap above each partition's clock
+       pin, and each tap drives its partition and delay lines to the top's
+       registers beside it, calibrated to the partition's leaf arrival. Port
+       registers stay within 30 ps of their mean, and ``axi_clk`` is
+       calibrated to the same leaves.
+     - ``make clock-levels`` holds the arrivals of both levels to the
+       specification's limits: on the final top ``clk`` lies +2.4 ps and
+       ``axi_clk`` +17.7 ps from the partitions' leaves at SS, with 39.7 ps
+       of skew over both levels. Flat timing of both final netlists
+       (``make flat-timing``) gives +14.1 ps of setup at SS and +9.9 ps of
+       hold at FF in the functional mode (``runs/signoff_a0.rst``).
    * - DR-9
      - An A0 restart cuts the round in progress, and the plan left the
        short frame that follows unstated.

@@ -566,14 +566,22 @@ A1 trials
 ``make a1-trial`` finds each hook by name in the final A0 database, joins the
 nearest spare cells, routes the touched nets again in place and times the
 change on extracted wires. The trial's database is kept apart and never
-replaces A0. Before it connects a gate, the busy gate's trial works out from
-the cell library's functions which register output carries ``busy`` or its
-complement. The scan flops have only a QN output, so both ``trig_q`` and
-``busy`` are read from nets that carry their complement. After the edit it
-evaluates the register's new D input over all eight rows of ``trig_strobe``,
-``busy`` and ``trig_q``.
+replaces A0. The same script is A1's ECO stage (``make partition-a1`` and
+``make top-a1``), which keeps its database. Before it connects a gate, the
+busy gate's trial works out from the cell library's functions which register
+output carries ``busy`` or its complement. The scan flops have only a QN
+output, so both ``trig_q`` and ``busy`` are read from nets that carry their
+complement. After the edit it evaluates the register's new D input over all
+eight rows of ``trig_strobe``, ``busy`` and ``trig_q``.
 
-.. list-table:: A1 trials on the final A0 databases
+Placement repair gives the rounding tie's three loads tie cells of their own,
+so the rounding change takes the tie's loads from the synthesized netlist and
+moves each of them, whether it hangs on the tie or on a copy named after it,
+to the spare tie-high. An earlier trial moved only the one load left on the
+tie's own net, which the equivalence of the stage netlist with the A1 RTL
+showed.
+
+.. list-table:: A1 changes on the final A0 databases
    :header-rows: 1
    :widths: 16 42 42
 
@@ -581,26 +589,31 @@ evaluates the register's new D input over all eight rows of ``trig_strobe``,
      - Spares and wiring
      - Timing at SS and FF
    * - Rounding
-     - The tie-high of ``spare_0``, 4.59 um from the tie-low cell; one net of
-       5.46 um; no cell added, moved or resized; no router violation
-     - Setup +85.9 ps through the rounding stage at SS, hold +90.5 ps at FF
+     - The tie-high of ``spare_0``, 4.59 um from the tie-low cell, drives all
+       three loads; 4 nets routed again; no cell added, moved or resized; no
+       router violation
+     - Setup +83.9 ps through the rounding stage at SS (A0 +86.0 ps), hold
+       +88.3 ps at FF; the level keeps its +14.1 ps and +9.9 ps
    * - Busy gate
      - A NAND2 and an inverter of ``spare_0`` and the AND2 of ``spare_41``,
        3.65, 3.92 and 3.00 um from ``u_sequencer.trig_q``; ``trig_strobe``
-       taken in front of the last of three delay cells; no cell added,
-       removed, moved or resized; clock nets unchanged; no router violation
-     - Setup +94.3 ps into ``trig_q`` and +42.9 ps on every changed path at
-       SS, hold +30.4 ps at FF; the level keeps its +25.4 ps and +9.1 ps
+       taken behind the first of four delay cells; 9 nets routed again; no
+       cell added, removed, moved or resized; clock nets unchanged; no router
+       violation
+     - Setup +30.6 ps into ``trig_q`` at SS (A0 +39.0 ps), hold +31.6 ps
+       through the changed pins at FF (A0 +27.5 ps); the level keeps its
+       +21.3 ps and +9.9 ps
 
-Hold repair leaves three delay cells between the pin's buffer and ``trig_q``,
-because the pin's hold budget is 0 ps, and with them the A0 path from the pin
-has 41.4 ps of setup slack at SS and 47.0 ps of hold slack at FF. With the
-AND2 behind all three cells the setup slack was -6.1 ps. The trial therefore takes
-``trig_strobe`` at the delay cell nearest the register whose estimate keeps
-20 ps of setup and 10 ps of hold, so the gates replace the last hold cell,
-which stays in place unconnected at its output. The worst changed path is now
-the decision from ``trig_q``, whose QN takes one load more: 42.9 ps against
-57.8 ps in A0.
+Hold repair leaves delay cells between the pin's buffer and ``trig_q``,
+because the pin's hold budget is 0 ps, and with the AND2 behind all of them
+the setup slack would not hold. The trial therefore takes ``trig_strobe`` at
+the delay cell nearest the register whose estimate keeps 20 ps of setup and
+10 ps of hold, so the gates replace the delay cells after it, which stay in
+place unconnected at their outputs. Both stage netlists are proved equal to
+the A1 RTL (``make partition-a1-equiv top-a1-equiv``), and the A0-to-A1
+comparison (``make xor-a1``) finds no difference below M1 and 55 (partition)
+and 860 (top) differences on M1 and above. A1 is not signed off yet.
+
 RTL freeze
 ----------
 

@@ -31,6 +31,7 @@ STEPS = [
     ("DR-5 assertion", "make dr5-bad dr5-bench"),
     ("A1 benches", "make a1-bench a1-bad"),
     ("A1 trial", "make a1-trial"),
+    ("A1 stages", "make partition-a1 top-a1 partition-a1-equiv top-a1-equiv xor-a1"),
     ("flow results", "make flow-results"),
 ]
 
