@@ -9,7 +9,12 @@ measured in that run. The records beside it describe the runs that decided
 something:
 
 - ``partition_macro_arrangement.rst``: rows against columns of sample SRAMs
+- ``partition_backend.rst``: the partition's clock tree, routing and sign-off
+- ``top_backend.rst``: the top's first clock trees, routing and GDS
+- ``top_clock.rst``: the top's clock built from the floorplan, and the channel
+  rows
+- ``signoff_a0.rst``: the whole sign-off runs of revision A0 and the project's
+  own checks
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 
-The routed partition's figures are the flow's own extraction at the finish
-stage. No sign-off timing run has been made on them yet.
+``signoff.csv`` holds the figures that each recorded sign-off run wrote.

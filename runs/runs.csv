@@ -15,3 +15,7 @@ awg_partition,cts-4 port registers tuned,after 1a4d375,5_cts,19.4,0,10.0,,,20009
 awg_partition,route-4 global route,after 1a4d375,6_1_global,1.7,0,10.1,0,,20104
 awg_partition,route-4 routed,after 1a4d375,7_final,14.1,0,9.9,0,0,20104
 awg_partition,route-4 sign-off,after 1a4d375,7_final,20.9,0,9.6,,0,
+awg_top,clock by the tree builder and delay chains,06217a7,7_final,46.1,0,9.6,0,0,
+awg_top,clock from the floorplan,90d3023,5_cts,15.5,0,10.0,,,
+awg_top,clock from the floorplan,90d3023,7_final,21.3,0,9.9,0,0,
+awg_top,clock from the floorplan sign-off,49c0540,7_final,11.6,0,9.4,,0,

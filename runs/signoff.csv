@@ -18,15 +18,15 @@ awg_partition,wire_length_um,332952
 awg_top,bench_channel_rate_msps,88.152
 awg_top,bench_trigger_latency_cycles,44
 awg_top,bench_trigger_latency_spread_cycles,0
-awg_top,cell_area_um2,1381.09
+awg_top,cell_area_um2,1607.11
 awg_top,core_area_um2,257873
 awg_top,die_area_um2,260420
 awg_top,excepted_endpoints,0
 awg_top,exceptions,2
-awg_top,hold_slack_ns,0.007536
+awg_top,hold_slack_ns,0.009362
 awg_top,period_ns,0.709
-awg_top,power_mw,823.79
-awg_top,setup_slack_ns,0.008928
+awg_top,power_mw,824.934
+awg_top,setup_slack_ns,0.011629
 awg_top,synth_cells,4144
-awg_top,timed_endpoints,9176
-awg_top,wire_length_um,188783
+awg_top,timed_endpoints,9182
+awg_top,wire_length_um,182402
