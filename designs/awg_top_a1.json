@@ -71,9 +71,6 @@
       "+test=reset_both +seed=10 +revision=A1",
       "+test=reset_start +seed=11 +revision=A1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=workload +seed=12 +revision=A1"
-    ],
-    "defines": [
-      "CORE_PROBES"
     ]
   },
   "spec": "doc/specification.rst",
