@@ -15,6 +15,8 @@ something:
   rows
 - ``signoff_a0.rst``: the whole sign-off runs of revision A0 and the project's
   own checks
+- ``signoff_a1.rst``: the whole sign-off runs of revision A1, its equivalence
+  and the A0-to-A1 layout comparison
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote.
