@@ -207,15 +207,45 @@ $(FLAT_DIR)/flat_%.txt: $(TOP_HANDOFF)/$(TOP)_%.lib $(TOP_HANDOFF)/$(TOP)_ss.lib
 	CORNER=$* TOP_SPEF=$(TOP_HANDOFF)/$(TOP)_$*.spef PARTITION_SPEF=$(TOP_VIEWS)/awg_partition_$*.spef RESULTS_FILE=$@ \
 	  $(FLAT_ENV) $(PNR_TOP) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/flat_$*.log
 
-# Sign-off of both levels
-# Every level is rebuilt to GDS as needed, the sign-off command runs whole on the partition and
-# then on the top, one run at a time, since the top's levels check reads the partition's run, and
-# the project's own checks follow. Each run is recorded in runs/signoff.csv.
-.PHONY: signoff
+# Flat timing of A1
+# The same check on the A1 stage netlists and wires, from the A1 hand-off views of both levels.
+.PHONY: flat-timing-a1
+FLAT_A1_DIR := build/flat_a1
+FLAT_A1_ENV = DESIGN=$(TOP) RESULTS_DIR=$(FLAT_A1_DIR) FUNC_SDC=$(TOP_FUNC_SDC) SHIFT_SDC=constraints/$(TOP).shift.sdc \
+              TOP_NETLIST=$(HANDOFF_A1_TOP_VIEWS)/$(TOP).v PARTITION_NETLIST=$(HANDOFF_A1_PARTITION_VIEWS)/awg_partition.v
+flat-timing-a1: $(FLAT_A1_DIR)/flat_ss.txt $(FLAT_A1_DIR)/flat_ff.txt
+	python3 scripts/check_flat_timing.py $^
+
+$(FLAT_A1_DIR)/flat_%.txt: $(HANDOFF_A1_TOP_VIEWS)/$(TOP)_%.lib $(HANDOFF_A1_TOP_VIEWS)/$(TOP)_ss.lib \
+                           $(HANDOFF_A1_PARTITION_VIEWS)/awg_partition_%.lib $(HANDOFF_A1_PARTITION_VIEWS)/awg_partition_ss.lib \
+                           $(call content,$(FLAT_A1_DIR)/stamps/flat,scripts/flat_timing.tcl flow/common/scenes.tcl $(COMMON_TCL) $(TOP_SDC))
+	@mkdir -p $(FLAT_A1_DIR)
+	CORNER=$* TOP_SPEF=$(HANDOFF_A1_TOP_VIEWS)/$(TOP)_$*.spef PARTITION_SPEF=$(HANDOFF_A1_PARTITION_VIEWS)/awg_partition_$*.spef \
+	  RESULTS_FILE=$@ $(FLAT_A1_ENV) $(PNR_TOP) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_A1_DIR)/flat_$*.log
+
+# Sign-off of both revisions at both levels
+# Every level of A0 is rebuilt to GDS as needed, and the sign-off command runs whole on the
+# partition and then on the top, one run at a time, since the top's levels check reads the
+# partition's run. The ECO stages then build A1 from A0's final databases, and A1 is signed off
+# the same way. The project's own checks follow: those of A0, then A1's comparison with A0, the
+# equivalence of its stage netlists, its tests with the core probes, its flat timing and the
+# hand-off views of both revisions. Each sign-off run is recorded in runs/signoff.csv, and the
+# comparison reports are copied to runs/xor/.
+.PHONY: signoff signoff-a0-checks signoff-a1-checks
 # The sign-off runs take seven cores, which keeps the top's within memory.
 SIGNOFF_CORES := 7
 signoff: partition partition-gds top top-gds top-handoff
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --record
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record
+	$(MAKE) partition-a1 top-a1
+	signoff run signoff/$(PARTITION)_a1.toml -j $(SIGNOFF_CORES) --record
+	signoff run signoff/$(TOP)_a1.toml -j $(SIGNOFF_CORES) --record
+	$(MAKE) signoff-a0-checks
+	$(MAKE) signoff-a1-checks
+
+signoff-a0-checks:
 	$(MAKE) flat-timing a1-trial partition-equiv top-equiv partition-scan-sim top-scan-sim \
 	  partition-xcheck top-xcheck flow-results top-check spare-coverage clock-levels dr5-bench dr5-bad
+
+signoff-a1-checks:
+	$(MAKE) xor-a1 xor-record partition-a1-equiv top-a1-equiv a1-bench a1-bad flat-timing-a1 handoff

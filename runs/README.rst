@@ -19,4 +19,6 @@ something:
   and the A0-to-A1 layout comparison
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 
-``signoff.csv`` holds the figures that each recorded sign-off run wrote.
+``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
+``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``
+copies there (``make xor-record``).
