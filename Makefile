@@ -227,7 +227,7 @@ $(FLAT_A1_DIR)/flat_%.txt: $(HANDOFF_A1_TOP_VIEWS)/$(TOP)_%.lib $(HANDOFF_A1_TOP
 # Every level of A0 is rebuilt to GDS as needed, and the sign-off command runs whole on the
 # partition and then on the top, one run at a time, since the top's levels check reads the
 # partition's run. The ECO stages then build A1 from A0's final databases, and A1 is signed off
-# the same way. The project's own checks follow: those of A0, then A1's comparison with A0, the
+# the same way, with its design descriptions reading the A1 copy of the RTL (make a1-rtl). The project's own checks follow: those of A0, then A1's comparison with A0, the
 # equivalence of its stage netlists, its tests with the core probes, its flat timing and the
 # hand-off views of both revisions. Each sign-off run is recorded in runs/signoff.csv, and the
 # comparison reports are copied to runs/xor/.
@@ -237,7 +237,7 @@ SIGNOFF_CORES := 7
 signoff: partition partition-gds top top-gds top-handoff
 	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_CORES) --record
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --record
-	$(MAKE) partition-a1 top-a1
+	$(MAKE) a1-rtl partition-a1 top-a1
 	signoff run signoff/$(PARTITION)_a1.toml -j $(SIGNOFF_CORES) --record
 	signoff run signoff/$(TOP)_a1.toml -j $(SIGNOFF_CORES) --record
 	$(MAKE) signoff-a0-checks
