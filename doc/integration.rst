@@ -362,8 +362,8 @@ comparison. The comparison of the builds in these folders gave the following.
      - No difference
      - 860 on M2 to M7 and V1 to V6, which include the eight partition copies
 
-The top's comparison still fails, on the unnamed layer described under Open
-items, which holds no difference either.
+Both comparisons pass. The GDS merge leaves the DEF's placement regions out,
+so no layer without a name reaches either GDS.
 
 Bump plan
 ---------
@@ -437,10 +437,9 @@ IR analysis with them in place confirms or replaces it.
 Open items
 ----------
 
-- The top's GDS, in both revisions, carries the DEF's 16 placement regions on
-  layer 31/0, which the kit does not name. It is no mask layer, and
-  ``make xor-a1`` fails the top on it until the GDS merge stops writing the
-  regions.
+- The top's static IR drop is 1.86% of its 2.0%, worst at a clock repeater
+  half way down a channel, whose rows reach the grid only through the
+  channel's M5 pair; the bump plan below keeps to the same share.
 - The SRAMs have no layout and a typical timing view only (see Hand-off
   folders).
 - The Liberty views cover the functional mode only.

@@ -17,6 +17,8 @@ something:
   own checks
 - ``signoff_a1.rst``: the whole sign-off runs of revision A1, its equivalence
   and the A0-to-A1 layout comparison
+- ``release_1_0.rst``: the clean ``make signoff`` of release 1.0, both
+  revisions at both levels, and every own check that it ran
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and

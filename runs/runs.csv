@@ -19,3 +19,7 @@ awg_top,clock by the tree builder and delay chains,06217a7,7_final,46.1,0,9.6,0,
 awg_top,clock from the floorplan,90d3023,5_cts,15.5,0,10.0,,,
 awg_top,clock from the floorplan,90d3023,7_final,21.3,0,9.9,0,0,
 awg_top,clock from the floorplan sign-off,49c0540,7_final,11.6,0,9.4,,0,
+awg_partition,release 1.0 sign-off,9a98841,7_final,20.9,0,9.6,,0,
+awg_top,release 1.0 sign-off,9a98841,7_final,11.6,0,9.4,,0,
+awg_partition_a1,release 1.0 sign-off,9a98841,8_a1,20.9,0,9.6,,0,
+awg_top_a1,release 1.0 sign-off,9a98841,8_a1,11.6,0,9.4,,0,

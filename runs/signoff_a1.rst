@@ -8,7 +8,7 @@ run below used its own configuration (``signoff/awg_partition_a1.toml`` and
 ``signoff/awg_top_a1.toml``) with the same locked limits as A0, a ``[frozen]``
 table on A0's final database and A1's own goals, one run at a time, with
 ``--record``. These runs were made from the working tree, not from a clean
-checkout, and ``make signoff`` does not run them yet.
+checkout; the section Later runs gives the clean run.
 
 .. list-table:: Whole runs
    :header-rows: 1
@@ -74,9 +74,9 @@ Checks of the project
   with DR-5 checked at the top; ``make a1-bad`` fails them on the old gate and
   on A0's rounding.
 
-Not done
---------
+Later runs
+----------
 
-Flat timing of A1 has not been run, and no clean ``make signoff`` has run A0
-and A1 together. The A1 release (hand-off folders from a clean checkout and
-the README's release section) is not made yet.
+The runs above came from the working tree. ``make signoff`` now runs A1 after
+A0, and one run of it from a clean checkout of commit ``9a98841`` is recorded
+in ``release_1_0.rst``, with flat timing of A1 and the hand-off folders.
