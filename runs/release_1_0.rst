@@ -165,5 +165,23 @@ Own checks in the same run
      - four folders, ``build/handoff/{A0,A1}/{awg_partition,awg_top}``, of 13
        views each with ``SHA256SUMS``
 
-Not run here: the sign-off command with ``--release``, and any run on another
-machine.
+Release bars
+------------
+
+After that run, the sign-off command ran once more at each level with
+``--release`` (the release bars, under which nothing may be open), on the same
+build in the same checkout of ``9a98841``, one whole run at a time, each with
+its own output folder and without ``--record``, from 08:14 to 09:42 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS awg_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS awg_partition_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Under the release bars the record check compares the figures with
+``signoff.csv`` and passes, so each level counts one check more. ``make
+signoff`` does not run the release bars.
+
+Not run here: any run on another machine.
