@@ -24,6 +24,8 @@ something:
 - ``clock_pin_skew.rst``: the crossings between the two clocks with the skew
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
+- ``ci_timing.rst``: the run times of ``make ci`` one step after another and
+  side by side, and the pictures drawn again from the release 1.1 GDS
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and

@@ -23,3 +23,7 @@ awg_partition,release 1.0 sign-off,9a98841,7_final,20.9,0,9.6,,0,
 awg_top,release 1.0 sign-off,9a98841,7_final,11.6,0,9.4,,0,
 awg_partition_a1,release 1.0 sign-off,9a98841,8_a1,20.9,0,9.6,,0,
 awg_top_a1,release 1.0 sign-off,9a98841,8_a1,11.6,0,9.4,,0,
+awg_partition,release 1.1 sign-off,4942088,7_final,14.8,0,6.1,,0,
+awg_top,release 1.1 sign-off,4942088,7_final,44.2,0,8.4,,0,
+awg_partition_a1,release 1.1 sign-off,4942088,8_a1,14.8,0,6.1,,0,
+awg_top_a1,release 1.1 sign-off,4942088,8_a1,39.2,0,8.4,,0,

@@ -1,0 +1,86 @@
+CI run times and the pictures of release 1.1
+============================================
+
+CI steps side by side
+---------------------
+
+``make ci`` runs its steps through ``scripts/run_ci.py``. Two runs on this
+machine were timed, each in a clone of the repository with an empty build
+folder. The first ran the steps one after another (the runner before
+``aa36140``) from 21:47 UTC on 24 December 2026 and was stopped in its 18th
+step, the A1 trial. The second ran the runner of ``aa36140``, up to four
+steps at once, each after the steps whose results it reads, with an empty
+``HOME`` on a quiet machine, from 22:33 to 22:54 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Steps passed
+     - Wall time
+   * - One step after another
+     - 17 passed, stopped in the 18th (A1 trial)
+     - 2,723 s (45 minutes) for the 17 steps
+   * - Up to four at once, ``aa36140``
+     - 23 of 23
+     - 1,230 s (21 minutes)
+
+The longest steps are the same in both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - One after another
+     - Side by side
+   * - top function (lock, design, bench, mutants, coverage)
+     - 664 s
+     - 643 s
+   * - A1 benches
+     - 514 s
+     - 494 s
+   * - A1 stages
+     - not reached
+     - 482 s
+   * - DR-5 assertion
+     - 386 s
+     - 415 s
+   * - partition flow
+     - 305 s
+     - 307 s
+   * - top flow
+     - 300 s
+     - 278 s
+
+The end of the second run's log:
+
+.. code-block:: text
+
+   ci: top function: pass in 643 s, log build/ci/top_function.log
+   23 passed, 0 failed in 1230 s
+   real	20m50.840s
+
+The total of one after another is the sum of the step times in the first
+run's log, so the 45 minutes cover only the steps that it reached. The
+runner's order was changed after that run, and the first run's commit is not
+in its log. Neither run was repeated.
+
+Pictures
+--------
+
+The committed pictures of the routed partition and top were drawn again on
+25 December 2026 from the GDS files of the clean ``make signoff`` of release
+1.1 (commit ``4942088``), with the options of ``make partition-picture`` and
+``make top-picture``, into a folder of their own:
+
+.. code-block:: text
+
+   picture: build/checks/pictures/awg_partition.png, 420 x 1056 pixels, 15 layers hidden
+   picture: build/checks/pictures/awg_top.png, 1400 x 462 pixels, 20 layers hidden
+   b7abe2d08b177e4eb82892993b09d44a71c1de40c6de1f2241fbdbf1b642a013  build/checks/pictures/awg_partition.png
+   c46cbd359fb3a00d5f6495f9abe4de5bc8c826ff0bd728efbff491165591732f  build/checks/pictures/awg_top.png
+   b7abe2d08b177e4eb82892993b09d44a71c1de40c6de1f2241fbdbf1b642a013  doc/images/awg_partition.png
+   c46cbd359fb3a00d5f6495f9abe4de5bc8c826ff0bd728efbff491165591732f  doc/images/awg_top.png
+
+Both pictures are byte for byte the same as the committed ones. The drawing
+took 8 s for the partition and 26 s for the top.
