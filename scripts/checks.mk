@@ -6,9 +6,10 @@ CHECKS_DIR ?= build/checks
 # Spare gates by 30 um square
 # Each level's final layout is held to the coverage rule. The bad cases run first, so that they
 # are seen whatever the levels give, and each must be rejected for bare squares, not for some
-# other fault: a small DEF with a patch of logic and no spare gate beside it, and a copy of the
-# top's final DEF whose channel stretch round a repeater has lost its spare gates, which must be
-# named among the bare squares.
+# other fault: a small DEF with a patch of logic and no spare gate beside it, a small DEF whose
+# only bare squares stand between the points of a 2 um lattice, which must be named with their
+# corners, and a copy of the top's final DEF whose channel stretch round a repeater has lost its
+# spare gates, which must name the repeater among the cells in bare squares.
 SPARE_PARTITION_LAYOUT ?= $(PARTITION_DIR)/7_final.odb
 SPARE_TOP_LAYOUT ?= $(TOP_DIR)/7_final.odb
 SPARE_TOP_DEF ?= $(TOP_DIR)/7_final.def
@@ -23,11 +24,16 @@ spare-coverage: spare-coverage-bad $(SPARE_PARTITION_LAYOUT) $(SPARE_TOP_LAYOUT)
 
 spare-coverage-bad: $(SPARE_TOP_DEF) $(TOP_VIEWS)/$(PARTITION).lef
 	@mkdir -p $(CHECKS_DIR)
-	rm -f $(CHECKS_DIR)/spares_bad.txt $(CHECKS_DIR)/spares_channel.txt
+	rm -f $(CHECKS_DIR)/spares_bad.txt $(CHECKS_DIR)/spares_between.txt $(CHECKS_DIR)/spares_channel.txt
 	! DESIGN=spare_bare RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_bare.def \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_bad.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/spares_bad.log
 	grep -q "^bare_squares [1-9]" $(CHECKS_DIR)/spares_bad.txt
+	! DESIGN=spare_between RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_between.def \
+	  RESULTS_FILE=$(CHECKS_DIR)/spares_between.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spares_between.log
+	grep -x "bare 11.904 1.080 to 12.6055 2.430" $(CHECKS_DIR)/spares_between.txt
+	grep -x "bare_cell u_logic" $(CHECKS_DIR)/spares_between.txt
 	python3 scripts/strip_channel_spares.py $(SPARE_TOP_DEF) $(CHECKS_DIR)/spares_channel.def \
 	  $(CHECKS_DIR)/spares_channel_expected.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  | tee $(CHECKS_DIR)/spares_channel_strip.log

@@ -2,20 +2,20 @@
 
 source flow/common/platform.tcl
 
-# Squares of the coverage rule
-# Squares of 30 um stand at 2 um steps from the core's lower left corner, with one more column
-# flush with the east edge and one more line flush with the north edge. A square holds a cell
-# whose box lies wholly inside it. Every square that holds a logic cell must hold a spare gate,
-# and the spares, flops and ties included, must take 1.5% of the cell area.
+# Coverage rule
+# Every square of 30 um inside the core, wherever it stands, that holds a logic cell must hold a
+# spare gate. A square holds a cell whose box lies wholly inside it. The spares, flops and ties
+# included, must take 1.5% of the cell area.
 set square_um 30.0
-set step_um 2.0
 set least_share_percent 1.5
+set listed_bands 200
 
 set layout $::env(LAYOUT)
 set results_file $::env(RESULTS_FILE)
 if {![file readable $layout]} {
   error "spares: cannot read $layout"
 }
+set started [clock milliseconds]
 
 # Read the layout
 # A DEF needs the kit's LEFs and those of any blocks it places (LEFS).
@@ -68,49 +68,44 @@ if {[file extension $layout] eq ".def"} {
   }
 }
 
-# Lay out the square corners
+# Find the corners that squares inside the core may take
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set side [expr {round($square_um * $dbu)}]
-set step [expr {round($step_um * $dbu)}]
-foreach axis {x y} low [list [$core xMin] [$core yMin]] high [list [$core xMax] [$core yMax]] {
-  set positions {}
-  for {set position $low} {$position + $side <= $high} {incr position $step} {
-    lappend positions $position
-  }
-  if {![llength $positions]} {
-    error "spares: the core is smaller than one square"
-  }
-  if {[lindex $positions end] != $high - $side} {
-    lappend positions [expr {$high - $side}]
-  }
-  set corners($axis) $positions
+set corner_x0 [$core xMin]
+set corner_y0 [$core yMin]
+set corner_x1 [expr {[$core xMax] - $side}]
+set corner_y1 [expr {[$core yMax] - $side}]
+if {$corner_x1 < $corner_x0 || $corner_y1 < $corner_y0} {
+  error "spares: the core is smaller than one square"
 }
-set columns [llength $corners(x)]
-set lines [llength $corners(y)]
 
-# Find the indices of the corners between two values
-# The corners are regular but for the last, which may be flush with the core's edge.
-proc span {positions low high} {
-  global step
-  set count [llength $positions]
-  set first [expr {max(0, ($low - [lindex $positions 0] + $step - 1) / $step)}]
-  set last [expr {min($count - 2, ($high - [lindex $positions 0]) / $step)}]
-  if {[lindex $positions end] >= $low && [lindex $positions end] <= $high} {
-    if {$first > $last} {
-      set first [expr {$count - 1}]
-    }
-    set last [expr {$count - 1}]
+# Find the corners of the squares that hold a box
+# A square whose lower left corner is (X, Y) holds the box when X <= x0 and X + side >= x1, and
+# the same in y, so these corners fill a rectangle. The coordinates are doubled, so that a corner
+# half way between two box edges stands for every square between them, and the check covers
+# every square, not only those on the database grid.
+proc corner_box {box} {
+  global side corner_x0 corner_y0 corner_x1 corner_y1
+  lassign $box x0 y0 x1 y1
+  set low_x [expr {2 * max($corner_x0, $x1 - $side)}]
+  set high_x [expr {2 * min($corner_x1, $x0)}]
+  set low_y [expr {2 * max($corner_y0, $y1 - $side)}]
+  set high_y [expr {2 * min($corner_y1, $y0)}]
+  if {$low_x > $high_x || $low_y > $high_y} {
+    return ""
   }
-  return [list $first $last]
+  return [list $low_x $high_x $low_y $high_y]
 }
 
 # Sort the cells
 # Logic is every standard cell but taps, fill, decaps, ties and the spares. A spare gate is a
-# combinational spare, not a flop or tie.
-set logic_boxes {}
-set gate_boxes {}
+# combinational spare, not a flop or tie. The boxes are grouped by the span of corners in y, which
+# is the same for every cell of a row.
+set logic_cells 0
+set gate_count 0
 set spare_others 0
+set outside 0
 set cell_area 0
 set spare_area 0
 foreach inst $instances {
@@ -120,8 +115,8 @@ foreach inst $instances {
     continue
   }
   set box [$inst getBBox]
-  set corners_of_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set area [expr {[$box dx] * [$box dy]}]
+  set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set area [expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
   }
@@ -130,109 +125,264 @@ foreach inst $instances {
     incr spare_area $area
     if {[regexp {^(SDF|DFF|TIE)} $name]} {
       incr spare_others
-    } else {
-      lappend gate_boxes $corners_of_box
+      continue
+    }
+    incr gate_count
+    set kind gate
+  } elseif {[regexp {^TIE} $name]} {
+    continue
+  } else {
+    incr logic_cells
+    set kind logic
+  }
+  set corners [corner_box $box]
+  if {$corners eq ""} {
+    if {$kind eq "logic"} {
+      incr outside
     }
     continue
   }
-  if {[regexp {^TIE} $name]} {
-    continue
-  }
-  lappend logic_boxes $corners_of_box
+  lassign $corners low_x high_x low_y high_y
+  lappend ${kind}_rows($low_y,$high_y) [list $low_x $high_x [$inst getName]]
 }
 set spare_percent [expr {$cell_area ? 100.0 * $spare_area / $cell_area : 0.0}]
 puts [format "spares: %s, core %.3f x %.3f um, %d logic cells, %d spare gates, %d spare flops and ties (%.2f%% of the cell area)" \
-  [$block getName] [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] [llength $logic_boxes] \
-  [llength $gate_boxes] $spare_others $spare_percent]
-if {![llength $logic_boxes]} {
+  [$block getName] [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $logic_cells \
+  $gate_count $spare_others $spare_percent]
+if {!$logic_cells} {
   error "spares: $layout holds no logic cells"
 }
+if {$outside} {
+  puts "spares: $outside logic cells lie in no square inside the core"
+}
 
-# Mark the squares that hold each kind
-# Each box marks a block of square indices in a difference array, summed up afterwards.
-proc mark {boxes marks_name} {
-  global corners side columns lines
-  upvar #0 $marks_name marks
-  array set delta {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lassign [span $corners(x) [expr {$x1 - $side}] $x0] i0 i1
-    lassign [span $corners(y) [expr {$y1 - $side}] $y0] j0 j1
-    if {$i0 > $i1 || $j0 > $j1} {
-      continue
-    }
-    foreach {i j change} [list $i0 $j0 1 [expr {$i1 + 1}] $j0 -1 $i0 [expr {$j1 + 1}] -1 \
-                          [expr {$i1 + 1}] [expr {$j1 + 1}] 1] {
-      set delta($i,$j) [expr {[info exists delta($i,$j)] ? $delta($i,$j) + $change : $change}]
+# Merge closed intervals that overlap or touch
+proc merge {intervals} {
+  set merged {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      if {$high > [lindex $merged end 1]} {
+        lset merged end 1 $high
+      }
+    } else {
+      lappend merged [list $low $high]
     }
   }
-  for {set i 0} {$i < $columns} {incr i} {
-    set total 0
-    for {set j 0} {$j < $lines} {incr j} {
-      set value [expr {[info exists delta($i,$j)] ? $delta($i,$j) : 0}]
-      if {$i > 0} {
-        incr value $row_sum([expr {$i - 1}],$j)
-      }
-      set row_sum($i,$j) $value
-      incr total $value
-      if {$total > 0} {
-        set marks($i,$j) 1
-      }
-    }
-  }
+  return $merged
 }
-puts "spares: marking $columns x $lines squares"
-mark $logic_boxes logic
-mark $gate_boxes gates
 
-# Find the squares of logic without a spare gate
-set squares [expr {$columns * $lines}]
-set logic_squares [array size logic]
-set bare_squares {}
-for {set i 0} {$i < $columns} {incr i} {
-  for {set j 0} {$j < $lines} {incr j} {
-    if {[info exists logic($i,$j)] && ![info exists gates($i,$j)]} {
-      lappend bare_squares [list [expr {[lindex $corners(x) $i] / double($dbu)}] \
-        [expr {[lindex $corners(y) $j] / double($dbu)}]]
+# Take the covered parts out of the needed ones
+# Both lists are merged. The pieces left are closed on the doubled grid, so that an open gap
+# between two covers keeps its odd points.
+proc subtract {needs covers} {
+  set bare {}
+  set count [llength $covers]
+  set first 0
+  foreach need $needs {
+    lassign $need low high
+    while {$first < $count && [lindex $covers $first 1] < $low} {
+      incr first
+    }
+    for {set index $first} {$low <= $high} {incr index} {
+      if {$index >= $count || [lindex $covers $index 0] > $high} {
+        lappend bare [list $low $high]
+        break
+      }
+      lassign [lindex $covers $index] cover_low cover_high
+      if {$cover_low > $low} {
+        lappend bare [list $low [expr {$cover_low - 1}]]
+      }
+      set low [expr {$cover_high + 1}]
+    }
+  }
+  return $bare
+}
+
+proc points {intervals} {
+  set total 0
+  foreach interval $intervals {
+    incr total [expr {[lindex $interval 1] - [lindex $interval 0] + 1}]
+  }
+  return $total
+}
+
+# Merge each row's corners in x
+set events {}
+foreach kind {logic gate} {
+  foreach key [array names ${kind}_rows] {
+    set ${kind}_union($key) [merge [lmap cell [set ${kind}_rows($key)] {lrange $cell 0 1}]]
+    lassign [split $key ,] low_y high_y
+    lappend starting($low_y) $key
+    lappend ending($high_y) $key
+    lappend events $low_y $high_y
+  }
+}
+set events [lsort -integer -unique $events]
+
+# Sweep the bands of rows from south to north
+# In y the corners fall into the event values and the open gaps between them, and each holds the
+# same rows. Where the rows change, the merged corners of the band's logic are held against those
+# of its spare gates. The squares are counted on the doubled grid, whose points include a square
+# of every content.
+set squares [expr {(2 * ($corner_x1 - $corner_x0) + 1) * (2 * ($corner_y1 - $corner_y0) + 1)}]
+set logic_squares 0
+set bare_squares 0
+set bands 0
+set regions {}
+set failing_bands 0
+array set active {}
+array set named {}
+set changed 1
+set needs {}
+set bare {}
+set need_points 0
+set bare_points 0
+puts "spares: sweeping [llength $events] band edges in y"
+for {set index 0} {$index < [llength $events]} {incr index} {
+  set y [lindex $events $index]
+  set next [lindex $events [expr {$index + 1}]]
+  foreach face {point gap} {
+    if {$face eq "point"} {
+      if {[info exists starting($y)]} {
+        foreach key $starting($y) {
+          incr active($key)
+        }
+        set changed 1
+      }
+      set low $y
+      set high $y
+    } else {
+      if {[info exists ending($y)]} {
+        foreach key $ending($y) {
+          if {[incr active($key) -1] == 0} {
+            unset active($key)
+          }
+        }
+        set changed 1
+      }
+      if {$next eq ""} {
+        break
+      }
+      set low [expr {$y + 1}]
+      set high [expr {$next - 1}]
+    }
+
+    # Hold the band's logic against its spare gates
+    if {$changed} {
+      set changed 0
+      set needs {}
+      set covers {}
+      foreach key [array names active] {
+        if {[info exists logic_union($key)]} {
+          lappend needs {*}$logic_union($key)
+        }
+        if {[info exists gate_union($key)]} {
+          lappend covers {*}$gate_union($key)
+        }
+      }
+      set needs [merge $needs]
+      set bare [subtract $needs [merge $covers]]
+      set need_points [points $needs]
+      set bare_points [points $bare]
+      if {[llength $needs]} {
+        incr bands
+      }
+      if {[llength $bare] && [incr failing_bands] <= $listed_bands} {
+        foreach key [array names active] {
+          if {![info exists logic_rows($key)]} {
+            continue
+          }
+          foreach cell $logic_rows($key) {
+            lassign $cell cell_low cell_high name
+            foreach piece $bare {
+              if {$cell_low <= [lindex $piece 1] && $cell_high >= [lindex $piece 0]} {
+                set named($name) 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    set weight [expr {$high - $low + 1}]
+    incr logic_squares [expr {$weight * $need_points}]
+    if {[llength $bare]} {
+      incr bare_squares [expr {$weight * $bare_points}]
+      if {[llength $regions] && [lindex $regions end 2] eq $bare && [lindex $regions end 1] == $low - 1} {
+        lset regions end 1 $high
+      } else {
+        lappend regions [list $low $high $bare]
+      }
     }
   }
 }
-puts "spares: $squares squares of $square_um um at $step_um um steps, $logic_squares of them hold logic, [llength $bare_squares] of those no spare gate"
-foreach corner [lrange $bare_squares 0 9] {
-  puts [format "spares: no spare gate in the square from (%.3f, %.3f) um" {*}$corner]
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+
+# Report the bare squares
+# Each region is a run of bands with the same bare corners in x, given by its lowest corner.
+proc corner_text {doubled} {
+  global dbu
+  set digits [expr {$doubled % 2 ? 4 : 3}]
+  return [format %.${digits}f [expr {$doubled / (2.0 * $dbu)}]]
 }
-if {[llength $bare_squares] > 10} {
-  puts "spares: and [expr {[llength $bare_squares] - 10}] more squares"
+set corners_listed {}
+foreach region $regions {
+  lassign $region low high pieces
+  foreach piece $pieces {
+    lappend corners_listed [list [corner_text [lindex $piece 0]] [corner_text [lindex $piece 1]] \
+      [corner_text $low] [corner_text $high]]
+  }
 }
+puts [format "spares: %d bands of rows, %s squares of %s um on a %.4f um grid of corners, %s of them hold logic, %s of those no spare gate" \
+  $bands $squares $square_um [expr {0.5 / $dbu}] $logic_squares $bare_squares]
+foreach corner [lrange $corners_listed 0 9] {
+  puts [format "spares: no spare gate in the squares with corners from x %s to %s um, y %s to %s um" {*}$corner]
+}
+if {[llength $corners_listed] > 10} {
+  puts "spares: and [expr {[llength $corners_listed] - 10}] more bare regions"
+}
+if {[array size named]} {
+  puts "spares: [array size named] logic cells stand in bare squares[expr {$failing_bands > $listed_bands ? " of the first $listed_bands bare bands" : ""}]"
+}
+puts [format "spares: the check took %.1f s" $seconds]
 
 # Write the figures
-set verdict [expr {[llength $bare_squares] == 0 && $spare_percent >= $least_share_percent ? "PASS" : "FAIL"}]
+set verdict [expr {$bare_squares == 0 && $spare_percent >= $least_share_percent ? "PASS" : "FAIL"}]
 set results [open $results_file w]
 puts $results "design [$block getName]"
 puts $results "layout $layout"
 puts $results "square_um $square_um"
-puts $results "step_um $step_um"
-puts $results "logic_cells [llength $logic_boxes]"
-puts $results "spare_gates [llength $gate_boxes]"
+puts $results [format "corner_grid_um %.4f" [expr {0.5 / $dbu}]]
+puts $results "logic_cells $logic_cells"
+puts $results "logic_cells_in_no_square $outside"
+puts $results "spare_gates $gate_count"
 puts $results "spare_flops_and_ties $spare_others"
 puts $results [format "spare_share_percent %.2f" $spare_percent]
+puts $results "bands $bands"
 puts $results "squares $squares"
 puts $results "logic_squares $logic_squares"
-puts $results "bare_squares [llength $bare_squares]"
-foreach corner $bare_squares {
-  puts $results [format "bare %.3f %.3f" {*}$corner]
+puts $results "bare_squares $bare_squares"
+puts $results "bare_bands $failing_bands"
+puts $results "bare_regions [llength $corners_listed]"
+foreach corner $corners_listed {
+  puts $results "bare [lindex $corner 0] [lindex $corner 2] to [lindex $corner 1] [lindex $corner 3]"
 }
+foreach name [lsort [array names named]] {
+  puts $results "bare_cell $name"
+}
+puts $results [format "seconds %.1f" $seconds]
 puts $results "verdict $verdict"
 close $results
 puts "spares: wrote $results_file"
 
-if {[llength $bare_squares]} {
-  puts "spares: FAIL, [llength $bare_squares] of $logic_squares squares of logic hold no spare gate"
+if {$bare_squares} {
+  puts "spares: FAIL, $bare_squares of $logic_squares squares of logic hold no spare gate"
   exit 1
 }
 if {$spare_percent < $least_share_percent} {
   puts [format "spares: FAIL, the spares take %.2f%% of the cell area, below %.1f%%" $spare_percent $least_share_percent]
   exit 1
 }
-puts [format "spares: PASS, every one of %d squares of logic holds a spare gate, and the spares take %.2f%% of the cell area" \
+puts [format "spares: PASS, every one of %s squares of logic holds a spare gate, and the spares take %.2f%% of the cell area" \
   $logic_squares $spare_percent]

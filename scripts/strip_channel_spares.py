@@ -7,8 +7,6 @@ import os
 import re
 import sys
 
-SQUARE_UM = 30.0
-STEP_UM = 2.0
 CHANNEL_UM = 10.0
 STRETCH_UM = 32.0
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE)")
@@ -38,18 +36,11 @@ def read_sizes(lef_dir):
     return sizes
 
 
-def corners(low, high, side, step):
-    positions = list(range(low, high - side + 1, step))
-    if not positions or positions[-1] != high - side:
-        positions.append(high - side)
-    return positions
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_in")
     parser.add_argument("def_out")
-    parser.add_argument("expected", help="bare-square lines that the check must name")
+    parser.add_argument("expected", help="the line that the check must write for the channel cell")
     parser.add_argument("--lef-dir", required=True)
     args = parser.parse_args()
     sizes = read_sizes(args.lef_dir)
@@ -151,19 +142,10 @@ def main():
             out.write(line)
     print(f"strip: wrote {args.def_out}")
 
-    # List the squares that hold the channel cell
-    x_low = min(x for x, _, _ in rows)
-    x_high = max(x for _, _, x in rows)
-    y_low = min(y for _, y, _ in rows)
-    y_high = max(y for _, y, _ in rows) + height
-    side, step = round(SQUARE_UM * dbu), round(STEP_UM * dbu)
-    expected = [f"bare {x / dbu:.3f} {y / dbu:.3f}"
-                for x in corners(x_low, x_high, side, step) if rx1 - side <= x <= rx0
-                for y in corners(y_low, y_high, side, step) if ry1 - side <= y <= ry0]
+    # Name the channel cell that the check must find in bare squares
     with open(args.expected, "w") as out:
-        out.write("\n".join(expected) + "\n")
-    print(f"strip: {len(expected)} squares hold {repeater}, listed in {args.expected}")
-
+        out.write(f"bare_cell {repeater}\n")
+    print(f"strip: the check must name {repeater}, as written in {args.expected}")
 
 if __name__ == "__main__":
     main()
