@@ -4,8 +4,9 @@
 # A full cluster holds the gates that small fixes need, a scan flop and both ties. It goes only
 # into row pieces of 12 um or more, which keeps it out of the strips between SRAMs, where the
 # SRAM pins crowd the routing. Small gates of the narrowest width fill the row ends and edge rows
-# that the clusters miss, each with its own tie-low beside it. A 30 um square is taken at 2 um
-# steps from the core's lower left corner, and flush with its east and north edges.
+# that the clusters miss, each with its own tie-low beside it. They first go to squares of 30 um
+# at 2 um steps from the core's lower left corner and flush with its east and north edges, and
+# then to every square, wherever it stands, that still lacks one.
 set spare_cluster_cells {
   NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AND2x2 OR2x2 AOI22x1 OAI22x1 XOR2x1 MAJx2 BUFx2
   SDFHx1 TIEHIx1
@@ -36,8 +37,11 @@ proc spare_master {cell} {
 # The smallest logic cell sets what a free row slot is, and the small spare has that width.
 proc spare_squares {} {
   global spare_block spare_square_um spare_step_um spare_side spare_step spare_xs spare_ys spare_slot_width
+  global spare_corner_limits
   set core [$spare_block getCoreArea]
   set spare_side [ord::microns_to_dbu $spare_square_um]
+  set spare_corner_limits [list [$core xMin] [$core yMin] [expr {[$core xMax] - $spare_side}] \
+    [expr {[$core yMax] - $spare_side}]]
   set spare_step [ord::microns_to_dbu $spare_step_um]
   foreach axis {x y} low [list [$core xMin] [$core yMin]] high [list [$core xMax] [$core yMax]] {
     set positions {}
@@ -462,7 +466,6 @@ proc spare_fill {mode} {
   set bare [spare_bare]
   puts "spares: [llength $bare] squares with free rows hold no spare gate before the small gates"
   spare_pieces [expr {$mode eq "all" ? "all" : "place"}]
-  set tie_width [[spare_master TIELOx1] getWidth]
   set kinds [llength $spare_small_cells]
   foreach key $bare {
     if {[info exists spare_held($key)]} {
@@ -523,21 +526,7 @@ proc spare_fill {mode} {
       continue
     }
 
-    # Place the gate and a tie-low beside it, inward of the piece's end
-    lassign $best cell row x width a b
-    set prefix "spare_$spare_count"
-    incr spare_count
-    incr spare_small_count
-    if {$x + $width + $tie_width <= $b && $x == [spare_site $row $a]} {
-      set low_net [spare_tie $prefix $row [expr {$x + $width}]]
-    } elseif {$x - $tie_width >= $a} {
-      set low_net [spare_tie $prefix $row [expr {$x - $tie_width}]]
-    } elseif {$x + $width + $tie_width <= $b} {
-      set low_net [spare_tie $prefix $row [expr {$x + $width}]]
-    } else {
-      set low_net [spare_nearest_low $x [lindex $spare_rows $row 1]]
-    }
-    set inst [spare_cell $cell "${prefix}_[string tolower $cell]_0" $row $x $low_net]
+    set inst [spare_small {*}$best]
     set box [$inst getBBox]
     lassign [spare_box_squares [$box xMin] [$box yMin] [$box xMax] [$box yMax]] i0 i1 j0 j1
     for {set a $i0} {$a <= $i1} {incr a} {
@@ -547,6 +536,33 @@ proc spare_fill {mode} {
     }
   }
   puts "spares: $spare_small_count small gates so far"
+
+  # Cover the squares between the lattice points on legal rows only
+  # Gates placed before legalization move the logic round them, while free sites leave it where
+  # it is. The top's first call comes before its channel rows are back, and its last call covers
+  # every square.
+  if {$mode eq "all"} {
+    spare_fill_exact
+  }
+}
+
+# Place a small gate and a tie-low beside it, inward of the piece's end
+proc spare_small {cell row x width a b} {
+  global spare_count spare_small_count spare_rows
+  set tie_width [[spare_master TIELOx1] getWidth]
+  set prefix "spare_$spare_count"
+  incr spare_count
+  incr spare_small_count
+  if {$x + $width + $tie_width <= $b && $x == [spare_site $row $a]} {
+    set low_net [spare_tie $prefix $row [expr {$x + $width}]]
+  } elseif {$x - $tie_width >= $a} {
+    set low_net [spare_tie $prefix $row [expr {$x - $tie_width}]]
+  } elseif {$x + $width + $tie_width <= $b} {
+    set low_net [spare_tie $prefix $row [expr {$x + $width}]]
+  } else {
+    set low_net [spare_nearest_low $x [lindex $spare_rows $row 1]]
+  }
+  return [spare_cell $cell "${prefix}_[string tolower $cell]_0" $row $x $low_net]
 }
 
 proc spare_score {x0 y0 x1 y1} {
@@ -581,24 +597,283 @@ proc spare_nearest_low {x y} {
   return $best
 }
 
-# Hold the rule in its potential form
-# Every square that holds room for the smallest logic cell in a row, taps and macros aside, must
-# hold a spare gate, so that cells added later anywhere stay covered.
-proc spare_verify {} {
-  global spare_xs spare_ys spare_need spare_side spare_block
-  spare_pieces verify
-  spare_marks
-  set bare [spare_bare]
-  set dbu [$spare_block getDbUnitsPerMicron]
-  puts [format "spares: %d squares, %d with free rows, %d of those without a spare gate" \
-    [expr {[llength $spare_xs] * [llength $spare_ys]}] [array size spare_need] [llength $bare]]
-  foreach key [lrange $bare 0 9] {
-    lassign [split $key ,] i j
-    puts [format "spares: no spare gate in the square from (%.3f, %.3f) um" \
-      [expr {[lindex $spare_xs $i] / double($dbu)}] [expr {[lindex $spare_ys $j] / double($dbu)}]]
+# Corners of the squares that hold a box
+# A square whose lower left corner is (X, Y) holds the box when X <= x0 and X + side >= x1, and
+# the same in y, so these corners fill a rectangle. The coordinates are doubled, so that a corner
+# half way between two box edges stands for every square between them.
+proc spare_corners {x0 y0 x1 y1} {
+  global spare_side spare_corner_limits
+  lassign $spare_corner_limits low_x low_y high_x high_y
+  set from_x [expr {2 * max($low_x, $x1 - $spare_side)}]
+  set to_x [expr {2 * min($high_x, $x0)}]
+  set from_y [expr {2 * max($low_y, $y1 - $spare_side)}]
+  set to_y [expr {2 * min($high_y, $y0)}]
+  if {$from_x > $to_x || $from_y > $to_y} {
+    return ""
   }
-  if {[llength $bare]} {
-    error "spares: [llength $bare] squares with free rows hold no spare gate"
+  return [list $from_x $to_x $from_y $to_y]
+}
+
+# Merge closed intervals that overlap or touch
+proc spare_merge {intervals} {
+  set merged {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      if {$high > [lindex $merged end 1]} {
+        lset merged end 1 $high
+      }
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+# Take merged covers out of merged needs, keeping the odd points of open gaps
+proc spare_subtract {needs covers} {
+  set bare {}
+  set count [llength $covers]
+  set first 0
+  foreach need $needs {
+    lassign $need low high
+    while {$first < $count && [lindex $covers $first 1] < $low} {
+      incr first
+    }
+    for {set index $first} {$low <= $high} {incr index} {
+      if {$index >= $count || [lindex $covers $index 0] > $high} {
+        lappend bare [list $low $high]
+        break
+      }
+      lassign [lindex $covers $index] cover_low cover_high
+      if {$cover_low > $low} {
+        lappend bare [list $low [expr {$cover_low - 1}]]
+      }
+      set low [expr {$cover_high + 1}]
+    }
+  }
+  return $bare
+}
+
+# Corners of the squares with room for a logic cell
+# A free piece of row holds the smallest logic cell at every site from its start to its end less
+# the cell, and the corners of the squares that hold one of them are merged for each span in y.
+proc spare_needs {} {
+  global spare_rows spare_free spare_slot_width spare_exact_need
+  array unset spare_exact_need
+  foreach row [array names spare_free] {
+    lassign [lindex $spare_rows $row] - y - height
+    foreach piece $spare_free($row) {
+      lassign $piece a b
+      set first [spare_site $row $a]
+      set last [spare_site $row [expr {$b - $spare_slot_width}] 0]
+      if {$first > $last} {
+        continue
+      }
+      set corners [spare_corners $last $y [expr {$first + $spare_slot_width}] [expr {$y + $height}]]
+      if {$corners ne ""} {
+        lassign $corners from_x to_x from_y to_y
+        lappend spare_exact_need($from_y,$to_y) [list $from_x $to_x]
+      }
+    }
+  }
+  foreach key [array names spare_exact_need] {
+    set spare_exact_need($key) [spare_merge $spare_exact_need($key)]
+  }
+}
+
+# Find the squares with room for a logic cell and no spare gate
+# The bands of rows are swept from south to north. In y the corners fall into the event values
+# and the open gaps between them, and each holds the same rows. Where the rows change, the merged
+# needs of the band are held against the corners of its spare gates. The result is a list of runs
+# of bands with the same bare corners in x.
+proc spare_exact_bare {} {
+  global spare_exact_need
+  array set covers {}
+  foreach box [spare_gate_boxes] {
+    set corners [spare_corners {*}$box]
+    if {$corners ne ""} {
+      lassign $corners from_x to_x from_y to_y
+      lappend covers($from_y,$to_y) [list $from_x $to_x]
+    }
+  }
+  set events {}
+  foreach name {spare_exact_need covers} {
+    foreach key [array names $name] {
+      lassign [split $key ,] low high
+      lappend starting($low) $name,$key
+      lappend ending($high) $name,$key
+      lappend events $low $high
+    }
+  }
+  set events [lsort -integer -unique $events]
+
+  array set active {}
+  set regions {}
+  set changed 0
+  set bare {}
+  for {set index 0} {$index < [llength $events]} {incr index} {
+    set y [lindex $events $index]
+    set next [lindex $events [expr {$index + 1}]]
+    foreach face {point gap} {
+      if {$face eq "point"} {
+        if {[info exists starting($y)]} {
+          foreach entry $starting($y) {
+            incr active($entry)
+          }
+          set changed 1
+        }
+        set low $y
+        set high $y
+      } else {
+        if {[info exists ending($y)]} {
+          foreach entry $ending($y) {
+            if {[incr active($entry) -1] == 0} {
+              unset active($entry)
+            }
+          }
+          set changed 1
+        }
+        if {$next eq ""} {
+          break
+        }
+        set low [expr {$y + 1}]
+        set high [expr {$next - 1}]
+      }
+      if {$changed} {
+        set changed 0
+        set needed {}
+        set covered {}
+        foreach entry [array names active] {
+          set key [join [lrange [split $entry ,] 1 2] ,]
+          if {[string match spare_exact_need,* $entry]} {
+            lappend needed {*}$spare_exact_need($key)
+          } else {
+            lappend covered {*}$covers($key)
+          }
+        }
+        set bare [spare_subtract [spare_merge $needed] [spare_merge $covered]]
+      }
+      if {[llength $bare]} {
+        if {[llength $regions] && [lindex $regions end 2] eq $bare && [lindex $regions end 1] == $low - 1} {
+          lset regions end 1 $high
+        } else {
+          lappend regions [list $low $high $bare]
+        }
+      }
+    }
+  }
+  return $regions
+}
+
+# Find a free site for a small gate in the square at a doubled corner
+# The top row and the east end come first, so that the gate also serves the squares north and
+# east of this one, which the sweep reaches later.
+proc spare_spot {corner_x corner_y} {
+  global spare_side spare_row_keys spare_rows spare_rows_at_y spare_free spare_small_cells spare_small_count
+  set low_x [expr {($corner_x + 1) / 2}]
+  set high_x [expr {($corner_x + 2 * $spare_side) / 2}]
+  set low_y [expr {($corner_y + 1) / 2}]
+  set high_y [expr {($corner_y + 2 * $spare_side) / 2}]
+  set preferred [lindex $spare_small_cells [expr {$spare_small_count % [llength $spare_small_cells]}]]
+  foreach y [lreverse $spare_row_keys] {
+    if {$y < $low_y} {
+      break
+    }
+    foreach row $spare_rows_at_y($y) {
+      lassign [lindex $spare_rows $row] - - - height
+      if {$y + $height > $high_y} {
+        continue
+      }
+      foreach cell [concat $preferred [expr {$preferred eq "INVxp33" ? "" : "INVxp33"}]] {
+        set width [[spare_master $cell] getWidth]
+        foreach piece [lreverse $spare_free($row)] {
+          lassign $piece a b
+          set x [spare_site $row [expr {min($b, $high_x) - $width}] 0]
+          if {$x >= max($a, $low_x)} {
+            return [list $cell $row $x $width $a $b]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Cover the squares that the lattice leaves bare
+# Each round sweeps the bands and gives a small gate to the lowest corner of every bare run that
+# the round's earlier gates do not yet cover, until no square is bare or none can get a gate.
+proc spare_fill_exact {} {
+  spare_pieces verify
+  spare_needs
+  spare_pieces all
+  set added 0
+  array set failed {}
+  while 1 {
+    set placed 0
+    set round {}
+    foreach region [spare_exact_bare] {
+      lassign $region low_y - pieces
+      foreach piece $pieces {
+        set corner_x [lindex $piece 0]
+        if {[info exists failed($corner_x,$low_y)]} {
+          continue
+        }
+        set covered 0
+        foreach corners $round {
+          lassign $corners from_x to_x from_y to_y
+          if {$from_x <= $corner_x && $corner_x <= $to_x && $from_y <= $low_y && $low_y <= $to_y} {
+            set covered 1
+            break
+          }
+        }
+        if {$covered} {
+          continue
+        }
+        set spot [spare_spot $corner_x $low_y]
+        if {$spot eq ""} {
+          set failed($corner_x,$low_y) 1
+          continue
+        }
+        set box [[spare_small {*}$spot] getBBox]
+        lappend round [spare_corners [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr placed
+      }
+    }
+    if {!$placed} {
+      break
+    }
+    incr added $placed
+  }
+  puts "spares: $added small gates for squares off the lattice"
+  if {[array size failed]} {
+    puts "spares: [array size failed] bare squares have no free site for a small gate"
+  }
+}
+
+# Hold the rule in its potential form
+# Every square of 30 um, wherever it stands, that holds room for the smallest logic cell in a row,
+# taps and macros aside, must hold a spare gate, so that cells added later anywhere stay covered.
+proc spare_verify {} {
+  global spare_block
+  spare_pieces verify
+  spare_needs
+  set regions [spare_exact_bare]
+  set dbu [$spare_block getDbUnitsPerMicron]
+  set corners {}
+  foreach region $regions {
+    lassign $region low_y high_y pieces
+    foreach piece $pieces {
+      lappend corners [list [lindex $piece 0] [lindex $piece 1] $low_y $high_y]
+    }
+  }
+  puts "spares: [llength $corners] runs of squares with free rows without a spare gate"
+  foreach corner [lrange $corners 0 9] {
+    puts [format "spares: no spare gate in the squares with corners from x %.4f to %.4f um, y %.4f to %.4f um" \
+      {*}[lmap value $corner {expr {$value / (2.0 * $dbu)}}]]
+  }
+  if {[llength $corners]} {
+    error "spares: [llength $corners] runs of squares with free rows hold no spare gate"
   }
 }
 
