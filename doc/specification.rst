@@ -1044,12 +1044,10 @@ Spare cells
 -----------
 
 Spare gates must stay within reach of any logic that a later fix touches, at
-both levels. The rule is checked on 30 um squares. Their lower left corners
-lie at every 2 um step from the lower left corner of the core, as far as the
-square stays inside the core, and one more column and one more line of
-squares stand flush with the east and north edges of the core, so that every
-part of the core is covered, the channels beside the partitions included. A
-square holds a cell when the cell's bounding box lies wholly inside it.
+both levels. The rule applies to every 30 um square that lies inside the
+core, wherever it stands, the squares flush with the east and north edges of
+the core and those over the channels beside the partitions included. A square
+holds a cell when the cell's bounding box lies wholly inside it.
 
 A logic cell is any standard cell other than a tap, filler, decap or tie
 cell, and other than the spare cells themselves (instances named
@@ -1058,6 +1056,17 @@ not cells. A spare gate is a combinational spare cell, so spare flops and
 spare ties do not count. Every square that holds at least one logic cell must
 hold at least one spare gate. The same rule applies in the partition and in
 the top.
+
+What a square holds changes only where one of its edges crosses a cell edge,
+so no lattice of squares is enough. With spare gates at 0.1 to 0.4 um and
+31.2 to 31.6 um and a logic cell at 30.5 to 30.9 um in one row, the square
+from 1 um holds the logic cell alone, while the squares from 0 um and 2 um
+pass. The corners of the squares that hold a cell fill a rectangle, from the
+cell's far edges less 30 um to its near edges, so ``make spare-coverage``
+sweeps the bands of rows and holds the union of the logic cells' rectangles
+against that of the spare gates'. It counts squares on a grid of corners of
+half a database unit (0.5 nm), which holds a square of every distinct
+content.
 
 Each cluster holds two NAND2, two NOR2, two inverters, an AND2, an OR2, an
 AOI22, an OAI22, an XOR2, a MAJ, a buffer, a scan flop, a tie-high and a
@@ -1068,10 +1077,11 @@ to the trigger input register ``u_sequencer.trig_q`` in the top, because the
 A1 changes use them.
 
 The flow places the spares so that the rule holds wherever logic may later
-go. Every square that holds room for the smallest logic cell (0.162 um) in a
-row, apart from taps and macros, must hold a spare gate, and placement stops
-with an error when one does not. Spare cells, flops and ties included, take
-at least 1.5% of the standard-cell area of the final layout at each level.
+go. Every square, wherever it stands, that holds room for the smallest logic
+cell (0.162 um) in a row, apart from taps and macros, must hold a spare gate,
+and placement stops with an error when one does not. Spare cells, flops and
+ties included, take at least 1.5% of the standard-cell area of the final
+layout at each level.
 
 In the partition, full clusters stand at the logic nearest each point of a
 lattice of 24 um, and more go where the logic is densest until the spares
@@ -1089,7 +1099,14 @@ at both ends of every channel row stack. Note that a square whose edge cuts
 a channel row can hold a cell in the last few sites before the tap, so the
 small gate there stands next to the tap. No later stage moves a spare.
 
-.. list-table:: Spare coverage of the final layouts of release 1.1 (``make spare-coverage``)
+At both levels the small gates go first to the squares of a 2 um lattice from
+the core's lower left corner, as in release 1.1, and then to the squares
+that are still bare. Each of those takes a gate at the lowest corner of a run
+of bare squares, on the free site nearest the square's north-east corner, so
+that the gate also serves the squares north and east of it. A layout whose
+lattice gates already cover every square gets no more gates.
+
+.. list-table:: Spare coverage of the final layouts of release 1.1 on the 2 um lattice (release 1.1's ``make spare-coverage``)
    :header-rows: 1
 
    * - Level
@@ -1117,7 +1134,9 @@ small gate there stands next to the tap. No later stage moves a spare.
      - 12,118
      - 0
 
-The top's share is high because its own logic is small.
+The top's share is high because its own logic is small. The check of every
+square finds bare squares between the lattice points in both layouts, so the
+spares of release 1.1 do not meet the rule (run record Exact spare coverage).
 
 Power grid
 ----------
