@@ -25,6 +25,8 @@ something:
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
+- ``spare_coverage_exact.rst``: the spare coverage of every 30 um square on
+  release 1.1's layouts, and the spare placement that meets it
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

@@ -23,3 +23,5 @@ awg_partition,release 1.0 sign-off,9a98841,7_final,20.9,0,9.6,,0,
 awg_top,release 1.0 sign-off,9a98841,7_final,11.6,0,9.4,,0,
 awg_partition_a1,release 1.0 sign-off,9a98841,8_a1,20.9,0,9.6,,0,
 awg_top_a1,release 1.0 sign-off,9a98841,8_a1,11.6,0,9.4,,0,
+awg_partition,exact spare placement,d72ce44,4_place,17.0,0,21.8,,,19808
+awg_top,exact spare placement,d72ce44,4_place global route,68.8,0,11.9,1,,227075
