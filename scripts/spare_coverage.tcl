@@ -8,6 +8,9 @@ source flow/common/platform.tcl
 # included, must take 1.5% of the cell area.
 set square_um 30.0
 set least_share_percent 1.5
+
+# Name the cells of the first 200 bare bands only, which bounds the time on a layout that is bare
+# almost everywhere
 set listed_bands 200
 
 set layout $::env(LAYOUT)
