@@ -27,6 +27,8 @@ something:
 - ``ci_timing.rst``: the run times of ``make ci`` one step after another and
   side by side, and the pictures drawn again from the release 1.1 GDS
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
+- ``spare_coverage_exact.rst``: the spare coverage of every 30 um square on
+  release 1.1's layouts, and the spare placement that meets it
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

@@ -27,3 +27,5 @@ awg_partition,release 1.1 sign-off,4942088,7_final,14.8,0,6.1,,0,
 awg_top,release 1.1 sign-off,4942088,7_final,44.2,0,8.4,,0,
 awg_partition_a1,release 1.1 sign-off,4942088,8_a1,14.8,0,6.1,,0,
 awg_top_a1,release 1.1 sign-off,4942088,8_a1,39.2,0,8.4,,0,
+awg_partition,exact spare placement,d72ce44,4_place,17.0,0,21.8,,,19808
+awg_top,exact spare placement,d72ce44,4_place global route,68.8,0,11.9,1,,227075
