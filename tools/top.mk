@@ -11,5 +11,11 @@ SYNTH_TOP = $(SYNTH) tools/synth_top.tcl
 # Place and route
 PNR_TOP = laypnr -threads $(TOP_THREADS) -no_splash -exit
 
+# Timing checks of finished levels
+# A check session only reads a level and times it, so the checks run several sessions side by side
+# at one thread each.
+CHECK_THREADS := 1
+PNR_CHECK = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
 # Scripts that only read a layout (pictures)
 LAYOUT_VIEWER_TOP = openroad -threads $(TOP_THREADS) -no_splash -exit
