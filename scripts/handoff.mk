@@ -114,61 +114,114 @@ $(eval $(call handoff_folder,A1,$(PARTITION),$(HANDOFF_A1_PARTITION_RESULTS),$(H
 $(eval $(call handoff_folder,A1,$(TOP),$(HANDOFF_A1_TOP_RESULTS),$(HANDOFF_A1_STAGE),$(HANDOFF_A1_TOP_VIEWS),$(HANDOFF_DIR)/A1/$(PARTITION)/$(PARTITION)_CORNER.lib))
 
 # Hand-off constraints against the project's
-# Each level's final database from the folder is timed at FF on the folder's extracted wires, once
-# under the project's constraints of a mode and once under the hand-off file of that mode and
-# corner, and the worst setup and hold slack of every data port must agree within the tolerance.
-# HANDOFF_CHECK_CORNER=tt checks the typical files alike. The bad cases run first: the slow
-# corner's file timed at FF must be rejected for its slack, and a cut slack file for its missing end.
-.PHONY: handoff-sdc-check handoff-sdc-check-bad
-HANDOFF_CHECK_REVISION ?= A0
-HANDOFF_CHECK_CORNER ?= ff
-HANDOFF_CHECK_BAD_CORNER ?= ss
+# Each level of each revision is timed at SS, TT and FF, a session per corner and constraint file,
+# with the corner's cells and macro views, on the folder's final database and the corner's extracted
+# wires. The project's constraints of a mode and the hand-off file of that mode and corner must give
+# every port and every pair of clocks the same setup and hold slack within the tolerance, and the
+# file must hold the clock uncertainty, derates and port delays, with their clocks and reference
+# pins, that the project's constraints give in that session. The bad cases run first and must fail:
+# at each corner the functional files of both other corners, an SS file whose tx_valid[0] or
+# smp_valid counts from another register and an SS file of the top without the uncertainty between
+# its clocks, and a cut slack file.
+.PHONY: handoff-sdc-check handoff-sdc-check-bad handoff-sdc-sessions
+HANDOFF_CHECK_REVISIONS := A0 A1
 HANDOFF_CHECK_TOLERANCE ?= 0.5
-HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/sdc_check_$(HANDOFF_CHECK_CORNER)
-HANDOFF_CHECK_FOLDER := $(HANDOFF_DIR)/$(HANDOFF_CHECK_REVISION)
-HANDOFF_CHECK_PAIRS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(level).$(mode)))
+HANDOFF_CHECK_JOBS := 3
+HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/sdc_check
 HANDOFF_CHECK_TCL := scripts/handoff_sdc_slack.tcl flow/common/scenes.tcl $(COMMON_TCL)
+HANDOFF_CHECK_STAMP := $(call content,$(HANDOFF_WORK)/stamps/sdc_check,$(HANDOFF_CHECK_TCL))
 
-# Slack of one level at the check's corner: level, macro views with CORNER
-# The project's constraints and the hand-off files are timed by the same rule, so that only the
-# constraints differ between the two.
+# Cases: revision/corner/level.mode.source.kind, where the source is the corner of a hand-off file
+# or the fault of a copy (kind bad). Each is compared with revision/corner/level.mode.project.
+HANDOFF_CHECK_CASES := $(foreach revision,$(HANDOFF_CHECK_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+                       $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
+                       $(revision)/$(corner)/$(level).$(mode).$(corner).handoff))))
+HANDOFF_CHECK_BAD_CASES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
+                           $(foreach other,$(filter-out $(corner),$(HANDOFF_CORNERS)),A0/$(corner)/$(level).func.$(other).handoff))) \
+                           A0/ss/$(PARTITION).func.reference.bad A0/ss/$(TOP).func.reference.bad A0/ss/$(TOP).func.crossing.bad
+handoff_case_word = $(word $(2),$(subst /, ,$(subst ., ,$(1))))
+handoff_case_project = $(HANDOFF_CHECK_DIR)/$(basename $(basename $(1))).project
+handoff_case_file = $(if $(filter %.bad,$(1)),$(HANDOFF_CHECK_DIR)/faults,$(HANDOFF_DIR))/$(call handoff_case_word,$(1),1)/$(if \
+  $(filter %.bad,$(1)),,$(call handoff_case_word,$(1),3)/)$(basename $(notdir $(1))).sdc
+handoff_case_sessions = $(foreach case,$(1),$(call handoff_case_project,$(case)).txt $(HANDOFF_CHECK_DIR)/$(case).txt)
+
+# Slack of one level at one corner: revision, level, corner, macro views with CORNER
+# The project's constraints, the hand-off files and the faulty copies are timed by the same rule, so
+# that only the constraints differ between them.
 define handoff_check_level
-$(HANDOFF_CHECK_DIR)/$(1).%.project.txt: constraints/$(1).%.sdc $(HANDOFF_CHECK_FOLDER)/$(1)/$(1).odb \
-      $(HANDOFF_CHECK_FOLDER)/$(1)/$(1)_$(HANDOFF_CHECK_CORNER).spef $(subst CORNER,$(HANDOFF_CHECK_CORNER),$(2)) \
-      $(call content,$(HANDOFF_WORK)/stamps/sdc_check,$(HANDOFF_CHECK_TCL))
-	$$(call handoff_check_slack,$(1),$(2))
+$(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.project.txt: constraints/$(2).%.sdc $(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
+      $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef $(subst CORNER,$(3),$(4)) $$(HANDOFF_CHECK_STAMP)
+	$$(call handoff_check_slack,$(1),$(2),$(3),$(4))
 
-$(HANDOFF_CHECK_DIR)/$(1).%.handoff.txt: $(HANDOFF_CHECK_FOLDER)/$(1)/$(1).%.sdc $(HANDOFF_CHECK_FOLDER)/$(1)/$(1).odb \
-      $(HANDOFF_CHECK_FOLDER)/$(1)/$(1)_$(HANDOFF_CHECK_CORNER).spef $(subst CORNER,$(HANDOFF_CHECK_CORNER),$(2)) \
-      $(call content,$(HANDOFF_WORK)/stamps/sdc_check,$(HANDOFF_CHECK_TCL))
-	$$(call handoff_check_slack,$(1),$(2))
+$(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.handoff.txt: $(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc $(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
+      $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef $(subst CORNER,$(3),$(4)) $$(HANDOFF_CHECK_STAMP)
+	$$(call handoff_check_slack,$(1),$(2),$(3),$(4))
+
+$(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.bad.txt: $(HANDOFF_CHECK_DIR)/faults/$(1)/$(2).%.sdc $(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
+      $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef $(subst CORNER,$(3),$(4)) $$(HANDOFF_CHECK_STAMP)
+	$$(call handoff_check_slack,$(1),$(2),$(3),$(4))
+
 endef
 
-handoff_check_slack = @mkdir -p $(HANDOFF_CHECK_DIR) && rm -f $@ && \
-  DESIGN=$(1) RESULTS_DIR=$(HANDOFF_CHECK_DIR) CORNER=$(HANDOFF_CHECK_CORNER) MACRO_LIBS="$(2)" \
-  DATABASE=$(HANDOFF_CHECK_FOLDER)/$(1)/$(1).odb SPEF_FILE=$(HANDOFF_CHECK_FOLDER)/$(1)/$(1)_$(HANDOFF_CHECK_CORNER).spef \
-  MODE_SDC=$< SLACK_FILE=$@ $(PNR_TOP) scripts/handoff_sdc_slack.tcl > $(basename $@).log 2>&1 \
-  || { tail -20 $(basename $@).log; exit 1; }; tail -1 $(basename $@).log
+handoff_check_slack = @mkdir -p $(@D) && rm -f $@ && \
+  DESIGN=$(2) RESULTS_DIR=$(@D) CORNER=$(3) MACRO_LIBS="$(4)" DATABASE=$(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
+  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef MODE_SDC=$< SLACK_FILE=$@ WRITTEN_SDC=$(basename $@).sdc \
+  $(PNR_CHECK) scripts/handoff_sdc_slack.tcl > $(basename $@).log 2>&1 \
+  || { tail -20 $(basename $@).log; exit 1; }; echo "$(1) $(3): $$(tail -1 $(basename $@).log)"
 
-$(eval $(call handoff_check_level,$(PARTITION),$(HANDOFF_SRAM_LIBS)))
-$(eval $(call handoff_check_level,$(TOP),$(HANDOFF_CHECK_FOLDER)/$(PARTITION)/$(PARTITION)_CORNER.lib))
+$(foreach revision,$(HANDOFF_CHECK_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_level,$(revision),$(PARTITION),$(corner),$(HANDOFF_SRAM_LIBS)))\
+  $(eval $(call handoff_check_level,$(revision),$(TOP),$(corner),$(HANDOFF_DIR)/$(revision)/$(PARTITION)/$(PARTITION)_CORNER.lib))))
 
-handoff-sdc-check: handoff-sdc-check-bad $(foreach pair,$(HANDOFF_CHECK_PAIRS),$(HANDOFF_CHECK_DIR)/$(pair).project.txt \
-                   $(HANDOFF_CHECK_DIR)/$(pair).$(HANDOFF_CHECK_CORNER).handoff.txt)
-	@rm -f $(HANDOFF_CHECK_DIR)/check.log
-	status=0; for pair in $(HANDOFF_CHECK_PAIRS); do \
-	  python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_CHECK_TOLERANCE) $(HANDOFF_CHECK_DIR)/$$pair.project.txt \
-	    $(HANDOFF_CHECK_DIR)/$$pair.$(HANDOFF_CHECK_CORNER).handoff.txt | tee -a $(HANDOFF_CHECK_DIR)/check.log || status=1; \
-	done; exit $$status
+# Faulty SS files
+# The wrong reference pin is the register that the typical file names for the port.
+HANDOFF_FAULTS_DIR := $(HANDOFF_CHECK_DIR)/faults/A0
+$(HANDOFF_FAULTS_DIR)/$(PARTITION).func.reference.sdc: $(HANDOFF_DIR)/A0/$(PARTITION)/$(PARTITION).func.ss.sdc \
+      $(HANDOFF_DIR)/A0/$(PARTITION)/$(PARTITION).func.tt.sdc scripts/handoff_sdc_faults.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc_faults.py reference $< $@ --port smp_valid --pins-from $(word 2,$^)
 
-handoff-sdc-check-bad: $(foreach pair,$(HANDOFF_CHECK_PAIRS),$(HANDOFF_CHECK_DIR)/$(pair).project.txt \
-                       $(HANDOFF_CHECK_DIR)/$(pair).$(HANDOFF_CHECK_BAD_CORNER).handoff.txt)
-	@rm -f $(HANDOFF_CHECK_DIR)/check_bad.log
-	for pair in $(HANDOFF_CHECK_PAIRS); do \
-	  ! python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_CHECK_TOLERANCE) $(HANDOFF_CHECK_DIR)/$$pair.project.txt \
-	    $(HANDOFF_CHECK_DIR)/$$pair.$(HANDOFF_CHECK_BAD_CORNER).handoff.txt | tee -a $(HANDOFF_CHECK_DIR)/check_bad.log || exit 1; \
-	done
-	test $$(grep -c "^FAIL .* port checks differ by more than" $(HANDOFF_CHECK_DIR)/check_bad.log) -eq $(words $(HANDOFF_CHECK_PAIRS))
-	! python3 scripts/check_handoff_sdc.py $(HANDOFF_CHECK_DIR)/$(TOP).func.project.txt tests/cases/handoff_sdc_cut.txt \
-	  | tee $(HANDOFF_CHECK_DIR)/check_cut.log
+$(HANDOFF_FAULTS_DIR)/$(TOP).func.reference.sdc: $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.ss.sdc \
+      $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.tt.sdc scripts/handoff_sdc_faults.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc_faults.py reference $< $@ --port 'tx_valid[0]' --pins-from $(word 2,$^)
+
+$(HANDOFF_FAULTS_DIR)/$(TOP).func.crossing.sdc: $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.ss.sdc scripts/handoff_sdc_faults.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_sdc_faults.py crossing $< $@
+
+# Compare one case with the project's constraints, into the case's own report
+handoff_check_compare = python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_CHECK_TOLERANCE) \
+  --revision $(call handoff_case_word,$(1),1) --reference-sdc $(call handoff_case_project,$(1)).sdc \
+  --candidate-sdc $(call handoff_case_file,$(1)) \
+  $(call handoff_case_project,$(1)).txt $(HANDOFF_CHECK_DIR)/$(1).txt > $(HANDOFF_CHECK_DIR)/$(1).report
+
+# Time every case, a few sessions side by side
+handoff-sdc-sessions: $(call handoff_case_sessions,$(HANDOFF_CHECK_CASES) $(HANDOFF_CHECK_BAD_CASES))
+
+handoff-sdc-check: handoff-sdc-check-bad
+	@status=0; $(foreach case,$(HANDOFF_CHECK_CASES),\
+	  $(call handoff_check_compare,$(case)) || status=1;) \
+	  cat $(addprefix $(HANDOFF_CHECK_DIR)/,$(addsuffix .report,$(HANDOFF_CHECK_CASES))) > $(HANDOFF_CHECK_DIR)/check.log; \
+	  grep -h "^PASS\|^FAIL" $(HANDOFF_CHECK_DIR)/check.log; exit $$status
+	test $$(grep -c "^PASS" $(HANDOFF_CHECK_DIR)/check.log) -eq $(words $(HANDOFF_CHECK_CASES))
+	@echo "handoff sdc: PASS, $(words $(HANDOFF_CHECK_CASES)) files at their own corner, $(words $(HANDOFF_CHECK_BAD_CASES)) bad files rejected"
+
+# Each bad case must fail, the reference pins of every one but the dropped uncertainty, whose
+# crossings must show in both the uncertainty and the slack.
+handoff-sdc-check-bad: handoff
+	$(MAKE) -j $(HANDOFF_CHECK_JOBS) handoff-sdc-sessions
+	@$(foreach case,$(HANDOFF_CHECK_BAD_CASES),\
+	  if $(call handoff_check_compare,$(case)); then echo "handoff sdc: $(case) passed, but must fail"; exit 1; fi;) \
+	  cat $(addprefix $(HANDOFF_CHECK_DIR)/,$(addsuffix .report,$(HANDOFF_CHECK_BAD_CASES))) > $(HANDOFF_CHECK_DIR)/check_bad.log; \
+	  grep -h "^FAIL" $(HANDOFF_CHECK_DIR)/check_bad.log
+	@$(foreach case,$(filter-out %.crossing.bad,$(HANDOFF_CHECK_BAD_CASES)),\
+	  grep -q "^FAIL .* port delays name another reference pin" $(HANDOFF_CHECK_DIR)/$(case).report \
+	  || { echo "handoff sdc: $(case) failed, but not for its reference pins"; exit 1; };)
+	grep "^FAIL .* clock uncertainties differ: .*setup axi_clk to clk 21.0 against 41.0 ps" \
+	  $(HANDOFF_CHECK_DIR)/A0/ss/$(TOP).func.crossing.bad.report
+	grep "^FAIL .* clock pair checks differ" $(HANDOFF_CHECK_DIR)/A0/ss/$(TOP).func.crossing.bad.report
+	! python3 scripts/check_handoff_sdc.py --reference-sdc $(HANDOFF_CHECK_DIR)/A0/ff/$(TOP).func.project.sdc \
+	  --candidate-sdc $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.ff.sdc $(HANDOFF_CHECK_DIR)/A0/ff/$(TOP).func.project.txt \
+	  tests/cases/handoff_sdc_cut.txt | tee $(HANDOFF_CHECK_DIR)/check_cut.log
 	grep -q "has no end line" $(HANDOFF_CHECK_DIR)/check_cut.log

@@ -6,6 +6,7 @@ source flow/common/scenes.tcl
 set corner $::env(CORNER)
 set flavour [dict get {ss SS tt TT ff FF} $corner]
 set slack_file $::env(SLACK_FILE)
+set written_sdc $::env(WRITTEN_SDC)
 file mkdir [file dirname $slack_file]
 
 # Check the inputs
@@ -35,6 +36,10 @@ read_spef $::env(SPEF_FILE)
 read_sdc $::env(MODE_SDC)
 puts "slack: timing $::env(MODE_SDC)"
 
+# Write the constraints as the session holds them
+write_sdc $written_sdc
+puts "slack: wrote the constraints as read to $written_sdc"
+
 # Write the worst setup and hold slack through each data port
 # An unconstrained or unused port reads INF.
 set ports 0
@@ -50,6 +55,30 @@ foreach direction {input output} ports_of_direction [list [all_inputs -no_clocks
     incr ports
   }
 }
-puts $results "end $ports"
+
+# Read the worst slack of one check between two clocks
+# The report lists one group, that of the capturing clock, or no path at all.
+proc pair_slack {from to check} {
+  with_output_to_variable text [list report_checks -from [get_clocks $from] -to [get_clocks $to] \
+    -path_delay $check -format slack_only -group_path_count 1 -digits 6]
+  if {[string match "*No paths found.*" $text]} {
+    return INF
+  }
+  if {![regexp -line "^[get_name [get_clocks $to]]\\s+(-?\[0-9.\]+)\\s*$" $text -> slack]} {
+    error "slack: cannot read the $check slack from $from to $to in:\n$text"
+  }
+  return $slack
+}
+
+# Write the worst setup and hold slack of each pair of clocks
+# Internal paths carry the clocks, their uncertainty and the derates, which port slack alone misses.
+set pairs 0
+foreach from [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  foreach to [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    puts $results "clocks $from $to [pair_slack $from $to max] [pair_slack $from $to min]"
+    incr pairs
+  }
+}
+puts $results "end $ports $pairs"
 close $results
-puts "slack: wrote $ports ports to $slack_file"
+puts "slack: wrote $ports ports and $pairs clock pairs to $slack_file"

@@ -39,7 +39,7 @@ STEPS = [
     ("A1 stages", "make partition-a1 top-a1 partition-a1-equiv top-a1-equiv xor-a1", ["A1 trial", "A1 RTL"]),
     ("flow results", "make flow-results", ["top flow"]),
     ("bump plan", "make bump-plan-check", []),
-    ("hand-off constraints", "make handoff-sdc-check", ["top flow"]),
+    ("hand-off constraints", "make handoff-sdc-check", ["A1 stages"]),
 ]
 JOBS = int(os.environ.get("CI_JOBS", "4"))
 
