@@ -24,6 +24,8 @@ something:
 - ``clock_pin_skew.rst``: the crossings between the two clocks with the skew
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
+- ``handoff_sdc_check.rst``: the hand-off constraints of both revisions
+  checked at SS, TT and FF, with their uncertainty, derates and reference pins
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
