@@ -96,13 +96,13 @@ corner, from the final database with that corner's cell libraries, macro views
 and extracted wires, and each budget names the clock pin of the register
 nearest the mean at that corner (``-reference_pin``). You must time each corner
 with its own file, together with the Liberty and SPEF files of the same corner.
-A file read at another corner moves the port slack by up to 10 ps at the
-partition and 16 ps at the top. At FF the slow corner's file reports hold on
-the top's ``tx_*`` outputs up to 9 ps better than the signed-off constraints
-do. Within its own corner every file gives the same port slack as the project's
-constraints to 0.5 ps, in both modes. The files keep the driving cells, loads,
-derates and any clock latency of the constraints, and give times in
-picoseconds.
+A file read at another corner counts every budget from another register and
+moves the port slack by up to 30.9 ps, for better or worse, as ``make
+handoff-sdc-check`` measured it on the hand-off folders of release 1.1. Within
+its own corner every file of both revisions gives every port and every pair of
+clocks the setup and hold slack of the project's constraints, in both modes.
+The files keep the clock uncertainty, driving cells, loads and derates of the
+constraints, and give times in picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +125,16 @@ picoseconds.
      - ``LEVEL.func.ff.sdc``
      - ``LEVEL.shift.ff.sdc``
 
-``make handoff-sdc-check`` times each level's final database at FF on the
-folder's wires under the project's constraints and under the FF files, and
-requires the port slack of both to agree within 0.5 ps. It first requires the
-SS files timed at FF to be rejected.
+``make handoff-sdc-check`` times each level of both revisions at SS, TT and
+FF, in a session for each corner and constraint file with that corner's cell
+libraries, macro views and extracted wires. Under the project's constraints of
+a mode and under the file of that mode and corner, every port and every pair of
+clocks must get the same setup and hold slack within 0.5 ps. The file must also
+hold the clock uncertainty, the derates and the port delays, with their clocks
+and reference pins, that the project's constraints give at that corner. The
+check first requires bad files to be rejected: at each corner the files of both
+other corners, an SS file with a wrong reference pin at each level, and an SS
+file of the top without the uncertainty between its two clocks.
 
 The ``.odb`` file is in the place-and-route tool's own format. Other tools read
 the DEF with the kit's technology and cell LEF files, the SRAMs' LEF files and,
