@@ -26,6 +26,8 @@ something:
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
 - ``ci_timing.rst``: the run times of ``make ci`` one step after another and
   side by side, and the pictures drawn again from the release 1.1 GDS
+- ``handoff_sdc_check.rst``: the hand-off constraints of both revisions
+  checked at SS, TT and FF, with their uncertainty, derates and reference pins
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 - ``spare_coverage_exact.rst``: the spare coverage of every 30 um square on
   release 1.1's layouts, and the spare placement that meets it
