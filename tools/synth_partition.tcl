@@ -30,15 +30,29 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-# Each unit lies in rtl/ under its module name, so the folder serves as a library.
-read_rtl -top awg_partition -library_dir rtl rtl/awg_partition.sv
+# Each unit lies in rtl/ under its module name, so the folder serves as a library. A revision
+# with modules of its own gives its whole file list in SYNTH_RTL instead.
+if {[info exists ::env(SYNTH_RTL)]} {
+  read_rtl -top awg_partition {*}$::env(SYNTH_RTL)
+} else {
+  read_rtl -top awg_partition -library_dir rtl rtl/awg_partition.sv
+}
 
 # Read the constraints
-read_sdc -read_dir /opt/signoff constraints/awg_partition.func.sdc
+set sdc_file constraints/awg_partition.func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+  set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the rounding tie and the clock gates
-# The tie is the hook of the A1 fix, which moves its net to a spare tie-high.
-set kept_cells [get_cells -hierarchical -filter "ref_name == TIELOx1_ASAP7_75t_R || ref_name == ICGx1_ASAP7_75t_R"]
+# The tie is the hook of the A1 fix, which moves its net to a spare tie-high. A revision whose
+# tie is a tie-high names it in SYNTH_TIE.
+set tie_master TIELOx1_ASAP7_75t_R
+if {[info exists ::env(SYNTH_TIE)]} {
+  set tie_master $::env(SYNTH_TIE)
+}
+set kept_cells [get_cells -hierarchical -filter "ref_name == $tie_master || ref_name == ICGx1_ASAP7_75t_R"]
 set_dont_touch $kept_cells
 puts "synth: [llength $kept_cells] tie and clock-gate cells held"
 
