@@ -84,6 +84,17 @@ if {$core_h < $column_h} {
   set core_h $column_h
   set core_w [expr {$core_area / $core_h}]
 }
+
+# Keep a given outline
+# A revision that must fit an earlier outline gives its die in DIE_SIZE (width and height in um),
+# and the utilization rises inside it.
+if {[info exists ::env(DIE_SIZE)]} {
+  lassign $::env(DIE_SIZE) fixed_w fixed_h
+  set core_w [expr {$fixed_w - 2 * $core_space - 1e-6}]
+  set core_h [expr {$fixed_h - 2 * $core_space - 1e-6}]
+  puts [format "floorplan: die held at %.3f x %.3f um, core of %.1f um2 for %.1f um2 at the target utilization" \
+    $fixed_w $fixed_h [expr {$core_w * $core_h}] $core_area]
+}
 set sites [expr {int(ceil($core_w / $site_width))}]
 set rows [expr {int(ceil($core_h / $row_height))}]
 set core_w [expr {$sites * $site_width}]

@@ -29,15 +29,24 @@ proc open_stage_scenes {stage} {
 # The spare gates and ties carry dont_touch from placement, the spare flops do not, because the
 # tree builder stops on a dont_touch register. The rounding tie and its net are the A1 hook.
 # All of them are locked in place too, because dont_touch alone lets legalization shift them.
+# A revision whose tie is a tie-high names it in ROUND_TIE.
 proc hold_spares {} {
   set block [ord::get_db_block]
-  set round_tie [$block findInst {u_predistorter.u_round_tie.u_tie_low}]
+  set tie_name u_predistorter.u_round_tie.u_tie_low
+  if {[info exists ::env(ROUND_TIE)]} {
+    set tie_name $::env(ROUND_TIE)
+  }
+  set round_tie [$block findInst $tie_name]
   if {$round_tie eq "NULL"} {
-    error "scenes: the rounding tie u_predistorter.u_round_tie.u_tie_low is missing"
+    error "scenes: the rounding tie $tie_name is missing"
   }
   $round_tie setDoNotTouch 1
   $round_tie setPlacementStatus LOCKED
-  [[$round_tie findITerm L] getNet] setDoNotTouch 1
+  foreach pin [$round_tie getITerms] {
+    if {[$pin isOutputSignal]} {
+      [$pin getNet] setDoNotTouch 1
+    }
+  }
   set spares 0
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} {

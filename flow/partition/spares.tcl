@@ -22,9 +22,14 @@ spare_squares
 spare_pieces place
 
 # Place a cluster beside the rounding tie for the A1 fix
-set round_tie [$spare_block findInst {u_predistorter.u_round_tie.u_tie_low}]
+# A revision whose tie is a tie-high names it in ROUND_TIE.
+set round_tie_name u_predistorter.u_round_tie.u_tie_low
+if {[info exists ::env(ROUND_TIE)]} {
+  set round_tie_name $::env(ROUND_TIE)
+}
+set round_tie [$spare_block findInst $round_tie_name]
 if {$round_tie eq "NULL"} {
-  error "spares: the rounding tie u_predistorter.u_round_tie.u_tie_low is missing"
+  error "spares: the rounding tie $round_tie_name is missing"
 }
 lassign [$round_tie getLocation] x y
 if {[spare_cluster $x $y partition_clock] eq ""} {
