@@ -22,7 +22,8 @@ B0_PARTITION_BACKEND_TCL := $(PARTITION_FLOW)/scenes.tcl flow/common/scenes.tcl 
                             $(B0_PARTITION_SDC)
 
 B0_PARTITION_STAGES := $(addprefix $(B0_PARTITION_DIR)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb placed.def \
-                       5_cts.odb 6_2_route.odb 6_3_eco.odb 7_final.odb reports/4_place_stages.rpt)
+                       5_cts.odb 6_2_route.odb 6_3_eco.odb 7_final.odb reports/4_place_stages.rpt \
+                       reports/5_cts_stages.rpt)
 $(B0_PARTITION_STAGES): THREADS := $(B0_THREADS)
 
 b0-partition: b0-partition-def b0-partition-stages
@@ -67,16 +68,17 @@ $(B0_PARTITION_DIR)/placed.def: $(B0_PARTITION_DIR)/4_place.odb \
                                 $(call content,$(B0_PARTITION_DIR)/stamps/def,flow/common/write_def.tcl)
 	$(B0_PARTITION_ENV) STAGE=4_place DEF_FILE=$@ $(PNR) flow/common/write_def.tcl 2>&1 | tee $(B0_PARTITION_DIR)/placed_def.log
 
-# Placed timing by pipeline stage
-# Both modes at SS, each end grouped by the register stage that captures it.
+# Timing by pipeline stage
+# Both modes at SS, each end grouped by the register stage that captures it, on the placed
+# database or on a later one (make build/awg_partition_b0/reports/5_cts_stages.rpt).
 b0-partition-stages: $(B0_PARTITION_DIR)/reports/4_place_stages.rpt
 
-$(B0_PARTITION_DIR)/reports/4_place_stages.rpt: $(B0_PARTITION_DIR)/4_place.odb \
-                                                $(call content,$(B0_PARTITION_DIR)/stamps/stages,$(PARTITION_FLOW)/stages.tcl \
-                                                $(B0_PARTITION_BACKEND_TCL))
+$(B0_PARTITION_DIR)/reports/%_stages.rpt: $(B0_PARTITION_DIR)/%.odb \
+                                          $(call content,$(B0_PARTITION_DIR)/stamps/stages,$(PARTITION_FLOW)/stages.tcl \
+                                          $(B0_PARTITION_BACKEND_TCL))
 	@mkdir -p $(dir $@)
-	STAGE=4_place REPORT_FILE=$@ $(B0_PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/stages.tcl 2>&1 \
-	  | tee $(B0_PARTITION_DIR)/4_place_stages.log
+	STAGE=$* REPORT_FILE=$@ $(B0_PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/stages.tcl 2>&1 \
+	  | tee $(B0_PARTITION_DIR)/$*_stages.log
 
 # Clock tree, routing, ECO and finish
 $(B0_PARTITION_DIR)/5_cts.odb: $(B0_PARTITION_DIR)/4_place.odb \

@@ -4,7 +4,14 @@ source flow/common/platform.tcl
 source flow/partition/config.tcl
 source flow/partition/scenes.tcl
 
+# Open the stage
+# Behind the clock tree the port budgets count from the registers' mean arrival, so the
+# constraints are read again. Wires are estimated from the placement at every stage.
 open_stage_scenes $::env(STAGE)
+if {[scan $::env(STAGE) %d stage_number] == 1 && $stage_number >= 5} {
+  set ::clock_tree_built 1
+  read_modes
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set report_file $::env(REPORT_FILE)
