@@ -25,6 +25,9 @@ something:
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
+- ``b0_partition_study.rst``: the partition of revision B0 placed at 666 ps,
+  slack by register stage and the RTL iterations, with its stage reports in
+  ``b0_partition/``
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

@@ -23,3 +23,5 @@ awg_partition,release 1.0 sign-off,9a98841,7_final,20.9,0,9.6,,0,
 awg_top,release 1.0 sign-off,9a98841,7_final,11.6,0,9.4,,0,
 awg_partition_a1,release 1.0 sign-off,9a98841,8_a1,20.9,0,9.6,,0,
 awg_top_a1,release 1.0 sign-off,9a98841,8_a1,11.6,0,9.4,,0,
+awg_partition_b0,B0 timing study iteration 0,17ba2c7,4_place,14.5,0,25.2,,,19958
+awg_partition_b0,B0 timing study iteration 0,17ba2c7,6_1_global,7.2,0,10.1,6,,20154
