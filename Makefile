@@ -147,6 +147,7 @@ include scripts/xor.mk
 include scripts/handoff.mk
 include flow/b0.mk
 include flow/partition/b0.mk
+include flow/b0_bench.mk
 
 # Scan shift and four-state checks of each level's latest stage
 .PHONY: partition-scan-sim top-scan-sim partition-xcheck top-xcheck
