@@ -31,7 +31,8 @@ def say(message):
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Prove a level's latest layout netlist equal to its RTL.")
     parser.add_argument("--design", required=True)
-    parser.add_argument("--rtl", required=True, help="top RTL file; its folder is the unit library")
+    parser.add_argument("--rtl", help="top RTL file; its folder is the unit library")
+    parser.add_argument("--sources", help="whole RTL source list, separated by spaces, in place of --rtl")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--scan-out", action="append", default=[], help="output that the RTL ties low")
     parser.add_argument("--blackbox", action="append", default=[])
@@ -41,6 +42,8 @@ def parse_arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=300, help="wall-clock budget of the proof in seconds")
     arguments = parser.parse_args()
+    if bool(arguments.rtl) == bool(arguments.sources):
+        parser.error("give either --rtl or --sources")
     arguments.results = arguments.results or os.path.join("build", arguments.design)
     arguments.out = arguments.out or os.path.join("build", "equiv", arguments.design)
     return arguments
@@ -255,12 +258,19 @@ def main():
     command = ["gatesyn", "ref", "--top", design, "--threads", str(arguments.threads)]
     for library in libraries:
         command += ["--lib", library]
-    command += ["-y", os.path.dirname(arguments.rtl) or "."]
+    if arguments.rtl:
+        command += ["-y", os.path.dirname(arguments.rtl) or "."]
+        sources = [arguments.rtl]
+    else:
+        sources = arguments.sources.split()
+        missing = [source for source in sources if not os.path.isfile(source)]
+        if missing:
+            raise Failure(f"missing sources: {' '.join(missing)}")
     for box in arguments.blackbox:
         command += ["--blackbox", box]
     for port in arguments.scan_out:
         command += ["--remove-port", port]
-    command += ["--findings", findings, "-o", reference, arguments.rtl]
+    command += ["--findings", findings, "-o", reference] + sources
     code, _ = run("reference", command)
     if code != 0 or not os.path.isfile(reference) or not os.path.isfile(reference + ".boxes"):
         raise Failure("the reference was not written")
