@@ -474,6 +474,16 @@ The stop rule (worst placed slack at SS no worse than about -33 ps, 5% of the
 period) is met by iteration 0, so no register boundary was moved and no tree
 was restructured.
 
+The B0 bench (``make b0-bench`` at commit ``b39fe62``, every A1 run of both
+benches with ``+period_ns=0.666``) passed on this RTL: the 12 partition runs
+and the 12 top runs, with a channel rate of 93.844 MS/s, a trigger latency of
+44 cycles and a spread of 0. Its bad input, the rounding ties with A0's
+tie-low, failed on the stream as it must. ``make b0-partition-equiv`` (commit
+``bbb3475``) proved the netlist of the latest stage database,
+``6_1_global.odb``, equal to B0's RTL in 18 s (55 outputs and 1,642 SRAM pins
+compared), after the same netlist against A0's tie-low had ended
+NOT-EQUIVALENT.
+
 Should a later stage need margin in the trees, the paths above point at two
 changes. The lag-1 zeroing of the basis terms can be registered one stage
 earlier, which takes the flag's fan-out off path 1. The last compression level

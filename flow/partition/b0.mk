@@ -103,3 +103,4 @@ $(B0_PARTITION_DIR)/7_final.odb $(B0_PARTITION_DIR)/7_final.def $(B0_PARTITION_D
 
 clean-b0-partition:
 	rm -rf $(B0_PARTITION_DIR)
+include tools/equiv_b0.mk
