@@ -408,8 +408,8 @@ Size
      - 12.4%
 
 The rows hold 8,929.7 um2 in every column, since the die is A0's.
-Synthesis counts scan growth at the floorplan, so its area is without the scan
-flops' extra width. The spares take 1.80% of the placed cell area (55
+The synthesis area is before the scan swap, which adds 540.2 um2 at the
+floorplan. The spares take 1.80% of the placed cell area (55
 clusters and 21 small gates).
 
 Clock tree and global route
