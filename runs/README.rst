@@ -31,6 +31,9 @@ something:
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 - ``spare_coverage_exact.rst``: the spare coverage of every 30 um square on
   release 1.1's layouts, and the spare placement that meets it
+- ``b0_partition_study.rst``: the partition of revision B0 placed at 666 ps,
+  slack by register stage and the RTL iterations, with its stage reports in
+  ``b0_partition/``
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

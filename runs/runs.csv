@@ -29,3 +29,5 @@ awg_partition_a1,release 1.1 sign-off,4942088,8_a1,14.8,0,6.1,,0,
 awg_top_a1,release 1.1 sign-off,4942088,8_a1,39.2,0,8.4,,0,
 awg_partition,exact spare placement,d72ce44,4_place,17.0,0,21.8,,,19808
 awg_top,exact spare placement,d72ce44,4_place global route,68.8,0,11.9,1,,227075
+awg_partition_b0,B0 timing study iteration 0,17ba2c7,4_place,14.5,0,25.2,,,19958
+awg_partition_b0,B0 timing study iteration 0,17ba2c7,6_1_global,7.2,0,10.1,6,,20154
