@@ -33,11 +33,21 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-# Each unit lies in rtl/ under its module name, so the folder serves as a library.
-read_rtl -top awg_top -library_dir rtl -blackbox awg_partition rtl/awg_top.sv
+# Each unit lies in rtl/ under its module name, so the folder serves as a library. A revision
+# whose modules lie in more than one folder names its files in TOP_RTL_FILES instead.
+if {[info exists ::env(TOP_RTL_FILES)]} {
+  read_rtl -top awg_top -blackbox awg_partition {*}$::env(TOP_RTL_FILES)
+} else {
+  read_rtl -top awg_top -library_dir rtl -blackbox awg_partition rtl/awg_top.sv
+}
 
 # Read the constraints
-read_sdc -read_dir /opt/signoff constraints/awg_top.func.sdc
+set sdc_file constraints/awg_top.func.sdc
+if {[info exists ::env(TOP_SYNTH_SDC)]} {
+  set sdc_file $::env(TOP_SYNTH_SDC)
+}
+puts "synth: constraints $sdc_file"
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Keep the clock gates
 set kept_cells [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]

@@ -11,5 +11,8 @@ SYNTH_TOP = $(SYNTH) tools/synth_top.tcl
 # Place and route
 PNR_TOP = laypnr -threads $(TOP_THREADS) -no_splash -exit
 
+# The same at a count of the caller's own: $(call PNR_AT,COUNT)
+PNR_AT = laypnr -threads $(1) -no_splash -exit
+
 # Scripts that only read a layout (pictures)
 LAYOUT_VIEWER_TOP = openroad -threads $(TOP_THREADS) -no_splash -exit
