@@ -146,6 +146,7 @@ include scripts/checks.mk
 include scripts/xor.mk
 include scripts/handoff.mk
 include flow/b0.mk
+include flow/top/b0.mk
 
 # Scan shift and four-state checks of each level's latest stage
 .PHONY: partition-scan-sim top-scan-sim partition-xcheck top-xcheck

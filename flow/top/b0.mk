@@ -1,0 +1,89 @@
+# Revision B0 at the top
+
+.PHONY: b0-top-synth b0-top-floorplan b0-top-pdn b0-top-place b0-top-def b0-top-cts b0-top-route b0-top-eco \
+        b0-top-finish clean-b0-top
+
+# Thread count
+# The B0 top keeps a count of its own, four, and every stage's stamp holds it, so that a run
+# repeats exactly and a change of count lays the top out anew.
+B0_TOP_THREADS := 4
+B0_PNR_TOP = $(call PNR_AT,$(B0_TOP_THREADS))
+
+B0_TOP_DIR := build/awg_top_b0
+B0_TOP_FUNC_SDC := constraints/awg_top_b0.func.sdc
+B0_TOP_SHIFT_SDC := constraints/awg_top_b0.shift.sdc
+B0_TOP_SDC := $(B0_TOP_FUNC_SDC) $(B0_TOP_SHIFT_SDC)
+
+# Partition views
+# Until B0's partition is laid out, the top is timed and placed against the views of release
+# 1.1's routed partition, which A0's top writes from build/awg_partition/7_final.odb. Set
+# B0_TOP_VIEWS to the folder of B0's own partition views to take those instead. The folder is a
+# setting of every stamp, so the stages after synthesis are redone when it changes.
+B0_TOP_VIEWS ?= $(TOP_VIEWS)
+B0_TOP_VIEW_FILES := $(B0_TOP_VIEWS)/awg_partition.lef $(B0_TOP_VIEWS)/awg_partition_ss.lib
+B0_TOP_SETTINGS = B0_TOP_THREADS=$(B0_TOP_THREADS) B0_TOP_VIEWS=$(B0_TOP_VIEWS)
+
+# Settings that A0's stage scripts read
+B0_TOP_ENV = DESIGN=$(TOP) RESULTS_DIR=$(B0_TOP_DIR) FUNC_SDC=$(B0_TOP_FUNC_SDC) PARTITION_VIEWS=$(B0_TOP_VIEWS)
+B0_TOP_BACKEND_ENV = $(B0_TOP_ENV) SHIFT_SDC=$(B0_TOP_SHIFT_SDC)
+B0_TOP_BACKEND_TCL := $(TOP_FLOW)/scenes.tcl flow/common/scenes.tcl $(TOP_COMMON) $(B0_TOP_SDC)
+B0_TOP_BACKEND_VIEWS := $(B0_TOP_VIEWS)/awg_partition_ss.lib $(B0_TOP_VIEWS)/awg_partition_ff.lib
+
+b0-top-synth: $(B0_TOP_DIR)/1_synth.v
+b0-top-floorplan: $(B0_TOP_DIR)/2_floorplan.odb
+b0-top-pdn: $(B0_TOP_DIR)/3_pdn.odb
+b0-top-place: $(B0_TOP_DIR)/4_place.odb
+b0-top-def: $(B0_TOP_DIR)/placed.def
+b0-top-cts: $(B0_TOP_DIR)/5_cts.odb
+b0-top-route: $(B0_TOP_DIR)/6_2_route.odb
+b0-top-eco: $(B0_TOP_DIR)/6_3_eco.odb
+b0-top-finish: $(B0_TOP_DIR)/7_final.odb
+
+# Synthesis reads B0's file list (flow/b0.mk) and B0's constraints.
+$(B0_TOP_DIR)/1_synth.v: $(call content,$(B0_TOP_DIR)/stamps/synth,tools/synth_top.tcl $(B0_TOP_RTL) $(B0_TOP_SDC) \
+                         $(B0_TOP_SETTINGS)) $(B0_TOP_VIEWS)/awg_partition_ss.lib
+	@mkdir -p $(B0_TOP_DIR)
+	TOP_RTL_FILES="$(B0_TOP_RTL)" TOP_SYNTH_SDC=$(B0_TOP_FUNC_SDC) \
+	  $(SYNTH_TOP) $(B0_TOP_DIR) $(B0_TOP_THREADS) $(B0_TOP_VIEWS)/awg_partition_ss.lib 2>&1 | tee $(B0_TOP_DIR)/1_synth.log
+
+$(B0_TOP_DIR)/2_floorplan.odb: $(B0_TOP_DIR)/1_synth.v $(B0_TOP_VIEW_FILES) \
+                               $(call content,$(B0_TOP_DIR)/stamps/floorplan,$(TOP_FLOW)/floorplan.tcl \
+                               $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(B0_TOP_FUNC_SDC) $(B0_TOP_SETTINGS))
+	$(B0_TOP_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(B0_TOP_DIR)/2_floorplan.log
+
+$(B0_TOP_DIR)/3_pdn.odb: $(B0_TOP_DIR)/2_floorplan.odb \
+                         $(call content,$(B0_TOP_DIR)/stamps/pdn,$(TOP_FLOW)/pdn.tcl $(TOP_COMMON) $(B0_TOP_SETTINGS))
+	$(B0_TOP_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/pdn.tcl 2>&1 | tee $(B0_TOP_DIR)/3_pdn.log
+
+$(B0_TOP_DIR)/4_place.odb: $(B0_TOP_DIR)/3_pdn.odb \
+                           $(call content,$(B0_TOP_DIR)/stamps/place,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/spares.tcl \
+                           flow/common/spares.tcl $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(B0_TOP_FUNC_SDC) $(B0_TOP_SETTINGS))
+	$(B0_TOP_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/place.tcl 2>&1 | tee $(B0_TOP_DIR)/4_place.log
+
+$(B0_TOP_DIR)/placed.def: $(B0_TOP_DIR)/4_place.odb $(call content,$(B0_TOP_DIR)/stamps/def,flow/common/write_def.tcl)
+	STAGE=4_place DEF_FILE=$@ $(B0_TOP_ENV) $(B0_PNR_TOP) flow/common/write_def.tcl 2>&1 | tee $(B0_TOP_DIR)/placed_def.log
+
+# Clock trees, routing, ECO and finish
+$(B0_TOP_DIR)/5_cts.odb: $(B0_TOP_DIR)/4_place.odb $(B0_TOP_BACKEND_VIEWS) \
+                         $(call content,$(B0_TOP_DIR)/stamps/cts,$(TOP_FLOW)/cts.tcl flow/common/clock.tcl \
+                         $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl tools/cts_options.tcl \
+                         $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(B0_TOP_DIR)/5_cts.log
+
+$(B0_TOP_DIR)/6_2_route.odb: $(B0_TOP_DIR)/5_cts.odb \
+                             $(call content,$(B0_TOP_DIR)/stamps/route,$(TOP_FLOW)/route.tcl flow/common/route_reports.tcl \
+                             $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 | tee $(B0_TOP_DIR)/6_route.log
+
+$(B0_TOP_DIR)/6_3_eco.odb: $(B0_TOP_DIR)/6_2_route.odb \
+                           $(call content,$(B0_TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl \
+                           $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(B0_TOP_DIR)/6_3_eco.log
+
+$(B0_TOP_DIR)/7_final.odb $(B0_TOP_DIR)/7_final.def $(B0_TOP_DIR)/7_final.v &: $(B0_TOP_DIR)/6_3_eco.odb \
+                           $(call content,$(B0_TOP_DIR)/stamps/finish,$(TOP_FLOW)/finish.tcl $(B0_TOP_BACKEND_TCL) \
+                           $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(B0_TOP_DIR)/7_finish.log
+
+clean-b0-top:
+	rm -rf $(B0_TOP_DIR)
