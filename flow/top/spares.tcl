@@ -51,8 +51,9 @@ spare_pieces place
 
 # Place a cluster beside the trigger register for the A1 fix
 # A1 gates the trigger with the sequencer's busy flag through a spare gate, so a cluster sits at
-# the register that captures trig_strobe behind its input buffer.
-proc trigger_register {} {
+# the register that captures trig_strobe behind its input buffer. B0 has that gate in its RTL, so
+# where no register stands behind buffers alone the search passes gates too.
+proc trigger_register {passed} {
   set net [[[ord::get_db_block] findBTerm trig_strobe] getNet]
   for {set depth 0} {$depth < 4} {incr depth} {
     set next ""
@@ -65,7 +66,7 @@ proc trigger_register {} {
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
         return $inst
       }
-      if {[regexp {^(BUF|INV)} $master]} {
+      if {[regexp $passed $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             set next [$output getNet]
@@ -78,9 +79,15 @@ proc trigger_register {} {
     }
     set net $next
   }
-  error "spares: no register captures trig_strobe behind buffers"
+  return ""
 }
-set trigger_flop [trigger_register]
+set trigger_flop [trigger_register {^(BUF|INV)}]
+if {$trigger_flop eq ""} {
+  set trigger_flop [trigger_register {^(BUF|INV|AND|NAND|OR|NOR|AO|OA)}]
+}
+if {$trigger_flop eq ""} {
+  error "spares: no register captures trig_strobe behind buffers and gates"
+}
 puts "spares: trigger register [$trigger_flop getName]"
 lassign [$trigger_flop getLocation] x y
 if {[spare_cluster $x $y top_clock] eq ""} {
