@@ -1,7 +1,7 @@
 # Revision B0 at the top
 
 .PHONY: b0-top-synth b0-top-floorplan b0-top-pdn b0-top-place b0-top-def b0-top-cts b0-top-route b0-top-eco \
-        b0-top-finish clean-b0-top
+        b0-top-finish b0-top-groups clean-b0-top
 
 # Thread count
 # The B0 top keeps a count of its own, four, and every stage's stamp holds it, so that a run
@@ -84,6 +84,18 @@ $(B0_TOP_DIR)/7_final.odb $(B0_TOP_DIR)/7_final.def $(B0_TOP_DIR)/7_final.v &: $
                            $(call content,$(B0_TOP_DIR)/stamps/finish,$(TOP_FLOW)/finish.tcl $(B0_TOP_BACKEND_TCL) \
                            $(B0_TOP_SETTINGS))
 	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(B0_TOP_DIR)/7_finish.log
+
+# Timing by register group and port group
+# B0_GROUPS_STAGE is 4_place or 5_cts, the stages timed on global routes.
+B0_GROUPS_STAGE ?= 4_place
+B0_GROUPS_REPORT = $(B0_TOP_DIR)/reports/$(B0_GROUPS_STAGE)_groups.rpt
+b0-top-groups: $(B0_GROUPS_REPORT)
+
+$(B0_TOP_DIR)/reports/%_groups.rpt: $(B0_TOP_DIR)/%.odb $(B0_TOP_BACKEND_VIEWS) \
+                                    $(call content,$(B0_TOP_DIR)/stamps/groups_$(B0_GROUPS_STAGE),$(TOP_FLOW)/timing_groups.tcl \
+                                    $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	@mkdir -p $(dir $@)
+	STAGE=$* REPORT_FILE=$@ $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/timing_groups.tcl 2>&1 | tee $(B0_TOP_DIR)/$*_groups.log
 
 clean-b0-top:
 	rm -rf $(B0_TOP_DIR)
