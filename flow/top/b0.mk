@@ -86,7 +86,8 @@ $(B0_TOP_DIR)/7_final.odb $(B0_TOP_DIR)/7_final.def $(B0_TOP_DIR)/7_final.v &: $
 	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(B0_TOP_DIR)/7_finish.log
 
 # Timing by register group and port group
-# B0_GROUPS_STAGE is 4_place or 5_cts, the stages timed on global routes.
+# B0_GROUPS_STAGE names the stage: 4_place and 5_cts are timed on global routes, the routed
+# stages on their extracted wires.
 B0_GROUPS_STAGE ?= 4_place
 B0_GROUPS_REPORT = $(B0_TOP_DIR)/reports/$(B0_GROUPS_STAGE)_groups.rpt
 b0-top-groups: $(B0_GROUPS_REPORT)

@@ -7,20 +7,28 @@ source flow/top/scenes.tcl
 
 set stage $::env(STAGE)
 set report_file $::env(REPORT_FILE)
-if {![regexp {^[45]_} $stage]} {
-  error "groups: $stage is routed, and this report times global routes only"
-}
+set routed [regexp {^[67]_} $stage]
 
 # Open the stage in both modes at SS and FF
 # Before the tree the clocks are ideal, so the figures hold uncertainty and derates but no skew.
 open_top_scenes $stage
-if {[string match 5_* $stage]} {
+if {![string match 4_* $stage]} {
   set ::clock_tree_built 1
   read_modes
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route
-estimate_parasitics -global_routing
+
+# Take the extracted wires of a routed stage, and global routes before that
+if {$routed} {
+  set spef $results_dir/$stage.spef
+  if {![file exists $spef]} {
+    error "groups: $spef is missing"
+  }
+  read_spef $spef
+} else {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  global_route
+  estimate_parasitics -global_routing
+}
 
 # Collect the start and end points of each group
 proc unit_registers {prefix} {
@@ -107,7 +115,8 @@ proc group_slack {scene delay from to} {
 
 set checks {func_ss max setup shift_ss max setup func_ff min hold shift_ff min hold}
 set report [open $report_file w]
-puts $report "Stage $stage, [expr {[string match 4_* $stage] ? {ideal clocks} : {propagated clocks}}], global routes"
+puts $report "Stage $stage, [expr {[string match 4_* $stage] ? {ideal clocks} : {propagated clocks}}],\
+  [expr {$routed ? {extracted wires} : {global routes}}]"
 puts $report ""
 puts $report [format "%-16s %-8s %-5s %9s %8s  %s" group scene check "slack ps" failing "worst path"]
 foreach {scene delay check} $checks {
@@ -125,7 +134,8 @@ foreach {scene delay check} $checks {
 }
 
 # List the ten worst setup paths at SS with their delays
-# The delay runs from the launching clock pin or input port to the end, so it holds clock to Q.
+# The delay runs from the start pin (a register's output or an input port) to the end, so it
+# leaves out the clock path and clock to Q, and the cells are those after the start pin.
 set_mode func
 set paths {}
 foreach path [find_timing_paths -path_delay max -scenes func_ss -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
