@@ -25,6 +25,8 @@ something:
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
+- ``b0_top_study.rst``: revision B0's top at 666 ps, placed and carried to
+  the finish stage on release 1.1's partition views, by register and port group
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

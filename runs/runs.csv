@@ -23,3 +23,5 @@ awg_partition,release 1.0 sign-off,9a98841,7_final,20.9,0,9.6,,0,
 awg_top,release 1.0 sign-off,9a98841,7_final,11.6,0,9.4,,0,
 awg_partition_a1,release 1.0 sign-off,9a98841,8_a1,20.9,0,9.6,,0,
 awg_top_a1,release 1.0 sign-off,9a98841,8_a1,11.6,0,9.4,,0,
+awg_top_b0,B0 timing study on release 1.1 partition views,543f843,4_place,63.5,0,11.9,28,,
+awg_top_b0,B0 timing study on release 1.1 partition views,543f843,7_final,25.9,0,7.7,,0,

@@ -1,0 +1,296 @@
+B0 top: timing study
+====================
+
+Revision B0 runs the core clock at 666 ps (1.50 GHz) and the AXI clock at
+1,332 ps, with A0's uncertainty, derates, I/O budgets in picoseconds and
+outlines. This study synthesized and placed the top's B0 starting RTL, which is
+A0's RTL with A1's two changes as B0 modules (``make b0-files``), under
+``constraints/awg_top_b0.func.sdc`` and ``.shift.sdc``, through A0's stage
+scripts at four threads (``make b0-top-place``, build folder
+``build/awg_top_b0``). The stages ran at commit ``543f843``; the group report
+(``make b0-top-groups``, ``flow/top/timing_groups.tcl``) at ``c0fe8a4``.
+
+B0's partition does not exist yet. The top is therefore placed and timed
+against the views of release 1.1's routed partition, the A0 partition closed at
+709 ps (``build/awg_top/views``, written from
+``build/awg_partition/7_final.odb``). Its pin timing and its clock tree of
+341 ps at SS are A0's, so every figure below that touches a partition pin or
+the partitions' leaf arrival will move once B0's partition views replace them
+(``B0_TOP_VIEWS`` in ``flow/top/b0.mk``).
+
+To see where the tree takes the margin, the same build was carried on through
+the clock tree, routing, ECO and finish stages (``make b0-top-finish``), and
+the group report was also run on the tree stage and the final database.
+
+Placed timing by group
+----------------------
+
+The group report opens a stage in both modes at SS and FF and takes the worst
+path of each register group and port group. At the placed stage the clocks are
+ideal, so the slack holds uncertainty and the 5% derates but no skew and no
+on-chip variation of the tree. Hold at FF is timed with the same ideal clocks.
+The tree stage column is timed on a fresh global route before the routing
+stage's repair, and the final column on the finish stage's extracted wires.
+
+.. list-table:: Worst slack by group (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Group
+     - Placed, func SS setup
+     - Placed, shift SS setup
+     - Placed, func FF hold
+     - Tree, func SS setup
+     - Final, func SS setup
+     - Final, func FF hold
+   * - Sequencer
+     - +86.7
+     - +9,420.7
+     - +11.8
+     - +43.7
+     - +95.0
+     - +15.7
+   * - Distribution
+     - +28.5
+     - +9,362.5
+     - +9.4
+     - -25.0
+     - +83.6
+     - +10.1
+   * - Distribution to partition pins
+     - +142.3
+     - +9,476.3
+     - +89.3
+     - +83.6
+     - +99.2
+     - +48.6
+   * - Output stage
+     - +151.9
+     - +9,485.9
+     - +10.0
+     - +7.4
+     - +52.9
+     - +9.9
+   * - AXI slave (``axi_clk``)
+     - +756.1
+     - +9,424.1
+     - +13.0
+     - +699.9
+     - +671.3
+     - +12.9
+   * - AXI registers (``clk``)
+     - +142.2
+     - +9,476.2
+     - +9.8
+     - +28.7
+     - +60.3
+     - +13.8
+   * - Top's own registers
+     - +127.2
+     - +9,468.5
+     - +12.2
+     - +44.6
+     - +110.5
+     - +13.7
+   * - ``axi_clk`` to ``clk``
+     - +77.5
+     - +9,411.5
+     - +6.4
+     - +11.7
+     - +25.9
+     - +49.7
+   * - ``clk`` to ``axi_clk``
+     - +153.6
+     - +9,487.6
+     - +28.8
+     - +18.3
+     - +32.0
+     - +33.9
+   * - Trigger inputs
+     - +228.1
+     - +9,562.4
+     - +2.5
+     - +46.5
+     - +31.2
+     - +37.7
+   * - Sample outputs
+     - +202.9
+     - +9,536.9
+     - +36.0
+     - +70.4
+     - +44.8
+     - +59.3
+   * - AXI inputs
+     - +342.7
+     - +9,010.7
+     - +11.9
+     - +139.8
+     - +138.8
+     - +10.8
+   * - AXI outputs
+     - +437.2
+     - +9,105.2
+     - +51.6
+     - +444.4
+     - +439.8
+     - +51.6
+   * - Reset inputs
+     - +232.2
+     - +9,195.4
+     - +33.6
+     - +35.2
+     - +50.8
+     - +7.7
+   * - Scan inputs
+     - +189.0
+     - +7,590.0
+     - +35.3
+     - +125.2
+     - +182.5
+     - +19.0
+   * - Scan outputs
+     - +160.5
+     - +7,561.5
+     - +67.1
+     - +121.1
+     - +137.0
+     - +77.4
+
+No group fails at the placed stage, in either mode. Hold in the shift mode at
+FF equals the functional figures, because the same scan paths are the worst
+ones in both. The shift mode's setup holds more than 7.5 ns everywhere.
+
+The placement stage itself reports +63.5 ps of setup at SS (A0 +64.7 ps at
+709 ps). The group report's +28.5 ps comes from a fresh global route of the
+saved database, which runs the long distribution wires with more detour. A0's
+placed database, timed the same way, gives +45.2 ps against its stage's
++64.7 ps, so the gap belongs to the flow and not to B0. The routing stage's
+first global route agrees with the fresh one (-26.1 ps before repair).
+
+Ten worst placed paths
+----------------------
+
+Setup at SS in the functional mode, on the fresh global route. The delay runs
+from the start pin (a register's output) to the end, without clock to Q.
+
+.. code-block:: text
+
+    slack ps  delay ps  cells  path
+        28.5     488.0      7  u_distribution.rdata_s1[239] -> u_distribution.load_rdata[15]
+        44.5     467.2      6  u_distribution.rdata_s1[229] -> u_distribution.load_rdata[5]
+        46.0     466.0      6  u_distribution.rdata_s1[255] -> u_distribution.load_rdata[31]
+        50.4     458.7      7  u_distribution.rdata_s1[251] -> u_distribution.load_rdata[27]
+        54.6     502.1      8  u_distribution.rdata_s1[240] -> u_distribution.load_rdata[16]
+        54.9     445.3      6  u_distribution.fire_set_s1[0] -> u_distribution.partition_fire_set[0]
+        56.3     444.9      7  u_distribution.rdata_s1[226] -> u_distribution.load_rdata[2]
+        67.7     457.4      5  u_distribution.fire_set_s1[2] -> u_distribution.partition_fire_set[2]
+        71.1     470.0      8  u_distribution.rdata_s1[44] -> u_distribution.load_rdata[12]
+        76.5     430.5      8  u_distribution.rdata_s1[17] -> u_distribution.load_rdata[17]
+
+Most of them cross half the row. ``rdata_s1`` is the return register held
+above its partition (bits 224 to 255 above partition 7), and ``load_rdata``
+sits in the middle of the north band. The worst path spends 116 ps in a buffer
+that drives 27 fF of wire towards the middle and 103 ps in the AND2 behind it.
+Its only other logic is the AND4 of the read multiplexer, and the rest are
+repair buffers. The fire paths run the other way, from the first distribution
+stage in the middle to the last one above partition 0.
+
+Cells, area and flavours
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Stage
+     - Cells
+     - SLVT share
+     - Setup WNS at SS
+     - Hold WNS
+     - Other
+   * - Synthesis
+     - 4,162 (1,730 registers)
+     - 0.1%
+     - +2 ps (estimate)
+     -
+     - A0: 4,147 cells, +4 ps at 709 ps
+   * - Placement
+     - 7,567 logic cells
+     - 14.4%
+     - +63.5 ps
+     - +11.9 ps (SS, ideal)
+     - 28 tracks of global-route overflow (A0: 1)
+   * - Clock trees
+     - 12,440 logic cells
+     - 21.9%
+     - +20.4 ps
+     - +10.0 ps (FF)
+     -
+   * - Routing
+     - 12,063 logic cells
+     - 19.4%
+     - +11.2 ps
+     - +10.1 ps (FF)
+     - 0 router violations, no gcell edge over capacity
+   * - Finish
+     - 12,075 logic cells
+     - 19.3%
+     - +25.9 ps
+     - +7.7 ps (FF)
+     - 1,903 hold cells (A0: 1,864)
+
+The die is A0's, 888.138 by 293.220 um (260,420 um2, against the limit of
+272,000 um2). The eight partitions take 225,299 um2. The top's own cells take
+671 um2 after synthesis, 2.4% of the 28,427 um2 of rows in the bands and
+channels, and 2,170 um2 (7.6% of the rows) in the final database. Counting the
+partitions, the placed core is 88% used, as in A0. The spares are 75 clusters
+and 128 small gates, 144.7 um2 or 12.8% of the placed cell area. The SLVT share
+stays below 25% at every stage.
+
+The tree
+--------
+
+With A0's partition views the clocks keep A0's insertion delay. The flow's
+mean arrival at the top's registers at SS is 468.9 ps on ``clk`` and 483.4 ps
+on ``axi_clk`` (release 1.1's build: 472.0 and 488.2 ps; its sign-off clock
+check gives 485.6 ps). Of the ``clk`` figure about 170 ps is the trunk from the
+pin to a partition's tap and 341 ps is the partition's own tree at SS. The top's
+north groups are held to that sum by delay lines of about ten links of 20 to
+22 ps.
+
+From the tree on, the worst paths of the top are the crossings and the ports,
+and each is limited by on-chip variation rather than by logic or wire:
+
+- ``axi_clk`` to ``clk`` ends at +25.9 ps and ``clk`` to ``axi_clk`` at
+  +32.0 ps. The two clocks share no path, so the 5% derates fall on both whole
+  trees: the worst ``clk`` to ``axi_clk`` path launches at 501.9 ps and is
+  captured at 453.7 ps, 48 ps apart. The same path carries four hold cells
+  (206 ps at SS), put in at FF against 28 ps of hold uncertainty and about
+  30 ps of derate.
+- ``trig_strobe`` ends at +31.2 ps. Its budget counts from a register at the
+  mean arrival, launched late at 491.3 ps, and the trigger register is captured
+  early at 438.4 ps. The path from the pin is the port buffer, the A1 gate and
+  three hold cells (196 ps of its 256 ps at SS), which hold repair added for
+  the 43 ps between the late reference and the early capture at FF. Its hold
+  at FF ends at +48.1 ps.
+- The sample outputs end at +44.8 ps, with two hold cells (129 ps) behind the
+  port buffer.
+
+Not run: the sign-off command, equivalence, the scan and four-state
+simulations and any bench on this build. The top was not run against any B0
+partition.
+
+Conclusions
+-----------
+
+- The sequencer, distribution and output stage need no RTL change at the
+  top. Their worst placed slack is +28.5 ps or better, and their worst paths
+  are wires across half the row, which the routing stage's repair closes
+  (+83.6 ps and better at finish).
+- The trigger paths have time: +228.1 ps placed, +31.2 ps at finish, and their
+  pins already stand beside the sequencer in the middle of the north edge.
+  Moving the pins or the input registers would not shorten a path whose delay
+  is hold cells.
+- The crossings and the trigger end within 5% of the period (33 ps) at finish,
+  and on-chip variation sets both. A lower insertion delay is the lever, and
+  the next section of work looks at the top's share of it.
