@@ -9,6 +9,10 @@ A0's RTL with A1's two changes as B0 modules (``make b0-files``), under
 scripts at four threads (``make b0-top-place``, build folder
 ``build/awg_top_b0``). The stages ran at commit ``543f843``; the group report
 (``make b0-top-groups``, ``flow/top/timing_groups.tcl``) at ``c0fe8a4``.
+A0's scripts needed one change for B0: the placement stage looks for the
+trigger register to put a spare cluster beside it, and in B0 the register
+takes ``trig_strobe`` through A1's gate, so the search now passes gates where
+buffers alone reach no register (A0 finds its register as before).
 
 B0's partition does not exist yet. The top is therefore placed and timed
 against the views of release 1.1's routed partition, the A0 partition closed at
@@ -292,5 +296,49 @@ Conclusions
   Moving the pins or the input registers would not shorten a path whose delay
   is hold cells.
 - The crossings and the trigger end within 5% of the period (33 ps) at finish,
-  and on-chip variation sets both. A lower insertion delay is the lever, and
-  the next section of work looks at the top's share of it.
+  and on-chip variation sets both. A lower insertion delay is the lever.
+
+Changes at the top
+------------------
+
+The study's paths call for no change of the top's RTL, floorplan, pins or clock
+structure, so B0's top keeps A0's stage scripts with B0's constraints and
+nothing else. Each change that the customer names was weighed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - Finding
+   * - RTL of the sequencer, distribution or output stage
+     - Not made. Placed, the worst is +28.5 ps (distribution) on a fresh
+       global route and +63.5 ps by the placement stage itself. The paths are
+       wire across half the row, and a new register boundary would add a cycle
+       to the read return or the fire command.
+   * - Trigger pins next to the sequencer, or its input registers next to the
+       pins
+     - Not made. The pins already stand in the middle of the north edge beside
+       the sequencer, and no net on the path to ``trig_q`` loads its driver
+       with more than 6 fF, which is little wire. Its slack (+31.2 ps at
+       finish) is set by on-chip variation and the hold cells that it forces.
+   * - Lower clock insertion delay
+     - Not made at the top. The crossings and ports are set by on-chip
+       variation, but the top's registers must stay within 20 ps of the
+       partitions' mean leaf arrival, which is the trunk (about 170 ps) plus
+       the partition's own tree (341 ps at SS). The trunk is already SLVT
+       BUFx16f nodes and BUFx12f repeaters no more than 110 um apart, whose
+       wire delay sets its length. The lever is the partition's tree.
+
+Every 10 ps taken off the partition's tree at SS takes about 1 ps of derate
+off each crossing and port path at SS, and about 0.6 ps of clock difference
+off its hold check at FF, where hold cells cost about two and a half times
+their FF delay at SS. The top's flow follows a shorter partition tree without a
+change: its delay lines are calibrated to the leaf arrival of whatever views
+``B0_TOP_VIEWS`` names. The top should therefore be placed and timed again on
+B0's partition views, whose pin budgets and tree are not yet known, before this
+conclusion is taken as final.
+
+The top's flow ran from synthesis to the finish stage in 9 minutes at four
+threads (00:06 to 00:15 UTC), well inside the 40 minutes that continuous
+integration allows.
