@@ -280,9 +280,14 @@ and each is limited by on-chip variation rather than by logic or wire:
 - The sample outputs end at +44.8 ps, with two hold cells (129 ps) behind the
   port buffer.
 
-Not run: the sign-off command, equivalence, the scan and four-state
-simulations and any bench on this build. The top was not run against any B0
-partition.
+The final netlist is proved equal to B0's RTL (``make b0-top-equiv``: 217
+outputs and 776 partition pins compared, proof 3 s). The same target first
+proves release 1.1's final top against B0's RTL, which must fail, and it ends
+NOT-EQUIVALENT at ``u_partition_0.fire_start``, the fire command that A1's gate
+holds back while a firing plays.
+
+Not run: the sign-off command, the scan and four-state simulations and any
+bench on this build. The top was not run against any B0 partition.
 
 Conclusions
 -----------

@@ -1,7 +1,7 @@
 # Revision B0 at the top
 
 .PHONY: b0-top-synth b0-top-floorplan b0-top-pdn b0-top-place b0-top-def b0-top-cts b0-top-route b0-top-eco \
-        b0-top-finish b0-top-groups clean-b0-top
+        b0-top-finish b0-top-groups b0-top-equiv clean-b0-top
 
 # Thread count
 # The B0 top keeps a count of its own, four, and every stage's stamp holds it, so that a run
@@ -97,6 +97,30 @@ $(B0_TOP_DIR)/reports/%_groups.rpt: $(B0_TOP_DIR)/%.odb $(B0_TOP_BACKEND_VIEWS) 
                                     $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
 	@mkdir -p $(dir $@)
 	STAGE=$* REPORT_FILE=$@ $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/timing_groups.tcl 2>&1 | tee $(B0_TOP_DIR)/$*_groups.log
+
+# Equivalence of the latest stage with B0's RTL
+# The proof takes a top file whose folder holds every unit, so B0's file list is copied into one
+# folder, with A0's settings of the level otherwise. Release 1.1's final top, which lacks A1's gate
+# before the trigger register, must first end not equivalent (exit 1) against the same RTL. It is
+# read as it stands and not rebuilt, since it is the bad case and not a stage of B0.
+B0_TOP_EQUIV_DIR := $(B0_TOP_DIR)/equiv
+B0_TOP_EQUIV = $(EQUIV_RUN) --design $(TOP) --results $(B0_TOP_DIR) \
+               $(patsubst rtl/$(TOP).sv,$(B0_TOP_EQUIV_DIR)/rtl/$(TOP).sv,$(EQUIV_$(TOP)))
+
+b0-top-equiv: $(lastword $(sort $(wildcard $(B0_TOP_DIR)/[0-9]_*.odb)))
+	@test -f $(TOP_DIR)/7_final.odb || { echo "equiv: no release 1.1 top in $(TOP_DIR)/7_final.odb"; exit 1; }
+	rm -rf $(B0_TOP_EQUIV_DIR)
+	mkdir -p $(B0_TOP_EQUIV_DIR)/rtl
+	cp $(B0_TOP_RTL) $(B0_TOP_EQUIV_DIR)/rtl/
+	STAGE=7_final NETLIST_FILE=$(B0_TOP_EQUIV_DIR)/release_1_1.v DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) \
+	  $(B0_PNR_TOP) flow/common/write_netlist.tcl 2>&1 | tee $(B0_TOP_EQUIV_DIR)/release_1_1_netlist.log
+	$(B0_TOP_EQUIV) --netlist $(B0_TOP_EQUIV_DIR)/release_1_1.v --out $(B0_TOP_EQUIV_DIR)/bad \
+	  > $(B0_TOP_EQUIV_DIR)/bad.log 2>&1; status=$$?; grep -E '^equiv: .*(Verdict|why|FAIL)' $(B0_TOP_EQUIV_DIR)/bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $(B0_TOP_EQUIV_DIR)/bad.log; then \
+	  echo "equiv: FAIL, release 1.1's top did not end NOT-EQUIVALENT to B0's RTL (exit $$status)"; exit 1; \
+	fi
+	@echo "equiv: release 1.1's top differs from B0's RTL, as it must"
+	$(B0_TOP_EQUIV) --out $(B0_TOP_EQUIV_DIR)/run 2>&1 | tee $(B0_TOP_EQUIV_DIR)/run.log
 
 clean-b0-top:
 	rm -rf $(B0_TOP_DIR)
