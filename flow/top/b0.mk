@@ -1,6 +1,6 @@
 # Revision B0 at the top
 
-.PHONY: b0-top-synth b0-top-floorplan b0-top-pdn b0-top-place b0-top-def b0-top-cts b0-top-route b0-top-eco \
+.PHONY: b0-top-views b0-top-synth b0-top-floorplan b0-top-pdn b0-top-place b0-top-def b0-top-cts b0-top-route b0-top-eco \
         b0-top-finish b0-top-groups b0-top-equiv clean-b0-top
 
 # Thread count
@@ -17,9 +17,13 @@ B0_TOP_SDC := $(B0_TOP_FUNC_SDC) $(B0_TOP_SHIFT_SDC)
 # Partition views
 # Until B0's partition is laid out, the top is timed and placed against the views of release
 # 1.1's routed partition, which A0's top writes from build/awg_partition/7_final.odb. Set
-# B0_TOP_VIEWS to the folder of B0's own partition views to take those instead. The folder is a
-# setting of every stamp, so the stages after synthesis are redone when it changes.
+# B0_TOP_VIEWS to $(B0_TOP_PARTITION_VIEWS) to take the views of B0's own partition instead, which
+# the rules below write from its final database. The folder is a setting of every stamp, so the
+# stages are redone when it changes.
 B0_TOP_VIEWS ?= $(TOP_VIEWS)
+B0_TOP_PARTITION_DB ?= build/awg_partition_b0/7_final.odb
+B0_TOP_PARTITION_SDC ?= constraints/awg_partition_b0.func.sdc
+B0_TOP_PARTITION_VIEWS := $(B0_TOP_DIR)/views
 B0_TOP_VIEW_FILES := $(B0_TOP_VIEWS)/awg_partition.lef $(B0_TOP_VIEWS)/awg_partition_ss.lib
 B0_TOP_SETTINGS = B0_TOP_THREADS=$(B0_TOP_THREADS) B0_TOP_VIEWS=$(B0_TOP_VIEWS)
 
@@ -38,6 +42,33 @@ b0-top-cts: $(B0_TOP_DIR)/5_cts.odb
 b0-top-route: $(B0_TOP_DIR)/6_2_route.odb
 b0-top-eco: $(B0_TOP_DIR)/6_3_eco.odb
 b0-top-finish: $(B0_TOP_DIR)/7_final.odb
+
+# Write each corner's view of B0's partition in a session of its own, and the abstract with the
+# slow one, as A0's top does
+# The rules stand only once B0's partition constraints exist, because a stamp of missing inputs
+# names a file with a colon, which make cannot parse among the prerequisites.
+ifneq ($(wildcard $(B0_TOP_PARTITION_SDC)),)
+b0-top-views: $(B0_TOP_PARTITION_VIEWS)/awg_partition.lef \
+              $(foreach corner,ss tt ff,$(B0_TOP_PARTITION_VIEWS)/awg_partition_$(corner).lib)
+
+B0_TOP_VIEWS_ENV = DESIGN=awg_partition RESULTS_DIR=$(patsubst %/,%,$(dir $(B0_TOP_PARTITION_DB))) FUNC_SDC=$(B0_TOP_PARTITION_SDC) \
+                   VIEWS_STAGE=$(basename $(notdir $(B0_TOP_PARTITION_DB))) VIEWS_DIR=$(B0_TOP_PARTITION_VIEWS) \
+                   MACRO_LIBS="$(foreach sram,$(PARTITION_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)"
+B0_TOP_VIEWS_STAMP = $(call content,$(B0_TOP_DIR)/stamps/views,flow/common/write_views.tcl $(B0_TOP_PARTITION_SDC) \
+                     B0_TOP_THREADS=$(B0_TOP_THREADS))
+
+$(B0_TOP_PARTITION_VIEWS)/awg_partition_ss.lib $(B0_TOP_PARTITION_VIEWS)/awg_partition.lef &: $(B0_TOP_PARTITION_DB) \
+                                                                                           $(B0_TOP_VIEWS_STAMP)
+	@mkdir -p $(B0_TOP_PARTITION_VIEWS)
+	CORNER=ss $(B0_TOP_VIEWS_ENV) $(B0_PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(B0_TOP_PARTITION_VIEWS)/views_ss.log
+
+$(B0_TOP_PARTITION_VIEWS)/awg_partition_%.lib: $(B0_TOP_PARTITION_DB) $(B0_TOP_VIEWS_STAMP)
+	@mkdir -p $(B0_TOP_PARTITION_VIEWS)
+	CORNER=$* $(B0_TOP_VIEWS_ENV) $(B0_PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(B0_TOP_PARTITION_VIEWS)/views_$*.log
+else
+b0-top-views:
+	@echo "b0-top-views: $(B0_TOP_PARTITION_SDC) is missing, so B0's partition has no views yet"; exit 1
+endif
 
 # Synthesis reads B0's file list (flow/b0.mk) and B0's constraints.
 $(B0_TOP_DIR)/1_synth.v: $(call content,$(B0_TOP_DIR)/stamps/synth,tools/synth_top.tcl $(B0_TOP_RTL) $(B0_TOP_SDC) \
