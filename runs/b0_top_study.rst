@@ -19,8 +19,11 @@ against the views of release 1.1's routed partition, the A0 partition closed at
 709 ps (``build/awg_top/views``, written from
 ``build/awg_partition/7_final.odb``). Its pin timing and its clock tree of
 341 ps at SS are A0's, so every figure below that touches a partition pin or
-the partitions' leaf arrival will move once B0's partition views replace them
-(``B0_TOP_VIEWS`` in ``flow/top/b0.mk``).
+the partitions' leaf arrival will move once B0's partition views replace them.
+``make b0-top-views`` writes those views from B0's final partition database
+once its constraints exist, and ``B0_TOP_VIEWS`` in ``flow/top/b0.mk`` then
+points the top at them. Pointed at A0's partition, the same rules wrote views
+identical byte for byte to release 1.1's (50 s for the three corners).
 
 To see where the tree takes the margin, the same build was carried on through
 the clock tree, routing, ECO and finish stages (``make b0-top-finish``), and
