@@ -338,6 +338,16 @@ nothing else. Each change that the customer names was weighed as follows.
        BUFx16f nodes and BUFx12f repeaters no more than 110 um apart, whose
        wire delay sets its length. The lever is the partition's tree.
 
+The hold cells on these paths hold more than their hold checks need: at
+finish the crossings keep +33.9 and +49.7 ps of hold at FF, the trigger
++48.1 ps and the sample outputs +59.3 ps, while the tree stage repaired hold to
+a margin of 10 ps on global routes. The mean register arrival falls by about
+40 ps at SS and 27 ps at FF from the tree stage's global routes to the finish
+stage's extracted wires (508.5 to 468.9 ps and 332.4 to 304.9 ps on ``clk``),
+which shrinks the clock difference that the cells were sized for. Trimming
+that surplus after routing would return setup on exactly the paths that set
+the top's margin, but it is a change to A0's repair stages and was not tried.
+
 Every 10 ps taken off the partition's tree at SS takes about 1 ps of derate
 off each crossing and port path at SS, and about 0.6 ps of clock difference
 off its hold check at FF, where hold cells cost about two and a half times
