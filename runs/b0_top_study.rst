@@ -357,6 +357,7 @@ change: its delay lines are calibrated to the leaf arrival of whatever views
 B0's partition views, whose pin budgets and tree are not yet known, before this
 conclusion is taken as final.
 
-The top's flow ran from synthesis to the finish stage in 9 minutes at four
-threads (00:06 to 00:15 UTC), well inside the 40 minutes that continuous
-integration allows.
+A second run of ``make b0-top-finish`` into an empty build folder took
+4 minutes from synthesis to the finish stage at four threads, well inside the
+40 minutes that continuous integration allows, and repeated the first exactly:
+the same synthesis netlist, the same final DEF and the same group reports.
