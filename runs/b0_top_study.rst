@@ -310,8 +310,9 @@ Changes at the top
 ------------------
 
 The study's paths call for no change of the top's RTL, floorplan, pins or clock
-structure, so B0's top keeps A0's stage scripts with B0's constraints and
-nothing else. Each change that the customer names was weighed as follows.
+structure, so B0's top runs A0's stage scripts with B0's constraints, and with
+no change but the trigger register's search for the spare cluster. Each change that revision B0 foresees at the top was weighed as
+follows.
 
 .. list-table::
    :header-rows: 1
