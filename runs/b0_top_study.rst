@@ -283,6 +283,11 @@ and each is limited by on-chip variation rather than by logic or wire:
 - The sample outputs end at +44.8 ps, with two hold cells (129 ps) behind the
   port buffer.
 
+The placed top passes A0's floorplan check (``make b0-top-check``: one row
+with channels of 4.374 um, every port group on A0's edges, logic only in the
+bands, scan chains of 832, 832 and 141 flops), after the check has rejected
+the placed DEF with one cell moved into a channel.
+
 The final netlist is proved equal to B0's RTL (``make b0-top-equiv``: 217
 outputs and 776 partition pins compared, proof 3 s). The same target first
 proves release 1.1's final top against B0's RTL, which must fail, and it ends

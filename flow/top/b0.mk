@@ -1,7 +1,7 @@
 # Revision B0 at the top
 
 .PHONY: b0-top-views b0-top-synth b0-top-floorplan b0-top-pdn b0-top-place b0-top-def b0-top-cts b0-top-route b0-top-eco \
-        b0-top-finish b0-top-groups b0-top-equiv clean-b0-top
+        b0-top-finish b0-top-check b0-top-groups b0-top-equiv clean-b0-top
 
 # Thread count
 # The B0 top keeps a count of its own, four, and every stage's stamp holds it, so that a run
@@ -93,6 +93,15 @@ $(B0_TOP_DIR)/4_place.odb: $(B0_TOP_DIR)/3_pdn.odb \
 
 $(B0_TOP_DIR)/placed.def: $(B0_TOP_DIR)/4_place.odb $(call content,$(B0_TOP_DIR)/stamps/def,flow/common/write_def.tcl)
 	STAGE=4_place DEF_FILE=$@ $(B0_TOP_ENV) $(B0_PNR_TOP) flow/common/write_def.tcl 2>&1 | tee $(B0_TOP_DIR)/placed_def.log
+
+# Hold the placed top to the floorplan and scan targets, as A0's top-check does, after the same
+# check has rejected the placed DEF with one logic cell moved into a channel
+b0-top-check: $(B0_TOP_DIR)/placed.def $(B0_TOP_VIEWS)/awg_partition.lef
+	python3 scripts/misplace_cell.py $(B0_TOP_DIR)/placed.def $(B0_TOP_DIR)/placed_misplaced.def
+	! python3 scripts/check_top_floorplan.py --def $(B0_TOP_DIR)/placed_misplaced.def \
+	  --partition-lef $(B0_TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
+	python3 scripts/check_top_floorplan.py --def $(B0_TOP_DIR)/placed.def \
+	  --partition-lef $(B0_TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
 
 # Clock trees, routing, ECO and finish
 $(B0_TOP_DIR)/5_cts.odb: $(B0_TOP_DIR)/4_place.odb $(B0_TOP_BACKEND_VIEWS) \
