@@ -34,6 +34,8 @@ something:
 - ``b0_partition_study.rst``: the partition of revision B0 placed at 666 ps,
   slack by register stage and the RTL iterations, with its stage reports in
   ``b0_partition/``
+- ``b0_top_study.rst``: revision B0's top at 666 ps, placed and carried to
+  the finish stage on release 1.1's partition views, by register and port group
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

@@ -17,5 +17,8 @@ PNR_TOP = laypnr -threads $(TOP_THREADS) -no_splash -exit
 CHECK_THREADS := 1
 PNR_CHECK = laypnr -threads $(CHECK_THREADS) -no_splash -exit
 
+# The same at a count of the caller's own: $(call PNR_AT,COUNT)
+PNR_AT = laypnr -threads $(1) -no_splash -exit
+
 # Scripts that only read a layout (pictures)
 LAYOUT_VIEWER_TOP = openroad -threads $(TOP_THREADS) -no_splash -exit

@@ -1,0 +1,166 @@
+# Revision B0 at the top
+
+.PHONY: b0-top-views b0-top-synth b0-top-floorplan b0-top-pdn b0-top-place b0-top-def b0-top-cts b0-top-route b0-top-eco \
+        b0-top-finish b0-top-check b0-top-groups b0-top-equiv clean-b0-top
+
+# Thread count
+# The B0 top keeps a count of its own, four, and every stage's stamp holds it, so that a run
+# repeats exactly and a change of count lays the top out anew.
+B0_TOP_THREADS := 4
+B0_PNR_TOP = $(call PNR_AT,$(B0_TOP_THREADS))
+
+B0_TOP_DIR := build/awg_top_b0
+B0_TOP_FUNC_SDC := constraints/awg_top_b0.func.sdc
+B0_TOP_SHIFT_SDC := constraints/awg_top_b0.shift.sdc
+B0_TOP_SDC := $(B0_TOP_FUNC_SDC) $(B0_TOP_SHIFT_SDC)
+
+# Partition views
+# Until B0's partition is laid out, the top is timed and placed against the views of release
+# 1.1's routed partition, which A0's top writes from build/awg_partition/7_final.odb. Set
+# B0_TOP_VIEWS to $(B0_TOP_PARTITION_VIEWS) to take the views of B0's own partition instead, which
+# the rules below write from its final database. The folder is a setting of every stamp, so the
+# stages are redone when it changes.
+B0_TOP_VIEWS ?= $(TOP_VIEWS)
+B0_TOP_PARTITION_DB ?= build/awg_partition_b0/7_final.odb
+B0_TOP_PARTITION_SDC ?= constraints/awg_partition_b0.func.sdc
+B0_TOP_PARTITION_VIEWS := $(B0_TOP_DIR)/views
+B0_TOP_VIEW_FILES := $(B0_TOP_VIEWS)/awg_partition.lef $(B0_TOP_VIEWS)/awg_partition_ss.lib
+B0_TOP_SETTINGS = B0_TOP_THREADS=$(B0_TOP_THREADS) B0_TOP_VIEWS=$(B0_TOP_VIEWS)
+
+# Settings that A0's stage scripts read
+B0_TOP_ENV = DESIGN=$(TOP) RESULTS_DIR=$(B0_TOP_DIR) FUNC_SDC=$(B0_TOP_FUNC_SDC) PARTITION_VIEWS=$(B0_TOP_VIEWS)
+B0_TOP_BACKEND_ENV = $(B0_TOP_ENV) SHIFT_SDC=$(B0_TOP_SHIFT_SDC)
+B0_TOP_BACKEND_TCL := $(TOP_FLOW)/scenes.tcl flow/common/scenes.tcl $(TOP_COMMON) $(B0_TOP_SDC)
+B0_TOP_BACKEND_VIEWS := $(B0_TOP_VIEWS)/awg_partition_ss.lib $(B0_TOP_VIEWS)/awg_partition_ff.lib
+
+b0-top-synth: $(B0_TOP_DIR)/1_synth.v
+b0-top-floorplan: $(B0_TOP_DIR)/2_floorplan.odb
+b0-top-pdn: $(B0_TOP_DIR)/3_pdn.odb
+b0-top-place: $(B0_TOP_DIR)/4_place.odb
+b0-top-def: $(B0_TOP_DIR)/placed.def
+b0-top-cts: $(B0_TOP_DIR)/5_cts.odb
+b0-top-route: $(B0_TOP_DIR)/6_2_route.odb
+b0-top-eco: $(B0_TOP_DIR)/6_3_eco.odb
+b0-top-finish: $(B0_TOP_DIR)/7_final.odb
+
+# Write each corner's view of B0's partition in a session of its own, and the abstract with the
+# slow one, as A0's top does
+# The rules stand only once B0's partition constraints exist, because a stamp of missing inputs
+# names a file with a colon, which make cannot parse among the prerequisites.
+ifneq ($(wildcard $(B0_TOP_PARTITION_SDC)),)
+b0-top-views: $(B0_TOP_PARTITION_VIEWS)/awg_partition.lef \
+              $(foreach corner,ss tt ff,$(B0_TOP_PARTITION_VIEWS)/awg_partition_$(corner).lib)
+
+B0_TOP_VIEWS_ENV = DESIGN=awg_partition RESULTS_DIR=$(patsubst %/,%,$(dir $(B0_TOP_PARTITION_DB))) FUNC_SDC=$(B0_TOP_PARTITION_SDC) \
+                   VIEWS_STAGE=$(basename $(notdir $(B0_TOP_PARTITION_DB))) VIEWS_DIR=$(B0_TOP_PARTITION_VIEWS) \
+                   MACRO_LIBS="$(foreach sram,$(PARTITION_SRAMS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)"
+B0_TOP_VIEWS_STAMP = $(call content,$(B0_TOP_DIR)/stamps/views,flow/common/write_views.tcl $(B0_TOP_PARTITION_SDC) \
+                     B0_TOP_THREADS=$(B0_TOP_THREADS))
+
+$(B0_TOP_PARTITION_VIEWS)/awg_partition_ss.lib $(B0_TOP_PARTITION_VIEWS)/awg_partition.lef &: $(B0_TOP_PARTITION_DB) \
+                                                                                           $(B0_TOP_VIEWS_STAMP)
+	@mkdir -p $(B0_TOP_PARTITION_VIEWS)
+	CORNER=ss $(B0_TOP_VIEWS_ENV) $(B0_PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(B0_TOP_PARTITION_VIEWS)/views_ss.log
+
+$(B0_TOP_PARTITION_VIEWS)/awg_partition_%.lib: $(B0_TOP_PARTITION_DB) $(B0_TOP_VIEWS_STAMP)
+	@mkdir -p $(B0_TOP_PARTITION_VIEWS)
+	CORNER=$* $(B0_TOP_VIEWS_ENV) $(B0_PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(B0_TOP_PARTITION_VIEWS)/views_$*.log
+else
+b0-top-views:
+	@echo "b0-top-views: $(B0_TOP_PARTITION_SDC) is missing, so B0's partition has no views yet"; exit 1
+endif
+
+# Synthesis reads B0's file list (flow/b0.mk) and B0's constraints.
+$(B0_TOP_DIR)/1_synth.v: $(call content,$(B0_TOP_DIR)/stamps/synth,tools/synth_top.tcl $(B0_TOP_RTL) $(B0_TOP_SDC) \
+                         $(B0_TOP_SETTINGS)) $(B0_TOP_VIEWS)/awg_partition_ss.lib
+	@mkdir -p $(B0_TOP_DIR)
+	TOP_RTL_FILES="$(B0_TOP_RTL)" TOP_SYNTH_SDC=$(B0_TOP_FUNC_SDC) \
+	  $(SYNTH_TOP) $(B0_TOP_DIR) $(B0_TOP_THREADS) $(B0_TOP_VIEWS)/awg_partition_ss.lib 2>&1 | tee $(B0_TOP_DIR)/1_synth.log
+
+$(B0_TOP_DIR)/2_floorplan.odb: $(B0_TOP_DIR)/1_synth.v $(B0_TOP_VIEW_FILES) \
+                               $(call content,$(B0_TOP_DIR)/stamps/floorplan,$(TOP_FLOW)/floorplan.tcl \
+                               $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(B0_TOP_FUNC_SDC) $(B0_TOP_SETTINGS))
+	$(B0_TOP_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(B0_TOP_DIR)/2_floorplan.log
+
+$(B0_TOP_DIR)/3_pdn.odb: $(B0_TOP_DIR)/2_floorplan.odb \
+                         $(call content,$(B0_TOP_DIR)/stamps/pdn,$(TOP_FLOW)/pdn.tcl $(TOP_COMMON) $(B0_TOP_SETTINGS))
+	$(B0_TOP_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/pdn.tcl 2>&1 | tee $(B0_TOP_DIR)/3_pdn.log
+
+$(B0_TOP_DIR)/4_place.odb: $(B0_TOP_DIR)/3_pdn.odb \
+                           $(call content,$(B0_TOP_DIR)/stamps/place,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/spares.tcl \
+                           flow/common/spares.tcl $(TOP_FLOW)/scan.tcl $(TOP_COMMON) $(B0_TOP_FUNC_SDC) $(B0_TOP_SETTINGS))
+	$(B0_TOP_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/place.tcl 2>&1 | tee $(B0_TOP_DIR)/4_place.log
+
+$(B0_TOP_DIR)/placed.def: $(B0_TOP_DIR)/4_place.odb $(call content,$(B0_TOP_DIR)/stamps/def,flow/common/write_def.tcl)
+	STAGE=4_place DEF_FILE=$@ $(B0_TOP_ENV) $(B0_PNR_TOP) flow/common/write_def.tcl 2>&1 | tee $(B0_TOP_DIR)/placed_def.log
+
+# Hold the placed top to the floorplan and scan targets, as A0's top-check does, after the same
+# check has rejected the placed DEF with one logic cell moved into a channel
+b0-top-check: $(B0_TOP_DIR)/placed.def $(B0_TOP_VIEWS)/awg_partition.lef
+	python3 scripts/misplace_cell.py $(B0_TOP_DIR)/placed.def $(B0_TOP_DIR)/placed_misplaced.def
+	! python3 scripts/check_top_floorplan.py --def $(B0_TOP_DIR)/placed_misplaced.def \
+	  --partition-lef $(B0_TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
+	python3 scripts/check_top_floorplan.py --def $(B0_TOP_DIR)/placed.def \
+	  --partition-lef $(B0_TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
+
+# Clock trees, routing, ECO and finish
+$(B0_TOP_DIR)/5_cts.odb: $(B0_TOP_DIR)/4_place.odb $(B0_TOP_BACKEND_VIEWS) \
+                         $(call content,$(B0_TOP_DIR)/stamps/cts,$(TOP_FLOW)/cts.tcl flow/common/clock.tcl \
+                         $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl tools/cts_options.tcl \
+                         $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(B0_TOP_DIR)/5_cts.log
+
+$(B0_TOP_DIR)/6_2_route.odb: $(B0_TOP_DIR)/5_cts.odb \
+                             $(call content,$(B0_TOP_DIR)/stamps/route,$(TOP_FLOW)/route.tcl flow/common/route_reports.tcl \
+                             $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 | tee $(B0_TOP_DIR)/6_route.log
+
+$(B0_TOP_DIR)/6_3_eco.odb: $(B0_TOP_DIR)/6_2_route.odb \
+                           $(call content,$(B0_TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl \
+                           $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(B0_TOP_DIR)/6_3_eco.log
+
+$(B0_TOP_DIR)/7_final.odb $(B0_TOP_DIR)/7_final.def $(B0_TOP_DIR)/7_final.v &: $(B0_TOP_DIR)/6_3_eco.odb \
+                           $(call content,$(B0_TOP_DIR)/stamps/finish,$(TOP_FLOW)/finish.tcl $(B0_TOP_BACKEND_TCL) \
+                           $(B0_TOP_SETTINGS))
+	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(B0_TOP_DIR)/7_finish.log
+
+# Timing by register group and port group
+# B0_GROUPS_STAGE names the stage: 4_place and 5_cts are timed on global routes, the routed
+# stages on their extracted wires.
+B0_GROUPS_STAGE ?= 4_place
+B0_GROUPS_REPORT = $(B0_TOP_DIR)/reports/$(B0_GROUPS_STAGE)_groups.rpt
+b0-top-groups: $(B0_GROUPS_REPORT)
+
+$(B0_TOP_DIR)/reports/%_groups.rpt: $(B0_TOP_DIR)/%.odb $(B0_TOP_BACKEND_VIEWS) \
+                                    $(call content,$(B0_TOP_DIR)/stamps/groups_$(B0_GROUPS_STAGE),$(TOP_FLOW)/timing_groups.tcl \
+                                    $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	@mkdir -p $(dir $@)
+	STAGE=$* REPORT_FILE=$@ $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/timing_groups.tcl 2>&1 | tee $(B0_TOP_DIR)/$*_groups.log
+
+# Equivalence of the latest stage with B0's RTL
+# The proof takes a top file whose folder holds every unit, so B0's file list is copied into one
+# folder, with A0's settings of the level otherwise. Release 1.1's final top, which lacks A1's gate
+# before the trigger register, must first end not equivalent (exit 1) against the same RTL. It is
+# read as it stands and not rebuilt, since it is the bad case and not a stage of B0.
+B0_TOP_EQUIV_DIR := $(B0_TOP_DIR)/equiv
+B0_TOP_EQUIV = $(EQUIV_RUN) --design $(TOP) --results $(B0_TOP_DIR) \
+               $(patsubst rtl/$(TOP).sv,$(B0_TOP_EQUIV_DIR)/rtl/$(TOP).sv,$(EQUIV_$(TOP)))
+
+b0-top-equiv: $(lastword $(sort $(wildcard $(B0_TOP_DIR)/[0-9]_*.odb)))
+	@test -f $(TOP_DIR)/7_final.odb || { echo "equiv: no release 1.1 top in $(TOP_DIR)/7_final.odb"; exit 1; }
+	rm -rf $(B0_TOP_EQUIV_DIR)
+	mkdir -p $(B0_TOP_EQUIV_DIR)/rtl
+	cp $(B0_TOP_RTL) $(B0_TOP_EQUIV_DIR)/rtl/
+	STAGE=7_final NETLIST_FILE=$(B0_TOP_EQUIV_DIR)/release_1_1.v DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) \
+	  $(B0_PNR_TOP) flow/common/write_netlist.tcl 2>&1 | tee $(B0_TOP_EQUIV_DIR)/release_1_1_netlist.log
+	$(B0_TOP_EQUIV) --netlist $(B0_TOP_EQUIV_DIR)/release_1_1.v --out $(B0_TOP_EQUIV_DIR)/bad \
+	  > $(B0_TOP_EQUIV_DIR)/bad.log 2>&1; status=$$?; grep -E '^equiv: .*(Verdict|why|FAIL)' $(B0_TOP_EQUIV_DIR)/bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $(B0_TOP_EQUIV_DIR)/bad.log; then \
+	  echo "equiv: FAIL, release 1.1's top did not end NOT-EQUIVALENT to B0's RTL (exit $$status)"; exit 1; \
+	fi
+	@echo "equiv: release 1.1's top differs from B0's RTL, as it must"
+	$(B0_TOP_EQUIV) --out $(B0_TOP_EQUIV_DIR)/run 2>&1 | tee $(B0_TOP_EQUIV_DIR)/run.log
+
+clean-b0-top:
+	rm -rf $(B0_TOP_DIR)
