@@ -10,6 +10,43 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Placement settings
 # The free rows hold cells at 62%, and the placer may pack to 70% where the arithmetic is dense.
 set density 0.70
+set mouth_margin 4.0
+
+# Keep the logic out of the channel mouths
+# The gap between the two rows of sample SRAMs has no rows, and the select logic's wires run
+# through it from one channel to the other on M2 and M4. They turn into the channels where the
+# gap crosses them, and the vertical tracks there are full, so logic placed in these mouths
+# pushed the global route over capacity. A blockage over the mouth rows, 4 um beyond the gap
+# either way, holds the logic and the spare clusters out of them until legalization. It must be
+# hard, because the placer takes a soft one for free room, and it leaves the end taps out,
+# because legalization rejects a fixed cell under a blockage.
+set block [ord::get_db_block]
+set mouths {}
+if {$::env(MACRO_ARRANGEMENT) eq "rows"} {
+  set sample_rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sample_sram} {
+      dict set sample_rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+    }
+  }
+  if {[dict size $sample_rows] != 2} {
+    error "place: found [dict size $sample_rows] rows of sample SRAMs, not 2"
+  }
+  lassign [lsort -integer [dict keys $sample_rows]] lower upper
+  set gap_low [dict get $sample_rows $lower]
+  set gap_high $upper
+  set gap_middle [expr {($gap_low + $gap_high) / 2}]
+  set margin [ord::microns_to_dbu $mouth_margin]
+  set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $gap_middle && $gap_middle < [$box yMax]} {
+      lappend mouths [odb::dbBlockage_create $block [expr {[$box xMin] + $tap_width}] [expr {$gap_low - $margin}] \
+        [expr {[$box xMax] - $tap_width}] [expr {$gap_high + $margin}]]
+    }
+  }
+  puts "place: [llength $mouths] channel mouths held free of logic"
+}
 
 # Place the cells for timing and wire length
 global_placement -timing_driven -density $density
@@ -35,6 +72,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Legalize
 detailed_placement
 improve_placement
+
+# Open the mouths to repair cells and small spares
+foreach mouth $mouths {
+  odb::dbBlockage_destroy $mouth
+}
 
 # Hold the legal spares in place
 spare_hold
