@@ -2,7 +2,7 @@
 
 .PHONY: b0-partition b0-partition-synth b0-partition-floorplan b0-partition-pdn b0-partition-place \
         b0-partition-def b0-partition-stages b0-partition-cts b0-partition-route b0-partition-eco \
-        b0-partition-finish clean-b0-partition
+        b0-partition-finish b0-partition-gds clean-b0-partition
 
 # Settings
 # B0 runs the partition's stage scripts of A0 on its own RTL, constraints and folder. The thread
@@ -37,6 +37,7 @@ b0-partition-cts: $(B0_PARTITION_DIR)/5_cts.odb
 b0-partition-route: $(B0_PARTITION_DIR)/6_2_route.odb
 b0-partition-eco: $(B0_PARTITION_DIR)/6_3_eco.odb
 b0-partition-finish: $(B0_PARTITION_DIR)/7_final.odb
+b0-partition-gds: $(B0_PARTITION_DIR)/7_final.gds
 
 # Synthesis of B0's file list with B0's constraints
 $(B0_PARTITION_DIR)/1_synth.v: $(call content,$(B0_PARTITION_DIR)/stamps/synth,tools/synth_partition.tcl $(B0_PARTITION_RTL) \
@@ -100,6 +101,12 @@ $(B0_PARTITION_DIR)/7_final.odb $(B0_PARTITION_DIR)/7_final.def $(B0_PARTITION_D
     $(B0_PARTITION_DIR)/6_3_eco.odb \
     $(call content,$(B0_PARTITION_DIR)/stamps/finish,$(PARTITION_FLOW)/finish.tcl $(B0_PARTITION_BACKEND_TCL) THREADS=$(B0_THREADS))
 	$(B0_PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/finish.tcl 2>&1 | tee $(B0_PARTITION_DIR)/7_finish.log
+
+# Merge of the final DEF with the kit's cell layouts, as for A0
+$(B0_PARTITION_DIR)/7_final.gds: $(B0_PARTITION_DIR)/7_final.def $(call content,$(B0_PARTITION_DIR)/stamps/gds,flow/common/gds.py)
+	python3 flow/common/gds.py --def $< --out $@ --top $(PARTITION) \
+	  $(foreach sram,$(PARTITION_SRAMS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(sram).lef --empty $(sram)) \
+	  2>&1 | tee $(B0_PARTITION_DIR)/7_gds.log
 
 clean-b0-partition:
 	rm -rf $(B0_PARTITION_DIR)
