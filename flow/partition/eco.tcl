@@ -68,10 +68,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the extracted wires
+# Hold is repaired to 1 ps above the target, because the repair times the wires it changes on
+# global routes, and one end that it left at +5.1 ps read +4.7 ps once routed and extracted.
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_target
+repair_timing -hold -hold_margin [expr {$hold_target + 1}]
 detailed_placement
 global_connect
 check_flavours eco
