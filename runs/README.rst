@@ -34,6 +34,9 @@ something:
 - ``b0_partition_study.rst``: the partition of revision B0 placed at 666 ps,
   slack by register stage and the RTL iterations, with its stage reports in
   ``b0_partition/``
+- ``partition_congestion.rst``: the global route overflow at the channel mouths
+  of A0 and B0, the placement blockage that clears it, and both partitions
+  routed to GDS
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

@@ -31,3 +31,12 @@ awg_partition,exact spare placement,d72ce44,4_place,17.0,0,21.8,,,19808
 awg_top,exact spare placement,d72ce44,4_place global route,68.8,0,11.9,1,,227075
 awg_partition_b0,B0 timing study iteration 0,17ba2c7,4_place,14.5,0,25.2,,,19958
 awg_partition_b0,B0 timing study iteration 0,17ba2c7,6_1_global,7.2,0,10.1,6,,20154
+awg_partition,exact spares before the mouth blockage,0b74514,6_1_global,8.8,0,10.1,1,,20065
+awg_partition_b0,exact spares before the mouth blockage (scratch route),0b74514,6_1_global,1.8,0,10.1,1,,20173
+awg_partition,channel mouths held free,b9c9ed4,4_place,21.2,0,,,,19798
+awg_partition,channel mouths held free,b9c9ed4,6_1_global,12.6,0,10.0,0,,20106
+awg_partition,channel mouths held free,b9c9ed4,6_2_route,14.4,0,3.8,0,0,20106
+awg_partition,channel mouths held free,a2b6686,7_final,14.4,0,6.2,0,0,20127
+awg_partition_b0,channel mouths held free,b9c9ed4,4_place,19.2,0,,,,19926
+awg_partition_b0,channel mouths held free,b9c9ed4,6_1_global,15.3,0,10.0,0,,20184
+awg_partition_b0,channel mouths held free,a2b6686,7_final,21.5,0,8.5,0,0,20184
