@@ -275,15 +275,29 @@ database as ``make spare-coverage`` runs it on A0's, B0's at six threads. The
 flow results check read setup +19.3 ps for A0 at SS with its own single-mode
 timing, where the finish stage reads +14.4 ps; for B0 both read +21.5 ps.
 
+The sign-off command ran on A0's final layout with ``--only
+slack,electrical`` in a folder of its own, and both groups passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 204 s
+   PASS  slack        36 of 36 items passed, 205 s
+   figures: period_ns=0.709 setup_slack_ns=0.023425 hold_slack_ns=0.009907
+
+Sign-off thus reads setup +23.4 ps and hold +9.9 ps at A0, where the flow
+reads +14.4 and +6.2 ps.
+
 Not checked
 -----------
 
-The sign-off command was not run on either layout, so the flow's extraction
-is the only timing here and the SRAM figures rest on their typical view. The
+No other sign-off group ran on A0, and none on B0, whose sign-off
+configuration is not written yet. B0's timing here is the flow's extraction
+alone, and at both the SRAM figures rest on their typical view. The
 bad cases of ``make spare-coverage`` were not run, because they need the top's
 final layout, which was not built. The top, A1 and the hand-off views were
 not built again on the new A0. B0's figures before the fix come from a
 scratch run of the route stage, not from its make target, and the trial
 adjustments and the spare deletion were scratch runs as well. A0's hold at FF
-(+6.2 ps) is less than the 9.6 ps that release 1.1 kept for the 4 to 6 ps by
-which flat timing of the top reads hold worse inside the partition.
+(+6.2 ps in the flow, +9.9 ps at sign-off) is what is left for the 4 to 6 ps
+by which flat timing of the top has read hold worse inside the partition, and
+flat timing was not run.
