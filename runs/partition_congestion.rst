@@ -57,11 +57,11 @@ y = 100 um in A0's east channel, 179 are read data of sample SRAMs 6 and 7,
 which run along the pin edges to the select logic. The edges that fail are
 the weakest of the channel: the gcell columns under an M5 strap pair
 (x = 72.48 and 77.88 um), whose vias down to the rails also take M3 tracks,
-and the column at SRAM 2's pin edge (x = 71.638 um), which the SRAM covers
-for 68% of its width.
+and the column at SRAM 2's pin edge (x = 71.638 um), 68% of whose width the
+SRAM covers.
 
 The gap carries the select logic's wires from one channel to the other on M2
-and M4, 130 to 160 nets over its seven gcell rows, and they turn north or
+and M4, 90 to 120 nets over its seven gcell rows, and they turn north or
 south at the mouths. The nets through the B0 edge above are of this kind:
 ``rd_out[0]`` and ``rd_out[3]`` of SRAM 2, whose pins lie at its foot, run to
 AO332 cells in the west channel, and OR4 cells of the last select stage in
@@ -194,7 +194,7 @@ final figures are on extracted wires.
    * - Figure
      - A0 before
      - A0 after
-     - B0 before
+     - B0 before (scratch)
      - B0 after
    * - Setup WNS, placed
      - +17.0 ps
