@@ -36,6 +36,9 @@ something:
   ``b0_partition/``
 - ``b0_top_study.rst``: revision B0's top at 666 ps, placed and carried to
   the finish stage on release 1.1's partition views, by register and port group
+- ``partition_congestion.rst``: the global route overflow at the channel mouths
+  of A0 and B0, the placement blockage that clears it, and both partitions
+  routed to GDS
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``
