@@ -38,8 +38,10 @@ def parse_arguments():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulation")
     parser.add_argument("--out", help="run folder (build/sim_checks/LEVEL/CHECK)")
+    parser.add_argument("--design", help="design description whose files the RTL run reads (designs/LEVEL.json)")
     arguments = parser.parse_args()
     arguments.out = arguments.out or os.path.join("build", "sim_checks", arguments.level, arguments.check)
+    arguments.design = arguments.design or os.path.join("designs", f"{arguments.level}.json")
     arguments.given = {}
     for item in arguments.netlist:
         level, _, path = item.partition("=")
@@ -152,8 +154,10 @@ def simulate(name, sources, top, plusargs, arguments, models, verdict):
     return passed, seconds
 
 
-def rtl_files(level):
-    with open(os.path.join("designs", f"{level}.json")) as handle:
+def rtl_files(design):
+    if not os.path.isfile(design):
+        raise Failure(f"no design description {design}")
+    with open(design) as handle:
         return json.load(handle)["files"]
 
 
@@ -185,7 +189,7 @@ def main():
                                                 arguments, models, "scan-shift")))
     else:
         # Run the RTL and then the netlist from an unknown start
-        results.append(("RTL from X", *simulate("four_state_rtl", rtl_files(arguments.level) + ["tb/four_state_tb.sv"],
+        results.append(("RTL from X", *simulate("four_state_rtl", rtl_files(arguments.design) + ["tb/four_state_tb.sv"],
                                                 f"four_state_{arguments.harness}_tb", [], arguments, models, "four-state")))
         results.append(("netlist from X", *simulate("four_state_netlist", copies + ["tb/four_state_tb.sv"],
                                                     f"four_state_{arguments.harness}_tb", [], arguments, models, "four-state")))
