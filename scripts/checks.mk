@@ -13,16 +13,17 @@ CHECKS_DIR ?= build/checks
 SPARE_PARTITION_LAYOUT ?= $(PARTITION_DIR)/7_final.odb
 SPARE_TOP_LAYOUT ?= $(TOP_DIR)/7_final.odb
 SPARE_TOP_DEF ?= $(TOP_DIR)/7_final.def
+SPARE_PARTITION_LEF ?= $(TOP_VIEWS)/$(PARTITION).lef
 
 spare-coverage: spare-coverage-bad $(SPARE_PARTITION_LAYOUT) $(SPARE_TOP_LAYOUT)
 	DESIGN=$(PARTITION) RESULTS_DIR=$(CHECKS_DIR) LAYOUT=$(SPARE_PARTITION_LAYOUT) \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_$(PARTITION).txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/spares_$(PARTITION).log
-	DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) LAYOUT=$(SPARE_TOP_LAYOUT) LEFS=$(TOP_VIEWS)/$(PARTITION).lef \
+	DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) LAYOUT=$(SPARE_TOP_LAYOUT) LEFS=$(SPARE_PARTITION_LEF) \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_$(TOP).txt $(PNR_TOP) scripts/spare_coverage.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/spares_$(TOP).log
 
-spare-coverage-bad: $(SPARE_TOP_DEF) $(TOP_VIEWS)/$(PARTITION).lef
+spare-coverage-bad: $(SPARE_TOP_DEF) $(SPARE_PARTITION_LEF)
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/spares_bad.txt $(CHECKS_DIR)/spares_between.txt $(CHECKS_DIR)/spares_channel.txt
 	! DESIGN=spare_bare RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_bare.def \
@@ -37,7 +38,7 @@ spare-coverage-bad: $(SPARE_TOP_DEF) $(TOP_VIEWS)/$(PARTITION).lef
 	python3 scripts/strip_channel_spares.py $(SPARE_TOP_DEF) $(CHECKS_DIR)/spares_channel.def \
 	  $(CHECKS_DIR)/spares_channel_expected.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  | tee $(CHECKS_DIR)/spares_channel_strip.log
-	! DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) LAYOUT=$(CHECKS_DIR)/spares_channel.def LEFS=$(TOP_VIEWS)/$(PARTITION).lef \
+	! DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) LAYOUT=$(CHECKS_DIR)/spares_channel.def LEFS=$(SPARE_PARTITION_LEF) \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_channel.txt $(PNR_TOP) scripts/spare_coverage.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/spares_channel.log
 	test $$(grep -c -x -F -f $(CHECKS_DIR)/spares_channel_expected.txt $(CHECKS_DIR)/spares_channel.txt) -gt 0
@@ -47,9 +48,12 @@ spare-coverage-bad: $(SPARE_TOP_DEF) $(TOP_VIEWS)/$(PARTITION).lef
 # Both final netlists are linked with their extracted wires as for flat timing, a session for
 # each corner, and the figures are held to the specification's limits. The bad cases hold a skew
 # and a port register beyond their limits, and a corner cut off before its end.
-CLOCK_LEVELS_TCL := scripts/clock_levels.tcl flow/common/scenes.tcl $(COMMON_TCL) $(TOP_FUNC_SDC)
-CLOCK_LEVELS_ENV = DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) PARTITION=$(PARTITION) FUNC_SDC=$(TOP_FUNC_SDC) \
-                   TOP_NETLIST=$(TOP_HANDOFF)/$(TOP).v PARTITION_NETLIST=$(TOP_VIEWS)/$(PARTITION).v
+CLOCK_LEVELS_SDC ?= $(TOP_FUNC_SDC)
+CLOCK_LEVELS_TOP_VIEWS ?= $(TOP_HANDOFF)
+CLOCK_LEVELS_PARTITION_VIEWS ?= $(TOP_VIEWS)
+CLOCK_LEVELS_TCL := scripts/clock_levels.tcl flow/common/scenes.tcl $(COMMON_TCL) $(CLOCK_LEVELS_SDC)
+CLOCK_LEVELS_ENV = DESIGN=$(TOP) RESULTS_DIR=$(CHECKS_DIR) PARTITION=$(PARTITION) FUNC_SDC=$(CLOCK_LEVELS_SDC) \
+                   TOP_NETLIST=$(CLOCK_LEVELS_TOP_VIEWS)/$(TOP).v PARTITION_NETLIST=$(CLOCK_LEVELS_PARTITION_VIEWS)/$(PARTITION).v
 
 clock-levels: clock-levels-bad $(CHECKS_DIR)/clock_levels_ss.txt $(CHECKS_DIR)/clock_levels_ff.txt
 	python3 scripts/check_clock_levels.py $(filter %.txt,$^) | tee $(CHECKS_DIR)/clock_levels.log
@@ -62,8 +66,8 @@ clock-levels-bad:
 	! python3 scripts/check_clock_levels.py tests/cases/clock_levels_cut.txt | tee $(CHECKS_DIR)/clock_levels_cut.log
 	grep -q "has no end line" $(CHECKS_DIR)/clock_levels_cut.log
 
-$(CHECKS_DIR)/clock_levels_%.txt: $(TOP_HANDOFF)/$(TOP)_%.lib $(TOP_VIEWS)/$(PARTITION)_%.lib \
+$(CHECKS_DIR)/clock_levels_%.txt: $(CLOCK_LEVELS_TOP_VIEWS)/$(TOP)_%.lib $(CLOCK_LEVELS_PARTITION_VIEWS)/$(PARTITION)_%.lib \
                                   $(call content,$(CHECKS_DIR)/stamps/clock_levels,$(CLOCK_LEVELS_TCL))
 	@mkdir -p $(CHECKS_DIR)
-	CORNER=$* TOP_SPEF=$(TOP_HANDOFF)/$(TOP)_$*.spef PARTITION_SPEF=$(TOP_VIEWS)/$(PARTITION)_$*.spef RESULTS_FILE=$@ \
-	  $(CLOCK_LEVELS_ENV) $(PNR_TOP) scripts/clock_levels.tcl 2>&1 | tee $(CHECKS_DIR)/clock_levels_$*.log
+	CORNER=$* TOP_SPEF=$(CLOCK_LEVELS_TOP_VIEWS)/$(TOP)_$*.spef PARTITION_SPEF=$(CLOCK_LEVELS_PARTITION_VIEWS)/$(PARTITION)_$*.spef \
+	  RESULTS_FILE=$@ $(CLOCK_LEVELS_ENV) $(PNR_TOP) scripts/clock_levels.tcl 2>&1 | tee $(CHECKS_DIR)/clock_levels_$*.log
