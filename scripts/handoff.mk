@@ -22,7 +22,8 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .lef .v .odb .def
                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))
 
-# One folder: revision, level, results, stage, views, macro views with CORNER for the corner
+# One folder: revision, level, results, stage, views, macro views with CORNER for the corner, and
+# the stem of the level's constraint files where it is not the level's name (awg_top_b0)
 # The layout, database and DEF come from the stage, the abstract, timing views, netlist and
 # extraction from the views of the final database, and the constraints of each mode and corner are
 # written out from that database. The extraction rules are the kit's only ones, so the three SPEF
@@ -50,7 +51,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef: $(5)/$(2)_%.lib
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(5)/$(2)_ss.lib
 	install -D -m 644 $(5)/$(2).v $$@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(2),$(3),$(4),$(6),$(corner)))
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(1),$(2),$(3),$(4),$(6),$(corner),$(or $(7),$(2))))
 
 # List the folder with a checksum of every file
 $(HANDOFF_DIR)/$(1)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2))
@@ -58,15 +59,16 @@ $(HANDOFF_DIR)/$(1)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2))
 	@echo "handoff: $$(@D)" && cd $$(@D) && ls -l $$(notdir $$^)
 endef
 
-# Constraints of each mode at one corner: revision, level, results, stage, macro views, corner
+# Constraints of each mode at one corner: revision, level, results, stage, macro views, corner,
+# constraint stem
 # The port budgets name the register nearest the clock's mean arrival at the corner, so each corner
 # is written in a session with its own cells, macro views and wires.
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).%.$(6).sdc: $(3)/$(4).odb $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(6).spef $(subst CORNER,$(6),$(5)) \
                                           $(call content,$(HANDOFF_WORK)/stamps/$(1)_$(2)_sdc,$(HANDOFF_SDC_TCL) \
-                                          $(foreach mode,$(HANDOFF_MODES),constraints/$(2).$(mode).sdc))
+                                          $(foreach mode,$(HANDOFF_MODES),constraints/$(7).$(mode).sdc))
 	@mkdir -p $(HANDOFF_WORK)/$(1)/$(2)
-	CORNER=$(6) DESIGN=$(2) RESULTS_DIR=$(3) VIEWS_STAGE=$(4) MODE_SDC=constraints/$(2).$$*.sdc MACRO_LIBS="$(5)" \
+	CORNER=$(6) DESIGN=$(2) RESULTS_DIR=$(3) VIEWS_STAGE=$(4) MODE_SDC=constraints/$(7).$$*.sdc MACRO_LIBS="$(5)" \
 	  SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(6).spef SDC_FILE=$$@ $$(PNR_TOP) $(firstword $(HANDOFF_SDC_TCL)) 2>&1 \
 	  | tee $(HANDOFF_WORK)/$(1)/$(2)/sdc_$$*_$(6).log
 
@@ -145,11 +147,12 @@ handoff_case_file = $(if $(filter %.bad,$(1)),$(HANDOFF_CHECK_DIR)/faults,$(HAND
   $(filter %.bad,$(1)),,$(call handoff_case_word,$(1),3)/)$(basename $(notdir $(1))).sdc
 handoff_case_sessions = $(foreach case,$(1),$(call handoff_case_project,$(case)).txt $(HANDOFF_CHECK_DIR)/$(case).txt)
 
-# Slack of one level at one corner: revision, level, corner, macro views with CORNER
+# Slack of one level at one corner: revision, level, corner, macro views with CORNER, and the
+# constraint stem where it is not the level's name
 # The project's constraints, the hand-off files and the faulty copies are timed by the same rule, so
 # that only the constraints differ between them.
 define handoff_check_level
-$(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.project.txt: constraints/$(2).%.sdc $(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
+$(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.project.txt: constraints/$(or $(5),$(2)).%.sdc $(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
       $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef $(subst CORNER,$(3),$(4)) $$(HANDOFF_CHECK_STAMP)
 	$$(call handoff_check_slack,$(1),$(2),$(3),$(4))
 
