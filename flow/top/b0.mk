@@ -15,12 +15,13 @@ B0_TOP_SHIFT_SDC := constraints/awg_top_b0.shift.sdc
 B0_TOP_SDC := $(B0_TOP_FUNC_SDC) $(B0_TOP_SHIFT_SDC)
 
 # Partition views
-# Until B0's partition is laid out, the top is timed and placed against the views of release
-# 1.1's routed partition, which A0's top writes from build/awg_partition/7_final.odb. Set
-# B0_TOP_VIEWS to $(B0_TOP_PARTITION_VIEWS) to take the views of B0's own partition instead, which
-# the rules below write from its final database. The folder is a setting of every stamp, so the
-# stages are redone when it changes.
-B0_TOP_VIEWS ?= $(TOP_VIEWS)
+# The top is placed and timed against the views of B0's own partition, which the rules below write
+# from its final database. For a study before that database exists, set B0_TOP_VIEWS to
+# $(B0_TOP_STUDY_VIEWS), the views of release 1.1's routed partition that A0's top writes from
+# build/awg_partition/7_final.odb. The folder is a setting of every stamp, so the stages are redone
+# when it changes.
+B0_TOP_VIEWS ?= $(B0_TOP_PARTITION_VIEWS)
+B0_TOP_STUDY_VIEWS := $(TOP_VIEWS)
 B0_TOP_PARTITION_DB ?= build/awg_partition_b0/7_final.odb
 B0_TOP_PARTITION_SDC ?= constraints/awg_partition_b0.func.sdc
 B0_TOP_PARTITION_VIEWS := $(B0_TOP_DIR)/views
@@ -140,27 +141,27 @@ $(B0_TOP_DIR)/reports/%_groups.rpt: $(B0_TOP_DIR)/%.odb $(B0_TOP_BACKEND_VIEWS) 
 
 # Equivalence of the latest stage with B0's RTL
 # The proof takes a top file whose folder holds every unit, so B0's file list is copied into one
-# folder, with A0's settings of the level otherwise. Release 1.1's final top, which lacks A1's gate
-# before the trigger register, must first end not equivalent (exit 1) against the same RTL. It is
-# read as it stands and not rebuilt, since it is the bad case and not a stage of B0.
+# folder, with A0's settings of the level otherwise. The same netlist must first end not equivalent
+# (exit 1) against a copy of the list with A0's frozen sequencer, which lacks A1's gate before the
+# trigger register.
 B0_TOP_EQUIV_DIR := $(B0_TOP_DIR)/equiv
-B0_TOP_EQUIV = $(EQUIV_RUN) --design $(TOP) --results $(B0_TOP_DIR) \
-               $(patsubst rtl/$(TOP).sv,$(B0_TOP_EQUIV_DIR)/rtl/$(TOP).sv,$(EQUIV_$(TOP)))
+B0_TOP_EQUIV_BAD_RTL = $(subst $(B0_RTL_DIR)/awg_sequencer.sv,rtl/awg_sequencer.sv,$(B0_TOP_RTL))
+b0_top_equiv = $(EQUIV_RUN) --design $(TOP) --results $(B0_TOP_DIR) \
+               $(patsubst rtl/$(TOP).sv,$(B0_TOP_EQUIV_DIR)/$(1)/$(TOP).sv,$(EQUIV_$(TOP)))
 
 b0-top-equiv: $(lastword $(sort $(wildcard $(B0_TOP_DIR)/[0-9]_*.odb)))
-	@test -f $(TOP_DIR)/7_final.odb || { echo "equiv: no release 1.1 top in $(TOP_DIR)/7_final.odb"; exit 1; }
 	rm -rf $(B0_TOP_EQUIV_DIR)
-	mkdir -p $(B0_TOP_EQUIV_DIR)/rtl
+	mkdir -p $(B0_TOP_EQUIV_DIR)/rtl $(B0_TOP_EQUIV_DIR)/rtl_bad
 	cp $(B0_TOP_RTL) $(B0_TOP_EQUIV_DIR)/rtl/
-	STAGE=7_final NETLIST_FILE=$(B0_TOP_EQUIV_DIR)/release_1_1.v DESIGN=$(TOP) RESULTS_DIR=$(TOP_DIR) \
-	  $(B0_PNR_TOP) flow/common/write_netlist.tcl 2>&1 | tee $(B0_TOP_EQUIV_DIR)/release_1_1_netlist.log
-	$(B0_TOP_EQUIV) --netlist $(B0_TOP_EQUIV_DIR)/release_1_1.v --out $(B0_TOP_EQUIV_DIR)/bad \
-	  > $(B0_TOP_EQUIV_DIR)/bad.log 2>&1; status=$$?; grep -E '^equiv: .*(Verdict|why|FAIL)' $(B0_TOP_EQUIV_DIR)/bad.log; \
+	cp $(B0_TOP_EQUIV_BAD_RTL) $(B0_TOP_EQUIV_DIR)/rtl_bad/
+	! cmp -s $(B0_TOP_EQUIV_DIR)/rtl/awg_sequencer.sv $(B0_TOP_EQUIV_DIR)/rtl_bad/awg_sequencer.sv
+	$(call b0_top_equiv,rtl_bad) --out $(B0_TOP_EQUIV_DIR)/bad > $(B0_TOP_EQUIV_DIR)/bad.log 2>&1; status=$$?; \
+	grep -E '^equiv: .*(Verdict|why|FAIL)' $(B0_TOP_EQUIV_DIR)/bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q "Verdict: NOT-EQUIVALENT" $(B0_TOP_EQUIV_DIR)/bad.log; then \
-	  echo "equiv: FAIL, release 1.1's top did not end NOT-EQUIVALENT to B0's RTL (exit $$status)"; exit 1; \
+	  echo "equiv: FAIL, B0's top did not end NOT-EQUIVALENT to A0's sequencer (exit $$status)"; exit 1; \
 	fi
-	@echo "equiv: release 1.1's top differs from B0's RTL, as it must"
-	$(B0_TOP_EQUIV) --out $(B0_TOP_EQUIV_DIR)/run 2>&1 | tee $(B0_TOP_EQUIV_DIR)/run.log
+	@echo "equiv: B0's top differs from the RTL with A0's sequencer, as it must"
+	$(call b0_top_equiv,rtl) --out $(B0_TOP_EQUIV_DIR)/run 2>&1 | tee $(B0_TOP_EQUIV_DIR)/run.log
 
 clean-b0-top:
 	rm -rf $(B0_TOP_DIR)
