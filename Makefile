@@ -149,6 +149,7 @@ include flow/b0.mk
 include flow/partition/b0.mk
 include flow/b0_bench.mk
 include flow/top/b0.mk
+include flow/b0_signoff.mk
 
 # Scan shift and four-state checks of each level's latest stage
 .PHONY: partition-scan-sim top-scan-sim partition-xcheck top-xcheck
