@@ -16,11 +16,17 @@ import time
 # level's last stage. The top's function checks follow its flow, because its sign-off
 # configuration names the layout files and partition views that the flow writes. The A1 RTL is
 # written once before the steps that read it, so that no two steps write it at the same time.
+# B0's top is built on the views of B0's partition, so it follows that flow, and its function
+# checks follow its own flow for the same reason as A0's.
 STEPS = [
     ("partition flow", "make partition partition-gds", []),
+    ("B0 partition flow", "make b0-partition-def b0-partition-gds", []),
     ("top flow", "make top top-gds top-handoff", ["partition flow"]),
+    ("B0 top flow", "make b0-top-views b0-top-check b0-top-gds", ["B0 partition flow"]),
     ("top function", "signoff run signoff/awg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_top_function", ["top flow"]),
     ("partition function", "signoff run signoff/awg_partition.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_partition_function", []),
+    ("B0 top function", "signoff run signoff/awg_top_b0.toml --only lock,design,bench --out build/ci/awg_top_b0_function", ["B0 top flow"]),
+    ("B0 partition function", "signoff run signoff/awg_partition_b0.toml --only lock,design,bench --out build/ci/awg_partition_b0_function", []),
     ("A1 RTL", "make a1-rtl", []),
     ("DR-5 assertion", "make dr5-bad dr5-bench", []),
     ("A1 benches", "make a1-bench a1-bad", ["A1 RTL"]),
@@ -38,6 +44,9 @@ STEPS = [
     ("A1 trial", "make a1-trial", ["top flow"]),
     ("A1 stages", "make partition-a1 top-a1 partition-a1-equiv top-a1-equiv xor-a1", ["A1 trial", "A1 RTL"]),
     ("flow results", "make flow-results", ["top flow"]),
+    ("B0 partition early sign-off", "make b0-partition-early", ["B0 partition flow"]),
+    ("B0 top early sign-off", "make b0-top-early", ["B0 top flow"]),
+    ("B0 flow results", "make b0-flow-results", ["B0 top flow"]),
     ("bump plan", "make bump-plan-check", []),
     ("hand-off constraints", "make handoff-sdc-check", ["A1 stages"]),
 ]
