@@ -52,8 +52,9 @@ $(eval $(call handoff_folder,B0,$(PARTITION),$(B0_PARTITION_DIR),7_final,$(B0_TO
 $(eval $(call handoff_folder,B0,$(TOP),$(B0_TOP_DIR),7_final,$(B0_TOP_HANDOFF),$(B0_TOP_VIEWS)/$(PARTITION)_CORNER.lib,$(TOP)_b0))
 
 # Hand-off constraints against B0's own
-# The rule of A0's check at SS, TT and FF on B0's folders. The bad cases are the functional files of
-# the other two corners at each corner, which must fail on their reference pins.
+# The rule of A0's check at SS, TT and FF on B0's folders, the top timed with the partition views
+# that it was built with. The bad cases are the functional files of the other two corners at each
+# corner, which must fail on their reference pins.
 B0_HANDOFF_CHECK_CASES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
                           $(foreach mode,$(HANDOFF_MODES),B0/$(corner)/$(level).$(mode).$(corner).handoff)))
 B0_HANDOFF_CHECK_BAD_CASES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
@@ -61,7 +62,7 @@ B0_HANDOFF_CHECK_BAD_CASES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach leve
 
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_check_level,B0,$(PARTITION),$(corner),$(HANDOFF_SRAM_LIBS),$(PARTITION)_b0))\
-  $(eval $(call handoff_check_level,B0,$(TOP),$(corner),$(HANDOFF_DIR)/B0/$(PARTITION)/$(PARTITION)_CORNER.lib,$(TOP)_b0)))
+  $(eval $(call handoff_check_level,B0,$(TOP),$(corner),$(B0_TOP_VIEWS)/$(PARTITION)_CORNER.lib,$(TOP)_b0)))
 
 b0-handoff-sdc-sessions: $(call handoff_case_sessions,$(B0_HANDOFF_CHECK_CASES) $(B0_HANDOFF_CHECK_BAD_CASES))
 
