@@ -129,7 +129,8 @@ b0-spare-coverage: $(B0_PARTITION_DIR)/7_final.odb $(B0_TOP_DIR)/7_final.odb $(B
 
 # Flow results
 # The last stage of each B0 level is held to the pending list under the level's own name
-# (flow_setup_awg_partition_b0 and so on), after the checker has rejected the known bad case.
+# (flow_setup_awg_partition_b0 and so on), after the checker has rejected the known bad case. Both
+# levels are judged even when the first fails.
 B0_PARTITION_RESULTS_STAGE = $(call last_stage,$(B0_PARTITION_DIR))
 B0_TOP_RESULTS_STAGE = $(call last_stage,$(B0_TOP_DIR))
 
@@ -140,10 +141,12 @@ b0-flow-results:
 	$(B0_PARTITION_ENV) LEVEL_FLOW=$(PARTITION_FLOW) STAGE=$(B0_PARTITION_RESULTS_STAGE) \
 	  RESULTS_FILE=$(B0_PARTITION_DIR)/flow_results.txt $(call PNR_AT,$(B0_THREADS)) flow/common/flow_results.tcl \
 	  > $(B0_PARTITION_DIR)/flow_results.log 2>&1
-	python3 scripts/check_flow_results.py $(PARTITION)_b0 $(B0_PARTITION_DIR)/flow_results.txt
 	$(B0_TOP_ENV) LEVEL_FLOW=$(TOP_FLOW) STAGE=$(B0_TOP_RESULTS_STAGE) \
 	  RESULTS_FILE=$(B0_TOP_DIR)/flow_results.txt $(B0_PNR_TOP) flow/common/flow_results.tcl > $(B0_TOP_DIR)/flow_results.log 2>&1
-	python3 scripts/check_flow_results.py $(TOP)_b0 $(B0_TOP_DIR)/flow_results.txt
+	@status=0; \
+	python3 scripts/check_flow_results.py $(PARTITION)_b0 $(B0_PARTITION_DIR)/flow_results.txt || status=1; \
+	python3 scripts/check_flow_results.py $(TOP)_b0 $(B0_TOP_DIR)/flow_results.txt || status=1; \
+	exit $$status
 
 # Scan shift and four-state simulation
 # Each level's final netlist runs with B0's sources, and the top with the netlist of the partition
