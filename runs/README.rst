@@ -36,6 +36,9 @@ something:
   ``b0_partition/``
 - ``b0_top_study.rst``: revision B0's top at 666 ps, placed and carried to
   the finish stage on release 1.1's partition views, by register and port group
+- ``b0_checks.rst``: B0's own checks and their bad inputs, what ran on the
+  top built with release 1.1's partition views and what waits for B0's
+  partition
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``
