@@ -33,3 +33,4 @@ awg_partition_b0,B0 timing study iteration 0,17ba2c7,4_place,14.5,0,25.2,,,19958
 awg_partition_b0,B0 timing study iteration 0,17ba2c7,6_1_global,7.2,0,10.1,6,,20154
 awg_top_b0,B0 timing study on release 1.1 partition views,543f843,4_place,63.5,0,11.9,28,,
 awg_top_b0,B0 timing study on release 1.1 partition views,543f843,7_final,25.9,0,7.7,,0,
+awg_top_b0,B0 top rebuilt on release 1.1 partition views for the own checks,eefbbe4,7_final,23.7,0,9.6,,0,

@@ -17,10 +17,12 @@ import time
 # configuration names the layout files and partition views that the flow writes. The A1 RTL is
 # written once before the steps that read it, so that no two steps write it at the same time.
 # B0's top is built on the views of B0's partition, so it follows that flow, and its function
-# checks follow its own flow for the same reason as A0's.
+# checks follow its own flow for the same reason as A0's. B0's partition is placed in a step of its
+# own, so that its early sign-off does not wait for routing.
 STEPS = [
     ("partition flow", "make partition partition-gds", []),
-    ("B0 partition flow", "make b0-partition-def b0-partition-gds", []),
+    ("B0 partition placement", "make b0-partition-def", []),
+    ("B0 partition flow", "make b0-partition-gds", ["B0 partition placement"]),
     ("top flow", "make top top-gds top-handoff", ["partition flow"]),
     ("B0 top flow", "make b0-top-views b0-top-check b0-top-gds", ["B0 partition flow"]),
     ("top function", "signoff run signoff/awg_top.toml --only lock,design,bench,mutants,coverage --out build/ci/awg_top_function", ["top flow"]),
@@ -44,7 +46,7 @@ STEPS = [
     ("A1 trial", "make a1-trial", ["top flow"]),
     ("A1 stages", "make partition-a1 top-a1 partition-a1-equiv top-a1-equiv xor-a1", ["A1 trial", "A1 RTL"]),
     ("flow results", "make flow-results", ["top flow"]),
-    ("B0 partition early sign-off", "make b0-partition-early", ["B0 partition flow"]),
+    ("B0 partition early sign-off", "make b0-partition-early", ["B0 partition placement"]),
     ("B0 top early sign-off", "make b0-top-early", ["B0 top flow"]),
     ("B0 flow results", "make b0-flow-results", ["B0 top flow"]),
     ("bump plan", "make bump-plan-check", []),
