@@ -39,6 +39,9 @@ something:
 - ``partition_congestion.rst``: the global route overflow at the channel mouths
   of A0 and B0, the placement blockage that clears it, and both partitions
   routed to GDS
+- ``b0_checks.rst``: B0's own checks and their bad inputs, what ran on the
+  top built with release 1.1's partition views and what waits for B0's
+  partition
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

@@ -42,3 +42,4 @@ awg_partition,channel mouths held free,a2b6686,7_final,14.4,0,6.2,0,0,20127
 awg_partition_b0,channel mouths held free,b9c9ed4,4_place,19.2,0,,,,19926
 awg_partition_b0,channel mouths held free,b9c9ed4,6_1_global,15.3,0,10.0,0,,20184
 awg_partition_b0,channel mouths held free,a2b6686,7_final,21.5,0,8.5,0,0,20184
+awg_top_b0,B0 top rebuilt on release 1.1 partition views for the own checks,eefbbe4,7_final,23.7,0,9.6,,0,
