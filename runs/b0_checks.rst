@@ -157,16 +157,52 @@ build, each with the study views.
        rate 93.844 MS/s, trigger latency 44 cycles, spread 0
      - ``b0-bench-bad`` was not run here
 
+B0's partition was then placed again with the current placement stage and
+carried to its route stage (``make b0-partition-route`` at commit
+``1455200``, placement, clock tree and global route in 3 min 52 s at six
+threads). The route stage still stops, now with one gcell edge over capacity
+instead of six, after its repair gave +1.8 ps of setup at SS and +10.1 ps of
+hold at FF. The partition checks were run on that ``6_1_global`` database,
+the simulations on its netlist (``B0_SIM_PARTITION_NETLIST``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Check
+     - Result on B0's partition at ``6_1_global``
+     - Bad input
+   * - Equivalence
+     - EQUIVALENT, proof 17 s
+     - NOT-EQUIVALENT, proof 53 s
+   * - Scan shift and four-state
+     - pass, 1.3 s and 0.5 s
+     - fail in the shift, ``smp_valid`` never known
+   * - Spare coverage
+     - PASS, 36,852 logic cells, spares 1.78% of the cell area
+     - not run again
+   * - Flow results
+     - FAIL, setup -26.8 ps on the check's own global route, not routed
+     - rejected
+   * - B0 bench (``make b0-bench``)
+     - pass, 15 partition and 16 top items, 5 min 15 s with the bad input
+     - the ties fail on the stream with A0's tie-low
+
 The flat timing failure is expected on these views. Release 1.1's partition
 was closed at 709 ps with +14.9 ps, and at 666 ps its own paths lose the 43 ps
 of period, which gives -28.1 ps. The same check on B0's own partition is the
 one that counts.
 
-The spare coverage of the study's partition fails because that partition was
+The spare coverage of the study's partition failed because that partition was
 placed at ``17ba2c7``, before the spare placement was held to every 30 um
-square. A rebuild from the current placement stage places it anew. Before the
-rebuild the study's top failed the same way (335 logic cells in bare squares),
-and the rebuilt top passes.
+square. Placed again by the current stage it passes. Before its rebuild the
+study's top failed the same way (335 logic cells in bare squares), and the
+rebuilt top passes.
+
+B0's partition is close at the route stage. Its repair leaves +1.8 ps of
+setup at SS, and the flow results check, which routes the saved database
+globally again, finds -26.8 ps. The partition's sign-off slack is therefore
+not known until detailed routing and the finish stage run.
 
 Not run
 -------
@@ -177,7 +213,8 @@ Not run
   the hand-off constraint check, the top's views of B0's partition
   (``b0-top-views``), and every top check on those views.
 - Spare coverage, scan shift and four-state simulation of B0's final
-  partition, and flat timing and the clock check on B0's partition.
+  partition (they ran on ``6_1_global``), and flat timing and the clock check
+  on B0's partition.
 - ``make ci`` as a whole. The B0 steps were tried one at a time where their
   inputs exist (``B0 partition function``, ``B0 top function``) and wired with
   ``make -n``. The B0 partition flow step will fail at the route stage until
@@ -186,15 +223,17 @@ Not run
 CI
 --
 
-``make ci`` adds seven steps: ``B0 partition flow`` (placement, routing,
-finish and GDS), ``B0 top flow`` (B0's partition views, the placed top's
-floorplan check and the top through GDS), the lock, design and bench checks of
-each level, the early sign-off of each placed DEF, and the flow results of
-B0's last stages. The B0 flow starts with A0's, and B0's top follows B0's
-partition. Their run time is estimated, not measured: the top flow took
-4 min 49 s here and the bench steps 1 and 3 minutes, and the partition flow at
-six threads should take about as long as A0's (5 minutes at eight), so B0's
-longest chain is about 16 minutes against A0's 21. The added steps come to
-about 20 minutes of step time over four runners, which puts the whole run near
-26 minutes, within the 40 that are allowed. A whole run must confirm this once
+``make ci`` adds eight steps: ``B0 partition placement``, ``B0 partition
+flow`` (clock tree, routing, finish and GDS), ``B0 top flow`` (B0's partition
+views, the placed top's floorplan check and the top through GDS), the lock,
+design and bench checks of each level, the early sign-off of each placed DEF,
+and the flow results of B0's last stages. The B0 partition starts with A0's,
+its early sign-off follows its placement, and B0's top follows B0's partition.
+Their run time is estimated, not measured. Here the top flow took 4 min 49 s,
+the partition from placement to global route 3 min 52 s, the early sign-off
+runs about 2 minutes each and the bench steps 1 and 3 minutes. With the
+partition's synthesis, detailed routing and finish added, B0's longest chain
+should come to about 17 minutes against A0's 21. The added steps come to about
+22 minutes of step time over four runners, which puts the whole run near 27
+minutes, within the 40 that are allowed. A whole run must confirm this once
 B0's partition routes.
