@@ -45,7 +45,7 @@ $(B0_TOP_HANDOFF)/$(TOP)_%.lib: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_PARTITION_LIB
 	CORNER=$* $(B0_TOP_HANDOFF_ENV) $(B0_PNR_TOP) flow/common/write_views.tcl 2>&1 | tee $(B0_TOP_HANDOFF)/views_$*.log
 
 # Hand-off folders
-# The partition's folder takes the views that B0's top is built with, and the top's its own views.
+# The partition's folder takes the views written from B0's own partition, and the top's its own views.
 b0-handoff: $(HANDOFF_DIR)/B0/$(PARTITION)/SHA256SUMS $(HANDOFF_DIR)/B0/$(TOP)/SHA256SUMS
 
 $(eval $(call handoff_folder,B0,$(PARTITION),$(B0_PARTITION_DIR),7_final,$(B0_TOP_PARTITION_VIEWS),$(HANDOFF_SRAM_LIBS),$(PARTITION)_b0))
