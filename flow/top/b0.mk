@@ -111,10 +111,18 @@ $(B0_TOP_DIR)/5_cts.odb: $(B0_TOP_DIR)/4_place.odb $(B0_TOP_BACKEND_VIEWS) \
                          $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
 	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(B0_TOP_DIR)/5_cts.log
 
+# The route stage leaves out the buffering against crosstalk on nets into and over the partitions,
+# which no sign-off limit asks for. On B0's views it put about 1,100 buffers into the distribution
+# wires, which were already buffered for delay, and cost 92 ps of setup. The setup repair that won
+# that back took SLVT to 28.7% of the cells.
+B0_TOP_CROSSTALK_BUFFERS := 0
+
 $(B0_TOP_DIR)/6_2_route.odb: $(B0_TOP_DIR)/5_cts.odb \
                              $(call content,$(B0_TOP_DIR)/stamps/route,$(TOP_FLOW)/route.tcl flow/common/route_reports.tcl \
-                             $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
-	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 | tee $(B0_TOP_DIR)/6_route.log
+                             tools/route_options.tcl $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS) \
+                             CROSSTALK_BUFFERS=$(B0_TOP_CROSSTALK_BUFFERS))
+	CROSSTALK_BUFFERS=$(B0_TOP_CROSSTALK_BUFFERS) $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 \
+	  | tee $(B0_TOP_DIR)/6_route.log
 
 $(B0_TOP_DIR)/6_3_eco.odb: $(B0_TOP_DIR)/6_2_route.odb \
                            $(call content,$(B0_TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl \

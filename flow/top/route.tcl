@@ -36,6 +36,9 @@ estimate_parasitics -global_routing
 report_scenes "route: global"
 puts "route: [report_entries $congestion_report] gcell edges over capacity before repair"
 
+# Set the repair options of the flow
+source tools/route_options.tcl
+
 # Repair on the global routes
 # Setup is repaired to zero, a few cells at a time: the misses are a few picoseconds at a few
 # ends, and a repair that sized all cells together swapped about 900 of them to SLVT, which took

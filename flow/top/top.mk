@@ -103,7 +103,7 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_BACKEND_VIEWS) \
 
 # The route stops after the global route, with 6_1_global.odb saved, while any gcell edge is over capacity.
 $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/5_cts.odb $(call content,$(TOP_DIR)/stamps/route,$(TOP_FLOW)/route.tcl \
-                          flow/common/route_reports.tcl $(TOP_BACKEND_TCL))
+                          flow/common/route_reports.tcl tools/route_options.tcl $(TOP_BACKEND_TCL))
 	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
 
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_2_route.odb \
