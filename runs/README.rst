@@ -42,6 +42,9 @@ something:
 - ``b0_checks.rst``: B0's own checks and their bad inputs, what ran on the
   top built with release 1.1's partition views and what waits for B0's
   partition
+- ``b0_top_closure.rst``: revision B0's top on B0's own partition views, the
+  route stage's crosstalk buffering that stopped it, and the checks on the
+  closed top
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

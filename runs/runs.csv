@@ -43,3 +43,7 @@ awg_partition_b0,channel mouths held free,b9c9ed4,4_place,19.2,0,,,,19926
 awg_partition_b0,channel mouths held free,b9c9ed4,6_1_global,15.3,0,10.0,0,,20184
 awg_partition_b0,channel mouths held free,a2b6686,7_final,21.5,0,8.5,0,0,20184
 awg_top_b0,B0 top rebuilt on release 1.1 partition views for the own checks,eefbbe4,7_final,23.7,0,9.6,,0,
+awg_top_b0,B0 partition views with crosstalk buffering (stopped on SLVT),91b9caf,6_1_global global route,21.4,0,7.7,0,,227675
+awg_top_b0,B0 partition views without crosstalk buffering,9fbf8fe,6_2_route,21.7,0,9.5,0,0,227489
+awg_top_b0,B0 partition views without crosstalk buffering,9fbf8fe,7_final,25.6,0,9.6,,0,227489
+awg_top_b0,B0 partition views without crosstalk buffering flat timing,9fbf8fe,7_final flat,21.0,0,8.5,,,
