@@ -172,32 +172,52 @@ flow-results:
 
 # Bump plan
 # The top's supply feed points for sign-off and the bump table of the integration notes are
-# generated from the plan. The M9 straps that the bumps land on are those of the top's grid stage,
-# which prints their centres. The check writes both again into its own folder and compares them
-# with the committed files, after a plan with one bump moved has been seen to differ.
+# generated from the plan, on the M9 straps that the top's grid stage database holds. The check
+# holds the committed feed points to those straps and writes both files again into its own folder
+# to compare them with the committed ones. It must first reject a plan with one bump moved, and
+# the committed feed points on a grid built with its M9 straps moved by half their pitch.
 .PHONY: bump-plan bump-plan-check
 BUMP_PLAN := flow/top/bumps.csv
-BUMP_ARGS := --die 888.138x293.220 --straps VDD:3.080,VSS:5.640 --pitch 5.12 --width 1.56
+BUMP_STRAPS := $(TOP_DIR)/m9_straps.csv
 BUMP_CHECK_DIR := build/checks/bumps
 
-bump-plan:
-	python3 scripts/bump_plan.py --plan $(BUMP_PLAN) $(BUMP_ARGS) --sources signoff/$(TOP).bumps.toml \
+$(BUMP_STRAPS): $(TOP_DIR)/3_pdn.odb $(call content,$(TOP_DIR)/stamps/straps,flow/top/supply_straps.tcl $(COMMON_TCL))
+	STAGE=3_pdn STRAP_LAYER=M9 STRAPS_FILE=$@ $(TOP_ENV) $(PNR_TOP) flow/top/supply_straps.tcl 2>&1 | tee $(TOP_DIR)/m9_straps.log
+
+bump-plan: $(BUMP_STRAPS)
+	python3 scripts/bump_plan.py --straps $(BUMP_STRAPS) --plan $(BUMP_PLAN) --sources signoff/$(TOP).bumps.toml \
 	  --note doc/integration.rst
 
-bump-plan-check:
+# The shifted grid is the top's grid stage run again from its floorplan with the M9 offset moved
+# by half the strap pitch, so that every VDD strap stands where a VSS strap stood.
+$(BUMP_CHECK_DIR)/shifted/m9_straps.csv: $(TOP_DIR)/2_floorplan.odb \
+                                         $(call content,$(BUMP_CHECK_DIR)/stamps/shifted,$(TOP_FLOW)/pdn.tcl \
+                                         flow/top/supply_straps.tcl $(TOP_COMMON))
+	@mkdir -p $(dir $@)
+	ln -sf $(abspath $(TOP_DIR)/2_floorplan.odb) $(dir $@)2_floorplan.odb
+	sed 's/^set m9_offset 2.0$$/set m9_offset 4.56/' $(TOP_FLOW)/pdn.tcl > $(dir $@)pdn.tcl
+	grep -q '^set m9_offset 4.56$$' $(dir $@)pdn.tcl
+	$(TOP_ENV) RESULTS_DIR=$(dir $@) $(PNR_TOP) $(dir $@)pdn.tcl > $(dir $@)3_pdn.log 2>&1
+	STAGE=3_pdn STRAP_LAYER=M9 STRAPS_FILE=$@ $(TOP_ENV) RESULTS_DIR=$(dir $@) $(PNR_TOP) flow/top/supply_straps.tcl
+
+bump-plan-check: $(BUMP_STRAPS) $(BUMP_CHECK_DIR)/shifted/m9_straps.csv
 	@mkdir -p $(BUMP_CHECK_DIR)
+	! python3 scripts/bump_plan.py --straps $(BUMP_CHECK_DIR)/shifted/m9_straps.csv --check signoff/$(TOP).bumps.toml \
+	  2>&1 | tee $(BUMP_CHECK_DIR)/shifted.log
+	grep -q "off their own net's straps" $(BUMP_CHECK_DIR)/shifted.log
+	python3 scripts/bump_plan.py --straps $(BUMP_STRAPS) --check signoff/$(TOP).bumps.toml
 	sed 's/^\(B3_08,[A-Z]*,[0-9.]*,\)[0-9.]*/\1150.000/' $(BUMP_PLAN) > $(BUMP_CHECK_DIR)/moved.csv
 	cp doc/integration.rst $(BUMP_CHECK_DIR)/moved.rst
-	python3 scripts/bump_plan.py --plan $(BUMP_CHECK_DIR)/moved.csv $(BUMP_ARGS) --sources $(BUMP_CHECK_DIR)/moved.toml \
-	  --note $(BUMP_CHECK_DIR)/moved.rst
+	python3 scripts/bump_plan.py --straps $(BUMP_STRAPS) --plan $(BUMP_CHECK_DIR)/moved.csv \
+	  --sources $(BUMP_CHECK_DIR)/moved.toml --note $(BUMP_CHECK_DIR)/moved.rst
 	! cmp <(grep -v '^#' signoff/$(TOP).bumps.toml) <(grep -v '^#' $(BUMP_CHECK_DIR)/moved.toml)
 	! cmp doc/integration.rst $(BUMP_CHECK_DIR)/moved.rst
 	cp doc/integration.rst $(BUMP_CHECK_DIR)/integration.rst
-	python3 scripts/bump_plan.py --plan $(BUMP_PLAN) $(BUMP_ARGS) --sources $(BUMP_CHECK_DIR)/sources.toml \
+	python3 scripts/bump_plan.py --straps $(BUMP_STRAPS) --plan $(BUMP_PLAN) --sources $(BUMP_CHECK_DIR)/sources.toml \
 	  --note $(BUMP_CHECK_DIR)/integration.rst
 	cmp signoff/$(TOP).bumps.toml $(BUMP_CHECK_DIR)/sources.toml
 	cmp doc/integration.rst $(BUMP_CHECK_DIR)/integration.rst
-	@echo "bumps: PASS, the feed points and the bump table match the plan"
+	@echo "bumps: PASS, the feed points lie on the grid's straps and match the plan, and so does the bump table"
 
 # Continuous integration, the test command of the README
 ci:

@@ -443,11 +443,14 @@ Bump plan
 The top is fed only at its bumps. The bump plan of the repository lists each
 bump with its position, its net and its landing layer (M9). ``make
 bump-plan`` writes from it the feed points that the top's sign-off
-configurations read and the table below, and ``make bump-plan-check`` fails
-when either no longer matches the plan. A bump lands on every M9 strap of its
-net under its pad, and the sign-off analysis feeds each of those straps at
-points 2 um apart along the pad. Keep the bumps at these positions, or give the
-plan your own and run the IR analysis again.
+configurations read and the table below. A bump lands on every M9 strap of its
+net whose full width lies under its pad, and the sign-off analysis feeds each
+of those straps at points 2 um apart along the pad. The straps are read from
+the database of the top's grid stage, so the feed points follow the grid when
+it moves. ``make bump-plan-check`` fails when a committed feed point does not
+lie on an M9 strap of its own net in that database, or when the feed points or
+the table no longer match the plan. Keep the bumps at these positions, or give
+the plan your own and run the IR analysis again.
 
 The bumps stand on a checkerboard of 18 columns and 7 rows, with VDD and VSS
 alternating in both directions, 63 on each rail. Nearest neighbours stand

@@ -38,7 +38,7 @@ STEPS = [
     ("A1 trial", "make a1-trial", ["top flow"]),
     ("A1 stages", "make partition-a1 top-a1 partition-a1-equiv top-a1-equiv xor-a1", ["A1 trial", "A1 RTL"]),
     ("flow results", "make flow-results", ["top flow"]),
-    ("bump plan", "make bump-plan-check", []),
+    ("bump plan", "make bump-plan-check", ["top flow"]),
     ("hand-off constraints", "make handoff-sdc-check", ["top flow"]),
 ]
 JOBS = int(os.environ.get("CI_JOBS", "4"))
