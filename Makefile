@@ -219,6 +219,36 @@ bump-plan-check: $(BUMP_STRAPS) $(BUMP_CHECK_DIR)/shifted/m9_straps.csv
 	cmp doc/integration.rst $(BUMP_CHECK_DIR)/integration.rst
 	@echo "bumps: PASS, the feed points lie on the grid's straps and match the plan, and so does the bump table"
 
+# Bump pitch study
+# Coarser checkerboard plans are written by the same generator, and the top's power and IR
+# checks run on each with its feed points in a configuration of its own, which is the top's with
+# the study's feed points in place of the plan's. A drop over the limit fails that run but not
+# the study, whose summary fails only where a run gave no drop. The partition counts with the
+# power of the sign-off run that BUMP_STUDY_PARTITION_REPORT names.
+.PHONY: bump-pitch-study
+BUMP_STUDY_DIR := build/bump_study
+BUMP_STUDY_PITCHES ?= 90 150
+BUMP_STUDY_PAD ?= 20
+BUMP_STUDY_PARTITION_REPORT ?= build/signoff/$(PARTITION)/report.json
+BUMP_STUDY_RUNS := $(foreach pitch,$(BUMP_STUDY_PITCHES),$(BUMP_STUDY_DIR)/pitch_$(pitch)_pad_$(BUMP_STUDY_PAD))
+
+.PRECIOUS: $(BUMP_STUDY_DIR)/pitch_%/$(TOP).toml
+
+bump-pitch-study: $(addsuffix /signoff/report.json,$(BUMP_STUDY_RUNS))
+	python3 scripts/bump_pitch_study.py $(BUMP_STUDY_RUNS)
+
+$(BUMP_STUDY_DIR)/pitch_%/$(TOP).toml: $(BUMP_STRAPS) scripts/bump_plan.py signoff/$(TOP).toml
+	@mkdir -p $(dir $@)
+	python3 scripts/bump_plan.py --straps $(BUMP_STRAPS) --plan $(dir $@)bumps.csv \
+	  --pitch $(word 1,$(subst _pad_, ,$*)) --pad $(word 2,$(subst _pad_, ,$*)) --sources $(dir $@)$(TOP).bumps.toml
+	sed -e 's#"signoff/$(TOP).bumps.toml"#"$(dir $@)$(TOP).bumps.toml"#' \
+	  -e '/^name = "$(PARTITION)"$$/a report = "$(BUMP_STUDY_PARTITION_REPORT)"' signoff/$(TOP).toml > $@
+	grep -q '"$(dir $@)$(TOP).bumps.toml"' $@
+	grep -q '^report = ' $@
+
+$(BUMP_STUDY_DIR)/pitch_%/signoff/report.json: $(BUMP_STUDY_DIR)/pitch_%/$(TOP).toml
+	-signoff run $< --only power,ir -j $(TOP_THREADS) --out $(dir $@) 2>&1 | tee $(BUMP_STUDY_DIR)/pitch_$*/signoff.log
+
 # Continuous integration, the test command of the README
 ci:
 	python3 scripts/run_ci.py
