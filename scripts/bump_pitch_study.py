@@ -53,8 +53,19 @@ def read_run(folder):
         pct, limit, mv, place, x, y = match.groups()
         drops[net] = {"pct": float(pct), "limit": float(limit), "mv": float(mv), "place": f"{place} ({x}, {y})",
                       "status": item["status"]}
-        drops[net].update(read_voltages(folder / "signoff" / "ir" / f"{net}.voltage.csv", net, float(mv) / float(pct) / 10))
+        drops[net].update(read_voltages(folder / "signoff" / "ir" / f"{net}.voltage.csv", net, supply(folder, net)))
     return power, drops
+
+
+def supply(folder, net):
+    path = folder / "signoff" / "ir" / f"{net}.log"
+    try:
+        match = re.search(r"^Supply voltage\s*:\s*(\S+) V$", path.read_text(), re.M)
+    except OSError as error:
+        fail(f"{path} cannot be read ({error})")
+    if not match:
+        fail(f"{path} gives no supply voltage")
+    return float(match[1])
 
 
 # Read the pins' voltages
@@ -91,7 +102,7 @@ def main():
     print(f"{'pitch x, y (um)':>18} {'VDD/VSS bumps':>14} {'mA a bump':>10} {'VDD drop':>17} {'VSS drop':>17}  run")
     for folder, pitch_x, pitch_y, per_net, power, drops in rows:
         pitches = ", ".join("-" if pitch is None else f"{pitch:.1f}" for pitch in (pitch_x, pitch_y))
-        current = power / (drops["VDD"]["mv"] / drops["VDD"]["pct"] / 10) / min(per_net.values())
+        current = power / supply(folder, "VDD") / min(per_net.values())
         cells = [f"{drops[net]['pct']:.2f}% {drops[net]['mv']:.1f} mV" for net in ("VDD", "VSS")]
         print(f"{pitches:>18} {per_net.get('VDD', 0):>6}/{per_net.get('VSS', 0):<7} {current:>10.1f} "
               f"{cells[0]:>17} {cells[1]:>17}  {folder}")
