@@ -376,7 +376,9 @@ What the chip must provide
      - 83 chains at 10 ns on both clock ports, ``scan_en`` high while
        shifting
    * - Power feed
-     - VDD and VSS bumps on the top's M9 at the positions below
+     - VDD and VSS bumps on the top's M9 at the positions below, or at least
+       51 on each rail at a pitch of at most 52 um, or 15 with large pads
+       at a pitch of at most 90 um (see Bump pitch)
 
 Revision A1
 -----------
@@ -460,13 +462,102 @@ leaves 21.9 um between neighbouring pads. Copper-pillar micro-bumps at a pitch
 of 40 to 50 um with pads of about 20 um are a usual fine-pitch flip-chip and
 interposer assembly, so the plan can be built with them. It cannot be built
 with standard solder bumps, whose pitch is several times larger. Each bump
-serves about 4,130 um2 and carries about 17 mA at the typical corner.
+serves about 4,130 um2 of its rail and carries about 18.6 mA at the typical
+corner (821.4 mW at 0.7 V over 63 bumps).
 
 The top's share of the static drop is 2.0% per rail, 14 mV at 0.7 V. Fed at
 these bumps, the signed-off top of release 1.1 drops 1.55% on VDD and 1.45%
 on VSS at 821 mW. The worst points are the clock trunk repeaters in the north
 band and the partitions' pins in the middle of the row. Add the partition's
 own drop (0.84%) and the total stays within the 3% of the requirements.
+
+Bump pitch
+~~~~~~~~~~
+
+Your bump map must feed the block in one of the two ways below, with the bumps
+spread evenly over it on a checkerboard and each pad landing on the M9 straps
+of its net. The top was seen within its 2.0% on these maps and on the
+committed plan, and on no coarser map.
+
+- Micro-bumps with pads of at least 20 um: at least 51 bumps on each rail, at
+  a pitch of at most 52 um (one bump of each rail in every 5,100 um2).
+- Bumps with pads of at least 55 um whose metal joins every M9 strap of its
+  net under the pad: at least 15 bumps on each rail, at a pitch of at most
+  90 um.
+
+The 90 um map passed with 0.05% to spare, and at these pitches the worst point
+moves with where the bumps fall against the north band's clock trunk, so run
+the IR analysis again on your own map.
+
+The figures below come from the sign-off's power and IR checks of the
+signed-off top of release 1.1, fed from checkerboards written by the same
+generator (run record Bump pitch of the top).
+
+.. list-table:: Static drop of the top against the bump pitch (821.4 mW at TT)
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Pitch x, y (um)
+     - Pad (um)
+     - Bumps per rail
+     - VDD drop
+     - VSS drop
+   * - 49.3, 41.9 (the plan)
+     - 20
+     - 63
+     - 1.55%
+     - 1.45%
+   * - 52.2, 48.9
+     - 20
+     - 51
+     - 1.59%
+     - 1.63%
+   * - 55.5, 58.6
+     - 20
+     - 40
+     - 2.08%
+     - 2.01%
+   * - 59.2, 58.6
+     - 20
+     - 37 to 38
+     - 1.99%
+     - 2.03%
+   * - 88.8, 97.7
+     - 20
+     - 15
+     - 4.74%
+     - 4.45%
+   * - 88.8, 97.7
+     - 55
+     - 15
+     - 1.92%
+     - 1.95%
+   * - 126.9, 146.6
+     - 80
+     - 7
+     - 2.30%
+     - 2.32%
+   * - 148.0, 146.6
+     - 20
+     - 6
+     - 9.87%
+     - 9.26%
+   * - 148.0, 146.6
+     - 90
+     - 6
+     - 2.63%
+     - 2.34%
+
+A usual flip-chip bump map at 130 to 180 um cannot feed this block. At 150 um
+each bump carries 196 mA, and the top drops 9.9% on VDD with 20 um pads and
+2.6% with 90 um pads; at 130 um with 80 um pads it drops 2.3%. With large pads
+the rest of the drop lies in the M8 and M9 mesh between the bumps, which
+cannot be made much wider (M8 is at its 2.0 um maximum width, and M9 is as wide
+as the 1 um spacing of wide wires allows at the partitions' 5.12 um strap
+pitch). To take such a map, the chip must add pads that join every M9 strap
+under them and a thick redistribution layer of both nets above M9, with a sheet
+resistance well below the 0.4 ohm per square of M8 and M9, that carries the
+current between the bumps, and run the IR analysis again with them.
 
 .. Bump table, generated from the bump plan by make bump-plan. Do not edit it by hand.
 
@@ -513,4 +604,5 @@ Open items
   the top, for both revisions of releases 1.0 and 1.1. A full-die run of the rule
   deck has not been made.
 - The bump plan assumes 20 um pads on copper-pillar micro-bumps (see Bump
-  plan); no package design has checked it.
+  plan); no package design has checked it. A usual flip-chip pitch of 130 to
+  180 um exceeds the top's share of the drop (see Bump pitch).

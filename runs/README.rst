@@ -24,6 +24,8 @@ something:
 - ``clock_pin_skew.rst``: the crossings between the two clocks with the skew
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
+- ``top_bump_pitch.rst``: the top's static drop fed from coarser bump plans,
+  and the largest pitch that keeps it within its share
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
