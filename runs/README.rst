@@ -28,6 +28,8 @@ something:
   side by side, and the pictures drawn again from the release 1.1 GDS
 - ``handoff_sdc_check.rst``: the hand-off constraints of both revisions
   checked at SS, TT and FF, with their uncertainty, derates and reference pins
+- ``top_bump_pitch.rst``: the top's static drop fed from coarser bump plans,
+  and the largest pitch that keeps it within its share
 - ``mutant_survivors.rst``: the mutants that the benches do not catch, and why
 - ``spare_coverage_exact.rst``: the spare coverage of every 30 um square on
   release 1.1's layouts, and the spare placement that meets it

@@ -49,7 +49,7 @@ STEPS = [
     ("B0 partition early sign-off", "make b0-partition-early", ["B0 partition placement"]),
     ("B0 top early sign-off", "make b0-top-early", ["B0 top flow"]),
     ("B0 flow results", "make b0-flow-results", ["B0 top flow"]),
-    ("bump plan", "make bump-plan-check", []),
+    ("bump plan", "make bump-plan-check", ["top flow"]),
     ("hand-off constraints", "make handoff-sdc-check", ["A1 stages"]),
 ]
 JOBS = int(os.environ.get("CI_JOBS", "4"))
