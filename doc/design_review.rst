@@ -8,6 +8,7 @@ the design and the testbench run or flow check that covers it. A second review
 of the plan gave the last two rows. Where the design's fix differs from the one
 that the review suggested, the row says so. Rows INT-1 to INT-6 come from a read of
 release 1.0 as a chip integrator would read it, and were fixed in release 1.1.
+Rows INT-7 to INT-11 come from the same kind of read of release 1.1.
 
 Runs are named by testbench and ``+test=`` argument. Both testbenches run
 revision A0, and with ``+revision=A1`` the RTL of revision A1 that ``make
@@ -251,12 +252,86 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
      - None. The documents were read against the release records.
    * - INT-6
      - The hand-off constraints were written at SS alone, so at TT and FF
-       their port budgets moved by up to 16 ps against the signed-off
-       constraints, and at FF made hold on the ``tx_*`` outputs look up to
-       9 ps better.
+       their port budgets moved against the signed-off constraints (up to
+       30.9 ps at the partition and 18.9 ps at the top, run record Hand-off
+       constraints at every corner), and at FF the ``tx_*`` hold slack read
+       from 7.6 ps worse to 5.1 ps better.
      - serious
      - Each mode's hand-off constraints are written for each corner, in a
        session with that corner's cells, macro views and wires.
-     - ``make handoff-sdc-check``: the FF files give the same port slack as
-       the project's constraints at FF within 0.5 ps, and the SS files read
-       at FF are rejected.
+     - ``make handoff-sdc-check`` (extended under INT-10): each corner's
+       file gives the project's port and clock-pair slack at that corner
+       within 0.5 ps, and every other corner's file is rejected.
+   * - INT-7
+     - Spare coverage was checked on squares at 2 um steps only. A spare at
+       g+0.1 to g+0.4 um, a logic cell at g+30.5 to g+30.9 um and a spare at
+       g+31.2 to g+31.6 um in one band leave the square from g+1 to g+31
+       with logic and no spare gate, while the squares at g and g+2 both
+       pass. Checked exactly, release 1.1's final layouts have bare squares
+       at both levels (run record Exact spare coverage).
+     - moderate
+     - The check sweeps every square that can hold each cell, its corners
+       between the cell's far edge less 30 um and its near edge, on a 0.5 nm
+       grid, flush squares included. The spare placement adds a small gate to each run of squares
+       that the lattice pass leaves bare, and stops the flow where a square has
+       no free site. A0 and A1 are laid out again and must be signed off
+       again (README, Release 1.2).
+     - ``make spare-coverage`` on both final layouts. Its bad cases include
+       ``tests/cases/spare_between.def``, the case above, which the lattice
+       check passed.
+   * - INT-8
+     - The bump plan check took the M9 strap centres, pitch and width from
+       numbers typed into the Makefile, while the grid derives them from the
+       partition's M6 pitch and the core origin. A moved grid would leave the
+       feed points between straps or on the other net, and the check would
+       still pass.
+     - moderate
+     - The plan's bumps land on the M9 straps that a script reads from the
+       top's grid stage database, and the check fails when any feed point
+       lies on no strap of its own net.
+     - ``make bump-plan-check``. Its bad input is the grid stage run again
+       with the M9 straps shifted by half their pitch, on which every feed
+       point is rejected.
+   * - INT-9
+     - The top's IR pass rested on a bump pitch of about 45 um (126 bumps,
+       a checkerboard of 49.3 x 41.9 um) that only the project chose, while a
+       usual flip-chip pitch is 130 to 180 um. The integration notes also
+       gave 17 mA a bump, where 821.4 mW at 0.7 V over 63 bumps is 18.6 mA.
+     - serious
+     - The same generator writes coarser plans, and the sign-off's power
+       and IR checks ran on the signed-off top with each (run record Bump
+       pitch of the top). The integration notes state the requirement on the
+       chip: at least 51 bumps a rail at 52 um or less with 20 um pads, or 15
+       a rail at 90 um or less with pads of 55 um or more that join every M9
+       strap under them. A usual 130 to 180 um map fails (2.6% at 150 um even
+       with 90 um pads), and the notes say what the grid would need.
+     - ``make bump-pitch-study`` (nine runs of the sign-off's ``power`` and
+       ``ir`` checks). The figures rest on ideal feed points, without pad,
+       bump or package resistance.
+   * - INT-10
+     - The hand-off constraint check ran at FF only. An SS file with a wrong
+       ``-reference_pin``, or without the 41/28 ps crossing uncertainty, gave
+       the same port slack and passed.
+     - moderate
+     - Every hand-off file of both revisions is timed at its own corner, SS,
+       TT and FF, a session each, and held to the project's constraints in
+       port slack, clock-pair slack, inter-clock uncertainty, derates, port
+       delays and their reference pins.
+     - ``make handoff-sdc-check`` (run record Hand-off constraints at every
+       corner). At each corner both other corners' files fail, and so do an
+       SS file with one wrong reference pin and one without the crossing
+       uncertainty.
+   * - INT-11
+     - Records that no run supported or that disagreed: ``runs.csv`` stopped
+       at release 1.0, the README's CI times and byte-identical pictures had
+       no record, the integration notes gave 10 and 16 ps for another
+       corner's file where the release record measured 20.0 and 7.6 ps, and
+       the partition's output hold budget added up to 21 ps but set 20 ps.
+     - minor
+     - ``runs.csv`` has the release 1.1 runs. The CI times and the redrawn
+       pictures have their run record (CI run times and the pictures of
+       release 1.1). The integration notes give one figure from the every
+       corner check. The output hold budget now counts 11 ps of the edge
+       buffer, whose FF delay is at least 17 ps, so 20 ps as set.
+     - None for the records. The pictures were drawn again and compared byte
+       for byte.

@@ -65,6 +65,31 @@ run's log, so the 45 minutes cover only the steps that it reached. The
 runner's order was changed after that run, and the first run's commit is not
 in its log. Neither run was repeated.
 
+Release 1.2 steps
+-----------------
+
+With revision B0 the CI has 31 steps. A clean clone of commit ``9fa1944``
+ran ``.ci/run`` with an empty ``HOME`` and an empty build folder from 02:43 to
+03:16 UTC on 25 December 2026, at ``CI_JOBS`` 4, while a whole sign-off run of
+the top and a study of the top's static drop ran on the same machine (a load of
+about 18 on 15 cores):
+
+.. code-block:: text
+
+   ci: B0 partition flow: pass in 390 s
+   ci: partition flow: pass in 543 s
+   ci: B0 top flow: pass in 298 s
+   ci: top flow: pass in 300 s
+   ci: top function: pass in 810 s
+   ci: A1 stages: pass in 603 s
+   ci: hand-off constraints: pass in 210 s
+   31 passed, 0 failed in 1940 s
+
+The 32 minutes are within the 40 minutes allowed, though on a loaded machine.
+The run was not repeated on a quiet one. Its final layouts of A0's partition
+and B0's partition (GDS) and of both tops (DEF) are byte for byte the same as
+those that the release 1.2 sign-off runs read (``release_1_2.rst``).
+
 Pictures
 --------
 
