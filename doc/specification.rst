@@ -615,6 +615,29 @@ the A1 RTL (``make partition-a1-equiv top-a1-equiv``), and the A0-to-A1
 comparison (``make xor-a1``) finds no difference below M1 and 29 (partition)
 and 347 (top) differences on M1 and above in release 1.1.
 
+Revision B0
+-----------
+
+Revision B0 is a full-mask speed grade of the same block. The core clock runs
+at 666 ps (1.50 GHz) and the AXI clock at 1,332 ps, divided by two from it and
+synchronous, as in A0. The uncertainty (21 ps for setup, 8 ps for hold), the
+5% on-chip variation, the 20 ps budget between the two clock pins, the I/O
+delays in picoseconds, the outlines, the layers, the floorplan, the grid and
+the bump plan are A0's. B0's function is A1's: the predistorter rounds half up
+and a trigger that arrives while any channel plays is ignored. Its pins,
+registers, resets and cycle behaviour at the pins are A1's, so the latency
+table above holds cycle for cycle, and the channel rate is 1/16 of the core
+clock, 93.75 MS/s.
+
+B0's RTL is A0's with the modules that B0 changes taken from ``rtl/b0/``, each
+under its own module and file name. These are the two modules that A1 patches,
+``awg_round_tie`` (a tie-high) and ``awg_sequencer`` (the gate in front of the
+trigger register). Placed with B0's constraints, this RTL met 666 ps in every
+register stage of both levels, so no stage boundary or arithmetic differs from
+A0. The constraints are ``constraints/awg_partition_b0.*.sdc`` and
+``constraints/awg_top_b0.*.sdc``; the partition's port budgets keep A0's
+ratios (inputs 315 ps, outputs 288 ps of the cycle, output hold -21 ps).
+
 RTL freeze
 ----------
 

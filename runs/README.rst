@@ -24,6 +24,8 @@ something:
 - ``clock_pin_skew.rst``: the crossings between the two clocks with the skew
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
+- ``release_1_2.rst``: the sign-off runs of release 1.2 so far, the new A0
+  and revision B0
 - ``ci_timing.rst``: the run times of ``make ci`` one step after another and
   side by side, and the pictures drawn again from the release 1.1 GDS
 - ``handoff_sdc_check.rst``: the hand-off constraints of both revisions

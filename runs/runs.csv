@@ -47,3 +47,6 @@ awg_top_b0,B0 partition views with crosstalk buffering (stopped on SLVT),91b9caf
 awg_top_b0,B0 partition views without crosstalk buffering,9fbf8fe,6_2_route,21.7,0,9.5,0,0,227489
 awg_top_b0,B0 partition views without crosstalk buffering,9fbf8fe,7_final,25.6,0,9.6,,0,227489
 awg_top_b0,B0 partition views without crosstalk buffering flat timing,9fbf8fe,7_final flat,21.0,0,8.5,,,
+awg_partition,release 1.2 sign-off,ee8a301,7_final,23.4,0,9.9,,0,
+awg_top,release 1.2 sign-off,ee8a301,7_final,32.6,0,6.8,,0,
+awg_partition_b0,release 1.2 sign-off,ee8a301,7_final,25.4,0,8.7,,0,
