@@ -142,6 +142,12 @@ clean-partition:
 include flow/top/top.mk
 include eco/eco.mk
 include tb/bench.mk
+
+# Run the A1 bad inputs without pipefail
+# Their recipe pipes grep into head, and with 40 error lines in the log grep can be cut off by
+# head's exit, so pipefail failed the check at random although the bench failed as it must. No
+# other line of that recipe is a pipeline.
+a1-bad: .SHELLFLAGS := -c
 include scripts/checks.mk
 include scripts/xor.mk
 include scripts/handoff.mk

@@ -32,6 +32,6 @@ b0-bench-bad:
 	$(call b0_bench_config,designs/$(PARTITION)_a1.json,partition_bad,$(B0_PARTITION_BENCH_ARGS) \
 	  --swap rtl/awg_round_tie.sv --only "+test=ties")
 	@if $(call b0_bench_run,partition_bad); then echo "b0-bench-bad: FAIL, the ties passed with the tie-low"; exit 1; fi
-	@grep -h "ERROR edge.*stream: expected" $(TB_WORK)/b0_partition_bad/bench/run.*.log | head -3 | grep . \
+	@grep -h -m 3 "ERROR edge.*stream: expected" $(TB_WORK)/b0_partition_bad/bench/run.*.log \
 	  || { echo "b0-bench-bad: FAIL, the ties did not fail on the stream"; exit 1; }
 	@echo "b0-bench-bad: PASS, the ties failed on B0's sources with the tie-low"
