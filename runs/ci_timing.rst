@@ -90,6 +90,26 @@ The run was not repeated on a quiet one. Its final layouts of A0's partition
 and B0's partition (GDS) and of both tops (DEF) are byte for byte the same as
 those that the release 1.2 sign-off runs read (``release_1_2.rst``).
 
+A second clean clone, of ``033745b`` (which adds the bump plan check against
+the grid), ran from 04:02 to 04:34 UTC under the same load and passed 30 of 31
+steps in 1,880 s. The A1 benches step failed although both benches failed on
+their bad inputs as they must:
+
+.. code-block:: text
+
+   ERROR edge 6264 (trigger scenarios of tests/cases/top_gate.txt, A1 verdicts): stream 0 launched at edge 6263: ...
+   a1-bad: FAIL, the trigger scenarios did not fail on a check
+   ci: A1 benches: FAIL (exit 2) in 497 s, log build/ci/A1_benches.log
+   30 passed, 1 failed in 1880 s
+
+The bad run's log holds 40 error lines. The check pipes them through ``head
+-3``, and with ``pipefail`` set for every recipe, ``grep`` cut off by
+``head``'s exit failed the pipeline, depending on timing; the first run passed
+with the same 40 lines. Commit ``3161e4a`` runs that recipe without
+``pipefail`` (it has no other pipeline) and gives B0's bad input ``grep -m 3``
+instead. ``make a1-bad`` and ``make b0-bench-bad`` then passed once each in the
+same clone. The whole CI was not run again after the fix.
+
 Pictures
 --------
 
