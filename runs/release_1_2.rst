@@ -12,7 +12,7 @@ How the runs were made
 ----------------------
 
 The runs are not one clean ``make signoff``. The two partitions were built by
-the flow at commit ``a2b6686`` and B0's top at ``9fbf8fe``; A0's top was built
+the flow at commit ``a2b6686`` and B0's top at ``9fbf8fe`` on B0's partition views; A0's top was built
 from A0's partition at ``ee8a301``. The sign-off command then ran whole, one
 run at a time with ``--record`` and seven cores, in one checkout: at
 ``ee8a301`` for both partitions, and for A0's top, whose run began there while
@@ -40,11 +40,15 @@ Verdicts
    SIGNOFF PASS awg_partition_b0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS awg_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS awg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS awg_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The runs took 19 minutes (``awg_partition_b0``, 01:51 to 02:10 UTC on
 25 December 2026), 16 minutes (``awg_partition``, 02:10 to 02:26) and 76
-minutes (``awg_top``, 02:26 to 03:42, 75 of them in the design rule check),
-with CI and a study of the top's static drop sharing the machine.
+minutes (``awg_top``, 02:26 to 03:42, 75 of them in the design rule check)
+and 74 minutes (``awg_top_b0``, 03:42 to 04:56, 74 in the design rule check),
+with CI runs and a study of the top's static drop sharing the machine. The
+records of all four runs are in ``signoff.csv``; its A1 rows are still those
+of release 1.1.
 
 Figures of the sign-off runs
 ----------------------------
@@ -66,42 +70,42 @@ Figures of the sign-off runs
      - +23.4 ps (``u_farrow.fraction`` into ``sum_s4``)
      - +32.6 ps (``trig_set[1]``)
      - +25.4 ps (``load_valid`` into ``load_addr_q``)
-     - not run yet
+     - +22.7 ps (``ack_toggle`` into ``s_axi_rdata``)
    * - Hold at FF
      - +9.9 ps
      - +6.8 ps (``fire_last_s1`` into the sequencer's scan input)
      - +8.7 ps
-     - not run yet
+     - +8.7 ps
    * - Port skew at SS
      - 29.0 ps (limit 35.5)
      - 10.4 ps
      - 32.7 ps (limit 33.3)
-     - not run yet
+     - 12.2 ps (limit 33.3)
    * - Static drop
      - 0.85% (5.9 mV)
      - VDD 1.42% (9.9 mV), VSS 1.45% (10.1 mV)
      - 0.86% (6.0 mV)
-     - not run yet
+     - VDD 1.52% (10.6 mV), VSS 1.55% (10.8 mV)
    * - Power at TT
      - 102.0 mW
      - 822.9 mW
      - 109.1 mW
-     - not run yet
+     - 880.0 mW
    * - Clock slew
      - 26.5 ps
      - 27.8 ps
      - 27.6 ps
-     - not run yet
+     - 26.6 ps
    * - Row utilization
      - 73.6%
      - 88.2% with the partitions
      - 73.8%
-     - not run yet
+     - 88.2% with the partitions
    * - Channel rate (bench)
      - 88.152 MS/s
      - 88.152 MS/s
      - 93.844 MS/s
-     - not run yet
+     - 93.844 MS/s
 
 Both partitions keep A0's die of 28,162 um2 and the top 260,420 um2. Router
 and design rule violations are 0 at every level. SLVT by stage (synthesis,
@@ -121,8 +125,16 @@ and 53.4 ps at FF); spare coverage of every square (partition 1.77% and top
 10.56% of the cell area, none bare); equivalence, scan shift and four-state
 simulation of both levels; the A1 stages with their equivalence and the
 A0-to-A1 comparison (nothing below M1, 41 and 632 differences on M1 and above);
-the hand-off constraints at every corner; and the bump plan check against the
-grid. B0's own checks: B0_OWN_CHECKS
+the hand-off constraints at every corner; and the bump plan check, which
+passed again against the grid's straps in the CI of ``033745b``.
+``make signoff-b0-checks`` ran on the signed-off B0 layouts in the same checkout
+(03:51 to 04:03 UTC) and passed: both levels EQUIVALENT to B0's RTL with their
+bad inputs NOT-EQUIVALENT, scan shift and four-state simulation of both levels,
+flat timing +21.0 ps setup at SS and +8.5 ps hold at FF in both modes, the
+clock check (``clk`` -8.6 ps, ``axi_clk`` +9.4 ps from the partitions' leaves
+at SS, skew 56.8 and 32.7 ps), spare coverage, flow results, the top's
+floorplan, the hand-off constraints of both levels at SS, TT and FF (largest
+difference 0.000 ps), the bump plan and every A1 bench run at 0.666 ns.
 
 What was not run
 ----------------

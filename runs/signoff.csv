@@ -77,3 +77,18 @@ awg_top_a1,setup_slack_ns,0.039246
 awg_top_a1,synth_cells,12888
 awg_top_a1,timed_endpoints,9190
 awg_top_a1,wire_length_um,182437
+awg_top_b0,bench_channel_rate_msps,93.844
+awg_top_b0,bench_trigger_latency_cycles,44
+awg_top_b0,bench_trigger_latency_spread_cycles,0
+awg_top_b0,cell_area_um2,1618.51
+awg_top_b0,core_area_um2,257873
+awg_top_b0,die_area_um2,260420
+awg_top_b0,excepted_endpoints,0
+awg_top_b0,exceptions,2
+awg_top_b0,hold_slack_ns,0.008678
+awg_top_b0,period_ns,0.666
+awg_top_b0,power_mw,880.046
+awg_top_b0,setup_slack_ns,0.022676
+awg_top_b0,synth_cells,4152
+awg_top_b0,timed_endpoints,9190
+awg_top_b0,wire_length_um,184555
