@@ -445,6 +445,24 @@ comparison. The comparison of the builds of release 1.1 gave the following.
 Both comparisons pass. The GDS merge leaves the DEF's placement regions out,
 so no layer without a name reaches either GDS.
 
+Revision B0
+-----------
+
+B0 is the 1.50 GHz speed grade: the core clock is 666 ps and the AXI clock
+1,332 ps, divided by two from it as in A0. Its pins, port groups, edges,
+outline, bump plan and reset behaviour are A1's, and so is its function.
+``make signoff-b0`` writes its hand-off folders to ``build/handoff/B0/`` with
+the same files as A0's and A1's, constraints for each mode and corner
+included, and checks those constraints at SS, TT and FF against
+``constraints/awg_partition_b0.*.sdc`` and ``constraints/awg_top_b0.*.sdc``.
+The partition's port budgets at 666 ps are 315 ps for inputs and 288 ps for
+outputs, with a hold budget of -21 ps. The top draws 880.0 mW at TT in B0's
+workload, against 822.9 mW for A0 (sign-off, run record Release 1.2), so each
+bump of the committed plan carries 880.0 mW / 0.7 V / 63, about 20.0 mA. The
+bump pitch study was run on release 1.1's A0 at 821.4 mW, so its largest
+pitches hold for B0 only with the 7% more current taken into account; B0 drops
+1.52% (VDD) and 1.55% (VSS) on the committed plan.
+
 Bump plan
 ---------
 
