@@ -428,7 +428,7 @@ stopped before detailed routing:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
+   route: 6 gcell edges over capacity after repair
    Error: route.tcl, 75 route: global route leaves 6 gcell edges over capacity
 
 Four of the six lie at y = 127.7 to 128.3 um between x = 71 and 76 um, at the
