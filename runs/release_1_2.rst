@@ -30,7 +30,11 @@ layouts are byte for byte the same as those signed off here:
    awg_top_b0/7_final.def        b60de64cc0f8225d        b60de64cc0f8225d
 
 A1 was built by its ECO stages on the new A0 (``make partition-a1 top-a1``) and
-checked in CI, but it has not been signed off again.
+checked in CI. Its partition was signed off again from 05:13 to 05:36 UTC in
+the same checkout: +23.4 ps setup at SS and +9.9 ps hold at FF as in A0, the
+frozen placement, clock tree, base layers, pins and outline with 0 changes, one
+spare tie-high counted as added and 4 nets routed again. ``awg_top_a1`` has not
+been signed off again.
 
 Verdicts
 --------
@@ -41,14 +45,15 @@ Verdicts
    SIGNOFF PASS awg_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS awg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS awg_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS awg_partition_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The runs took 19 minutes (``awg_partition_b0``, 01:51 to 02:10 UTC on
 25 December 2026), 16 minutes (``awg_partition``, 02:10 to 02:26) and 76
 minutes (``awg_top``, 02:26 to 03:42, 75 of them in the design rule check)
 and 74 minutes (``awg_top_b0``, 03:42 to 04:56, 74 in the design rule check),
 with CI runs and a study of the top's static drop sharing the machine. The
-records of all four runs are in ``signoff.csv``; its A1 rows are still those
-of release 1.1.
+records of all four runs are in ``signoff.csv``; its ``awg_top_a1`` rows are
+still those of release 1.1.
 
 Figures of the sign-off runs
 ----------------------------
@@ -139,6 +144,6 @@ difference 0.000 ps), the bump plan and every A1 bench run at 0.666 ns.
 What was not run
 ----------------
 
-The sign-off of ``awg_partition_a1`` and ``awg_top_a1`` on the new A0, the
+The sign-off of ``awg_top_a1`` on the new A0, the
 release's clean ``make signoff`` and ``make signoff-b0``, the release bars, and
 A0's own checks as ``make signoff`` runs them (CI ran them on equal layouts).

@@ -19,18 +19,18 @@ awg_partition_a1,bench_channel_rate_msps,88.152
 awg_partition_a1,bench_cycles,107866
 awg_partition_a1,bench_workload_end_ns,29972.3
 awg_partition_a1,bench_workload_start_ns,18174.5
-awg_partition_a1,cell_area_um2,5578.41
+awg_partition_a1,cell_area_um2,5672.58
 awg_partition_a1,core_area_um2,27363.5
 awg_partition_a1,die_area_um2,28162.3
 awg_partition_a1,excepted_endpoints,0
 awg_partition_a1,exceptions,2
-awg_partition_a1,hold_slack_ns,0.006135
+awg_partition_a1,hold_slack_ns,0.009907
 awg_partition_a1,period_ns,0.709
-awg_partition_a1,power_mw,101.819
-awg_partition_a1,setup_slack_ns,0.01479
-awg_partition_a1,synth_cells,36897
+awg_partition_a1,power_mw,102.01
+awg_partition_a1,setup_slack_ns,0.023425
+awg_partition_a1,synth_cells,37997
 awg_partition_a1,timed_endpoints,32826
-awg_partition_a1,wire_length_um,330426
+awg_partition_a1,wire_length_um,325089
 awg_partition_b0,bench_channel_rate_msps,93.844
 awg_partition_b0,bench_cycles,107866
 awg_partition_b0,bench_workload_end_ns,28154.5
