@@ -234,9 +234,11 @@ bump-plan-check: $(BUMP_STRAPS) $(BUMP_CHECK_DIR)/shifted/m9_straps.csv
 # checks run on each with its feed points in a configuration of its own, which is the top's with
 # the study's feed points in place of the plan's. A drop over the limit fails that run but not
 # the study, whose summary fails only where a run gave no drop. The partition counts with the
-# power of the sign-off run that BUMP_STUDY_PARTITION_REPORT names.
+# power of the sign-off run that BUMP_STUDY_PARTITION_REPORT names. BUMP_STUDY_CONFIG names the
+# top's configuration (B0's top shares the plan and the grid), and BUMP_STUDY_DIR the folder.
 .PHONY: bump-pitch-study
-BUMP_STUDY_DIR := build/bump_study
+BUMP_STUDY_DIR ?= build/bump_study
+BUMP_STUDY_CONFIG ?= signoff/$(TOP).toml
 BUMP_STUDY_PITCHES ?= 90 150
 BUMP_STUDY_PAD ?= 20
 BUMP_STUDY_PARTITION_REPORT ?= build/signoff/$(PARTITION)/report.json
@@ -247,12 +249,12 @@ BUMP_STUDY_RUNS := $(foreach pitch,$(BUMP_STUDY_PITCHES),$(BUMP_STUDY_DIR)/pitch
 bump-pitch-study: $(addsuffix /signoff/report.json,$(BUMP_STUDY_RUNS))
 	python3 scripts/bump_pitch_study.py $(BUMP_STUDY_RUNS)
 
-$(BUMP_STUDY_DIR)/pitch_%/$(TOP).toml: $(BUMP_STRAPS) scripts/bump_plan.py signoff/$(TOP).toml
+$(BUMP_STUDY_DIR)/pitch_%/$(TOP).toml: $(BUMP_STRAPS) scripts/bump_plan.py $(BUMP_STUDY_CONFIG)
 	@mkdir -p $(dir $@)
 	python3 scripts/bump_plan.py --straps $(BUMP_STRAPS) --plan $(dir $@)bumps.csv \
 	  --pitch $(word 1,$(subst _pad_, ,$*)) --pad $(word 2,$(subst _pad_, ,$*)) --sources $(dir $@)$(TOP).bumps.toml
 	sed -e 's#"signoff/$(TOP).bumps.toml"#"$(dir $@)$(TOP).bumps.toml"#' \
-	  -e '/^name = "$(PARTITION)"$$/a report = "$(BUMP_STUDY_PARTITION_REPORT)"' signoff/$(TOP).toml > $@
+	  -e '/^name = "$(PARTITION)"$$/a report = "$(BUMP_STUDY_PARTITION_REPORT)"' $(BUMP_STUDY_CONFIG) > $@
 	grep -q '"$(dir $@)$(TOP).bumps.toml"' $@
 	grep -q '^report = ' $@
 
