@@ -3,7 +3,7 @@
 .PHONY: signoff-b0 signoff-b0-checks b0-top-gds b0-top-handoff b0-handoff b0-partition-early \
         b0-top-early b0-flat-timing b0-clock-levels b0-spare-coverage b0-flow-results b0-partition-scan-sim \
         b0-top-scan-sim b0-partition-xcheck b0-top-xcheck b0-sim-checks b0-handoff-sdc-check b0-handoff-sdc-check-bad \
-        b0-handoff-sdc-sessions
+        b0-handoff-sdc-sessions b0-bump-plan-check
 
 # GDS of the top
 # The partition's GDS is made by flow/partition/b0.mk. The top merges the GDS of the partition
@@ -187,6 +187,37 @@ b0-partition-xcheck: $(B0_SIM_PARTITION_NETLIST)
 b0-top-xcheck: $(B0_SIM_TOP_NETLIST) $(B0_TOP_VIEWS)/$(PARTITION)_ss.lib
 	$(call b0_sim_target,$(TOP),xcheck,$(B0_SIM_TOP_NETLIST),D,1'bx,netlist from X)
 
+# Bump plan on B0's grid
+# B0's top takes A0's bump plan and its feed points (signoff/awg_top.bumps.toml). The check reads
+# the M9 straps from B0's own grid stage database, so that a grid that moves in B0 fails here, and
+# must first reject the same feed points on B0's grid built again with its M9 straps moved by half
+# their pitch, so that every VDD strap stands where a VSS strap stood.
+B0_BUMP_STRAPS := $(B0_TOP_DIR)/m9_straps.csv
+B0_BUMP_CHECK_DIR := build/checks/b0_bumps
+
+$(B0_BUMP_STRAPS): $(B0_TOP_DIR)/3_pdn.odb \
+                   $(call content,$(B0_TOP_DIR)/stamps/straps,flow/top/supply_straps.tcl $(COMMON_TCL) $(B0_TOP_SETTINGS))
+	STAGE=3_pdn STRAP_LAYER=M9 STRAPS_FILE=$@ $(B0_TOP_ENV) $(B0_PNR_TOP) flow/top/supply_straps.tcl 2>&1 \
+	  | tee $(B0_TOP_DIR)/m9_straps.log
+
+$(B0_BUMP_CHECK_DIR)/shifted/m9_straps.csv: $(B0_TOP_DIR)/2_floorplan.odb \
+                                            $(call content,$(B0_BUMP_CHECK_DIR)/stamps/shifted,$(TOP_FLOW)/pdn.tcl \
+                                            flow/top/supply_straps.tcl $(TOP_COMMON) $(B0_TOP_SETTINGS))
+	@mkdir -p $(dir $@)
+	ln -sf $(abspath $(B0_TOP_DIR)/2_floorplan.odb) $(dir $@)2_floorplan.odb
+	sed 's/^set m9_offset 2.0$$/set m9_offset 4.56/' $(TOP_FLOW)/pdn.tcl > $(dir $@)pdn.tcl
+	grep -q '^set m9_offset 4.56$$' $(dir $@)pdn.tcl
+	$(B0_TOP_ENV) RESULTS_DIR=$(dir $@) $(B0_PNR_TOP) $(dir $@)pdn.tcl > $(dir $@)3_pdn.log 2>&1
+	STAGE=3_pdn STRAP_LAYER=M9 STRAPS_FILE=$@ $(B0_TOP_ENV) RESULTS_DIR=$(dir $@) $(B0_PNR_TOP) flow/top/supply_straps.tcl
+
+b0-bump-plan-check: $(B0_BUMP_STRAPS) $(B0_BUMP_CHECK_DIR)/shifted/m9_straps.csv
+	@mkdir -p $(B0_BUMP_CHECK_DIR)
+	! python3 scripts/bump_plan.py --straps $(B0_BUMP_CHECK_DIR)/shifted/m9_straps.csv --check signoff/$(TOP).bumps.toml \
+	  2>&1 | tee $(B0_BUMP_CHECK_DIR)/shifted.log
+	grep -q "off their own net's straps" $(B0_BUMP_CHECK_DIR)/shifted.log
+	python3 scripts/bump_plan.py --straps $(B0_BUMP_STRAPS) --check signoff/$(TOP).bumps.toml
+	@echo "b0 bumps: PASS, the feed points lie on B0's own M9 straps of their net, and not on the shifted grid's"
+
 # Whole sign-off of B0
 # Both levels are built to GDS, views and hand-off folders as needed, and the sign-off command runs
 # whole on the partition and then on the top, one run at a time, since the top's levels check
@@ -199,4 +230,4 @@ signoff-b0: b0-partition-def b0-partition-gds b0-top-views b0-top-check b0-top-g
 
 signoff-b0-checks:
 	$(MAKE) b0-partition-equiv b0-top-equiv b0-sim-checks b0-flat-timing b0-clock-levels b0-spare-coverage \
-	  b0-flow-results b0-top-check b0-handoff-sdc-check bump-plan-check b0-bench
+	  b0-flow-results b0-top-check b0-handoff-sdc-check b0-bump-plan-check b0-bench
