@@ -50,6 +50,7 @@ STEPS = [
     ("B0 top early sign-off", "make b0-top-early", ["B0 top flow"]),
     ("B0 flow results", "make b0-flow-results", ["B0 top flow"]),
     ("bump plan", "make bump-plan-check", ["top flow"]),
+    ("B0 bump plan", "make b0-bump-plan-check", ["B0 top flow"]),
     ("hand-off constraints", "make handoff-sdc-check", ["A1 stages"]),
 ]
 JOBS = int(os.environ.get("CI_JOBS", "4"))
