@@ -458,10 +458,9 @@ included, and checks those constraints at SS, TT and FF against
 The partition's port budgets at 666 ps are 315 ps for inputs and 288 ps for
 outputs, with a hold budget of -21 ps. The top draws 880.0 mW at TT in B0's
 workload, against 822.9 mW for A0 (sign-off, run record Release 1.2), so each
-bump of the committed plan carries 880.0 mW / 0.7 V / 63, about 20.0 mA. The
-bump pitch study was run on release 1.1's A0 at 821.4 mW, so its largest
-pitches hold for B0 only with the 7% more current taken into account; B0 drops
-1.52% (VDD) and 1.55% (VSS) on the committed plan.
+bump of the committed plan carries 880.0 mW / 0.7 V / 63, about 20.0 mA. B0
+drops 1.52% (VDD) and 1.55% (VSS) on the committed plan, and its bump map
+needs larger pads than A0's at 90 um (section Bump pitch).
 
 Bump plan
 ---------
@@ -512,6 +511,15 @@ committed plan, and on no coarser map.
 The 90 um map passed with 0.05% to spare, and at these pitches the worst point
 moves with where the bumps fall against the north band's clock trunk, so run
 the IR analysis again on your own map.
+
+Revision B0 draws 7% more current and fails the 90 um map with 55 um pads
+(2.07% VDD, 2.09% VSS). For B0 the second way reads: at least 15 bumps on each
+rail at a pitch of at most 90 um with pads of at least 70 um (1.67% and
+1.63%), or at least 24 bumps on each rail at a pitch of at most 74 um with pads
+of at least 55 um (1.38% on both rails). The first way holds for B0 as it
+stands (1.70% and 1.75% at 52 um with 20 um pads). These B0 figures come from
+the same checks on the signed-off B0 top (run record Bump pitch of the top,
+section Revision B0).
 
 The figures below come from the sign-off's power and IR checks of the
 signed-off top of release 1.1, fed from checkerboards written by the same

@@ -181,6 +181,91 @@ them and a thick redistribution layer of both nets above M9, with a sheet
 resistance well below 0.4 ohm per square, that carries the current between the
 bumps. These are reasoned from the figures above and were not run.
 
+Revision B0
+-----------
+
+B0's top takes the same bump plan and draws 880.0 mW at TT in its sign-off run
+of release 1.2, 7% more than A0's. Its grid is A0's: the M9 straps read from
+B0's grid stage database are byte for byte those of A0's
+(``make b0-bump-plan-check`` now reads B0's own). Four plans were run on the
+signed-off B0 top with ``make bump-pitch-study
+BUMP_STUDY_CONFIG=signoff/awg_top_b0.toml BUMP_STUDY_DIR=build/bump_study_b0
+BUMP_STUDY_PARTITION_REPORT=build/signoff/awg_partition_b0/report.json`` and
+the pitch and pad of each row, on the B0 top of the first B0 sign-off runs in
+their checkout (``release_1_2.rst``), at commits ``21204fe`` (52 um and 90 um
+with 55 um pads) and ``00cce76`` (the other two; the commits between change
+only B0's bump plan check), from 06:09 to 07:37 UTC on 25 December 2026, at
+the lowest priority beside the release sign-off. Each
+partition counts with the 109.1 mW of B0's partition sign-off, and every run
+measured 880.0 mW. The committed plan's row is B0's top sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 10 8 13 13 22 12
+
+   * - Pitch x, y (um)
+     - Pad (um)
+     - Bumps per rail
+     - Current (mA)
+     - VDD drop
+     - VSS drop
+     - Worst places
+     - Run
+   * - 49.3, 41.9
+     - 20
+     - 63 / 63
+     - 20.0
+     - 1.52% (10.6 mV)
+     - 1.55% (10.8 mV)
+     - see ``release_1_2.rst``
+     - B0 top sign-off
+   * - 52.2, 48.9
+     - 20
+     - 51 / 51
+     - 24.7
+     - 1.70% (11.9 mV)
+     - 1.75% (12.2 mV)
+     - middle of ``u_partition_7`` (VDD) and ``u_partition_0`` (VSS)
+     - ``pitch_52_pad_20``
+   * - 74.0, 73.3
+     - 55
+     - 24 / 24
+     - 52.4
+     - 1.38% (9.6 mV)
+     - 1.38% (9.6 mV)
+     - north band clock trunk at x = 503 um (VDD) and 397 um (VSS)
+     - ``pitch_75_pad_55``
+   * - 88.8, 97.7
+     - 55
+     - 15 / 15
+     - 83.8
+     - 2.07% (14.5 mV)
+     - 2.09% (14.6 mV)
+     - north band clock trunk at x = 503 um (VDD) and 397 um (VSS)
+     - ``pitch_90_pad_55``
+   * - 88.8, 97.7
+     - 70
+     - 15 / 15
+     - 83.8
+     - 1.67% (11.7 mV)
+     - 1.63% (11.4 mV)
+     - north band clock trunk at x = 503 um (VDD) and 397 um (VSS)
+     - ``pitch_90_pad_70``
+
+The ``ir`` items of the failing run::
+
+   fail drop/VDD: 2.0707 % (at most 2), 14.5 mV at clk_trunk_1_0_0 (502.74, 284.85)
+   fail drop/VSS: 2.09 % (at most 2), 14.6 mV at clk_north_3_link_9 (397.143, 284.58)
+
+B0 stays within 2.0% on the 52 um plan with 20 um pads, as A0 does, and fails
+the 90 um plan with 55 um pads, which A0 passed with 0.05% to spare: the 7% of
+extra current takes B0 0.15% over. At 90 um, pads of 70 um bring B0 back to
+1.67%, and 55 um pads pass at 74 um (24 bumps per rail), with less drop than
+the committed plan's 20 um pads. The requirement of the integration notes
+therefore differs for B0 in its second way only: 15 bumps per rail at 90 um
+need pads of at least 70 um, or 55 um pads need a pitch of at most 74 um.
+Pitches between these were not run.
+
 Not checked
 -----------
 
