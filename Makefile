@@ -349,4 +349,5 @@ signoff-a0-checks:
 	  partition-xcheck top-xcheck flow-results top-check spare-coverage clock-levels dr5-bench dr5-bad bump-plan-check
 
 signoff-a1-checks:
-	$(MAKE) xor-a1 xor-record partition-a1-equiv top-a1-equiv a1-bench a1-bad flat-timing-a1 handoff handoff-sdc-check
+	$(MAKE) xor-a1 xor-record partition-a1-equiv top-a1-equiv a1-spare-coverage a1-bench a1-bad flat-timing-a1 handoff \
+	  handoff-sdc-check

@@ -146,3 +146,13 @@ $(A1_TOP_DIR)/$(A1_STAGE).gds: $(A1_TOP_DIR)/$(A1_STAGE).def $(A1_PARTITION_DIR)
 
 # Equivalence of both A1 stages with the A1 RTL
 include tools/equiv_a1.mk
+
+# Spare coverage of A1
+# A1's final layouts are held to A0's rule, with the spares that the change took into use counted
+# as logic, so that a further metal change still finds a spare gate in every square.
+.PHONY: a1-spare-coverage
+A1_SPARE_SETTINGS = CHECKS_DIR=build/checks/a1 SPARE_PARTITION_LAYOUT=$(A1_PARTITION_DIR)/$(A1_STAGE).odb \
+                    SPARE_TOP_LAYOUT=$(A1_TOP_DIR)/$(A1_STAGE).odb SPARE_TOP_DEF=$(A1_TOP_DIR)/$(A1_STAGE).def \
+                    SPARE_PARTITION_LEF=$(A1_TOP_VIEWS)/$(PARTITION).lef
+a1-spare-coverage: $(A1_PARTITION_DIR)/$(A1_STAGE)_check.txt $(A1_TOP_DIR)/$(A1_STAGE).def $(A1_TOP_VIEWS)/$(PARTITION).lef
+	$(MAKE) spare-coverage $(A1_SPARE_SETTINGS)

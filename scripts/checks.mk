@@ -8,8 +8,10 @@ CHECKS_DIR ?= build/checks
 # are seen whatever the levels give, and each must be rejected for bare squares, not for some
 # other fault: a small DEF with a patch of logic and no spare gate beside it, a small DEF whose
 # only bare squares stand between the points of a 2 um lattice, which must be named with their
-# corners, and a copy of the top's final DEF whose channel stretch round a repeater has lost its
-# spare gates, which must name the repeater among the cells in bare squares.
+# corners, a small DEF whose only spare gates a metal change has taken into use, one of them
+# through the other, which must name both among the cells in bare squares, and a copy of the top's
+# final DEF whose channel stretch round a repeater has lost its spare gates, which must name the
+# repeater among the cells in bare squares.
 SPARE_PARTITION_LAYOUT ?= $(PARTITION_DIR)/7_final.odb
 SPARE_TOP_LAYOUT ?= $(TOP_DIR)/7_final.odb
 SPARE_TOP_DEF ?= $(TOP_DIR)/7_final.def
@@ -25,7 +27,8 @@ spare-coverage: spare-coverage-bad $(SPARE_PARTITION_LAYOUT) $(SPARE_TOP_LAYOUT)
 
 spare-coverage-bad: $(SPARE_TOP_DEF) $(SPARE_PARTITION_LEF)
 	@mkdir -p $(CHECKS_DIR)
-	rm -f $(CHECKS_DIR)/spares_bad.txt $(CHECKS_DIR)/spares_between.txt $(CHECKS_DIR)/spares_channel.txt
+	rm -f $(CHECKS_DIR)/spares_bad.txt $(CHECKS_DIR)/spares_between.txt $(CHECKS_DIR)/spares_used.txt \
+	  $(CHECKS_DIR)/spares_channel.txt
 	! DESIGN=spare_bare RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_bare.def \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_bad.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/spares_bad.log
@@ -35,6 +38,12 @@ spare-coverage-bad: $(SPARE_TOP_DEF) $(SPARE_PARTITION_LEF)
 	  | tee $(CHECKS_DIR)/spares_between.log
 	grep -x "bare 11.904 1.080 to 12.6055 2.430" $(CHECKS_DIR)/spares_between.txt
 	grep -x "bare_cell u_logic" $(CHECKS_DIR)/spares_between.txt
+	! DESIGN=spare_used RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_used.def \
+	  RESULTS_FILE=$(CHECKS_DIR)/spares_used.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spares_used.log
+	grep -x "spares_in_use 2" $(CHECKS_DIR)/spares_used.txt
+	grep -x "bare_cell spare_0_invx1_0" $(CHECKS_DIR)/spares_used.txt
+	grep -x "bare_cell spare_0_nand2x1_0" $(CHECKS_DIR)/spares_used.txt
 	python3 scripts/strip_channel_spares.py $(SPARE_TOP_DEF) $(CHECKS_DIR)/spares_channel.def \
 	  $(CHECKS_DIR)/spares_channel_expected.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  | tee $(CHECKS_DIR)/spares_channel_strip.log

@@ -44,7 +44,7 @@ STEPS = [
     ("clock across levels", "make clock-levels", ["top flow"]),
     ("spare coverage", "make spare-coverage", ["top flow"]),
     ("A1 trial", "make a1-trial", ["top flow"]),
-    ("A1 stages", "make partition-a1 top-a1 partition-a1-equiv top-a1-equiv xor-a1", ["A1 trial", "A1 RTL"]),
+    ("A1 stages", "make partition-a1 top-a1 partition-a1-equiv top-a1-equiv xor-a1 a1-spare-coverage", ["A1 trial", "A1 RTL"]),
     ("flow results", "make flow-results", ["top flow"]),
     ("B0 partition early sign-off", "make b0-partition-early", ["B0 partition placement"]),
     ("B0 top early sign-off", "make b0-top-early", ["B0 top flow"]),

@@ -103,14 +103,72 @@ proc corner_box {box} {
 
 # Sort the cells
 # Logic is every standard cell but taps, fill, decaps, ties and the spares. A spare gate is a
-# combinational spare, not a flop or tie. The boxes are grouped by the span of corners in y, which
-# is the same for every cell of a row.
+# combinational spare, not a flop or tie. A spare gate or tie in use counts as logic (or as a
+# tie), no longer as a spare; spare flops, which sit on scan chains, always count as spares. The
+# boxes are
+# grouped by the span of corners in y, which is the same for every cell of a row.
 set logic_cells 0
 set gate_count 0
 set spare_others 0
+set used_spares 0
 set outside 0
 set cell_area 0
 set spare_area 0
+# Spares in use
+# A spare gate or tie is in use where one of its signal nets reaches a port or a cell that is not a
+# spare, and a spare gate is in use too where it shares a net with a spare gate in use, so that a
+# chain of spare gates counts whole. A tie passes nothing on, since one tie feeds many gates.
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne ""} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set spare_logic {}
+foreach inst $instances {
+  if {[string match spare_* [$inst getName]] && ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend spare_logic $inst
+  }
+}
+array set in_use {}
+foreach inst $spare_logic {
+  foreach net [signal_nets $inst] {
+    if {[llength [$net getBTerms]]} {
+      set in_use([$inst getName]) 1
+    }
+    foreach other [$net getITerms] {
+      if {![string match spare_* [[$other getInst] getName]]} {
+        set in_use([$inst getName]) 1
+      }
+    }
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst $spare_logic {
+    set name [$inst getName]
+    if {[info exists in_use($name)] || [regexp {^TIE} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach net [signal_nets $inst] {
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[info exists in_use([$other_inst getName])] && ![regexp {^TIE} [[$other_inst getMaster] getName]]} {
+          set in_use($name) 1
+          set grown 1
+        }
+      }
+    }
+  }
+}
 foreach inst $instances {
   set master [$inst getMaster]
   set name [$master getName]
@@ -124,7 +182,12 @@ foreach inst $instances {
     continue
   }
   incr cell_area $area
-  if {[string match spare_* [$inst getName]]} {
+  set spare [string match spare_* [$inst getName]]
+  if {$spare && [info exists in_use([$inst getName])]} {
+    incr used_spares
+    set spare 0
+  }
+  if {$spare} {
     incr spare_area $area
     if {[regexp {^(SDF|DFF|TIE)} $name]} {
       incr spare_others
@@ -149,9 +212,9 @@ foreach inst $instances {
   lappend ${kind}_rows($low_y,$high_y) [list $low_x $high_x [$inst getName]]
 }
 set spare_percent [expr {$cell_area ? 100.0 * $spare_area / $cell_area : 0.0}]
-puts [format "spares: %s, core %.3f x %.3f um, %d logic cells, %d spare gates, %d spare flops and ties (%.2f%% of the cell area)" \
+puts [format "spares: %s, core %.3f x %.3f um, %d logic cells, %d spare gates, %d spare flops and ties (%.2f%% of the cell area), %d spares in use" \
   [$block getName] [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $logic_cells \
-  $gate_count $spare_others $spare_percent]
+  $gate_count $spare_others $spare_percent $used_spares]
 if {!$logic_cells} {
   error "spares: $layout holds no logic cells"
 }
@@ -361,6 +424,7 @@ puts $results "logic_cells $logic_cells"
 puts $results "logic_cells_in_no_square $outside"
 puts $results "spare_gates $gate_count"
 puts $results "spare_flops_and_ties $spare_others"
+puts $results "spares_in_use $used_spares"
 puts $results [format "spare_share_percent %.2f" $spare_percent]
 puts $results "bands $bands"
 puts $results "squares $squares"
