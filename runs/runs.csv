@@ -52,3 +52,9 @@ awg_top,release 1.2 sign-off,ee8a301,7_final,32.6,0,6.8,,0,
 awg_partition_b0,release 1.2 sign-off,ee8a301,7_final,25.4,0,8.7,,0,
 awg_top_b0,release 1.2 sign-off,9fa1944,7_final,22.7,0,8.7,,0,
 awg_partition_a1,release 1.2 sign-off,9fa1944,8_a1,23.4,0,9.9,,0,
+awg_partition,release 1.2 clean make signoff,6b827b6,7_final,23.4,0,9.9,,0,
+awg_top,release 1.2 clean make signoff,6b827b6,7_final,32.6,0,6.8,,0,
+awg_partition_a1,release 1.2 clean make signoff,6b827b6,8_a1,23.4,0,9.9,,0,
+awg_top_a1,release 1.2 clean make signoff,6b827b6,8_a1,32.6,0,6.8,,0,
+awg_partition_b0,release 1.2 clean make signoff-b0,6b827b6,7_final,25.4,0,8.7,,0,
+awg_top_b0,release 1.2 clean make signoff-b0,6b827b6,7_final,22.7,0,8.7,,0,

@@ -65,18 +65,18 @@ awg_top,wire_length_um,179115
 awg_top_a1,bench_channel_rate_msps,88.152
 awg_top_a1,bench_trigger_latency_cycles,44
 awg_top_a1,bench_trigger_latency_spread_cycles,0
-awg_top_a1,cell_area_um2,1683.19
+awg_top_a1,cell_area_um2,1562.49
 awg_top_a1,core_area_um2,257873
 awg_top_a1,die_area_um2,260420
 awg_top_a1,excepted_endpoints,0
 awg_top_a1,exceptions,2
-awg_top_a1,hold_slack_ns,0.008442
+awg_top_a1,hold_slack_ns,0.006787
 awg_top_a1,period_ns,0.709
-awg_top_a1,power_mw,821.407
-awg_top_a1,setup_slack_ns,0.039246
-awg_top_a1,synth_cells,12888
+awg_top_a1,power_mw,822.922
+awg_top_a1,setup_slack_ns,0.032622
+awg_top_a1,synth_cells,11831
 awg_top_a1,timed_endpoints,9190
-awg_top_a1,wire_length_um,182437
+awg_top_a1,wire_length_um,179122
 awg_top_b0,bench_channel_rate_msps,93.844
 awg_top_b0,bench_trigger_latency_cycles,44
 awg_top_b0,bench_trigger_latency_spread_cycles,0
