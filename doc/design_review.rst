@@ -274,11 +274,14 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
        between the cell's far edge less 30 um and its near edge, on a 0.5 nm
        grid, flush squares included. The spare placement adds a small gate to each run of squares
        that the lattice pass leaves bare, and stops the flow where a square has
-       no free site. A0 and A1 are laid out again and must be signed off
-       again (README, Release 1.2).
-     - ``make spare-coverage`` on both final layouts. Its bad cases include
+       no free site. A0 and A1 are laid out again and signed off again in
+       release 1.2 (README, Release 1.2). A spare that a metal change takes
+       into use counts as logic from then on.
+     - ``make spare-coverage`` on both final layouts, ``make
+       a1-spare-coverage`` on A1's. Its bad cases include
        ``tests/cases/spare_between.def``, the case above, which the lattice
-       check passed.
+       check passed, and ``tests/cases/spare_used.def``, two spare gates in
+       use beside logic.
    * - INT-8
      - The bump plan check took the M9 strap centres, pitch and width from
        numbers typed into the Makefile, while the grid derives them from the
@@ -291,7 +294,8 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
        lies on no strap of its own net.
      - ``make bump-plan-check``. Its bad input is the grid stage run again
        with the M9 straps shifted by half their pitch, on which every feed
-       point is rejected.
+       point is rejected. ``make b0-bump-plan-check`` does the same on B0's
+       own grid.
    * - INT-9
      - The top's IR pass rested on a bump pitch of about 45 um (126 bumps,
        a checkerboard of 49.3 x 41.9 um) that only the project chose, while a

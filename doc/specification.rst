@@ -1078,7 +1078,11 @@ cell, and other than the spare cells themselves (instances named
 not cells. A spare gate is a combinational spare cell, so spare flops and
 spare ties do not count. Every square that holds at least one logic cell must
 hold at least one spare gate. The same rule applies in the partition and in
-the top.
+the top, and to each revision. A spare gate or tie that a metal change has
+taken into use, one whose signal nets reach a port or a cell that is not a
+spare, or a spare gate in use, counts as a logic cell from then on, so that a
+later metal change still finds a free spare gate in every square
+(``make a1-spare-coverage`` on A1's layouts).
 
 What a square holds changes only where one of its edges crosses a cell edge,
 so no lattice of squares is enough. With spare gates at 0.1 to 0.4 um and

@@ -65,8 +65,10 @@ Checks and their bad inputs
      - at each corner the functional files of the other two corners, which
        must fail on their reference pins
    * - Bump plan
-     - ``bump-plan-check``
-     - A0's plan with one bump moved
+     - ``b0-bump-plan-check`` (from commit ``00cce76``; ``bump-plan-check``
+       against A0's grid before it)
+     - the committed feed points on B0's grid built again with its M9 straps
+       shifted by half their pitch
 
 The hand-off folders are ``build/handoff/B0/awg_partition`` and
 ``build/handoff/B0/awg_top`` (``make b0-handoff``), each corner's constraints
