@@ -117,6 +117,25 @@ to 05:12 UTC, with a whole top sign-off run sharing the machine for its first
    ci: A1 stages: pass in 498 s, log build/ci/A1_stages.log
    31 passed, 0 failed in 1804 s
 
+After the release commit, a clean clone of ``76dec38`` (32 steps: B0's bump
+plan check against B0's own grid, and the A1 stages step with the spare
+coverage of A1's layouts) ran ``.ci/run`` with an empty ``HOME`` and an empty
+build folder from 08:50 to 09:15 UTC on 25 December 2026, at ``CI_JOBS`` 4,
+while ``make signoff-b0`` of the release ran its own checks on the same
+machine for its first 10 minutes:
+
+.. code-block:: text
+
+   ci: top function: pass in 610 s, log build/ci/top_function.log
+   ci: A1 stages: pass in 401 s, log build/ci/A1_stages.log
+   ci: B0 bump plan: pass in 26 s, log build/ci/B0_bump_plan.log
+   ci: hand-off constraints: pass in 149 s, log build/ci/hand-off_constraints.log
+   32 passed, 0 failed in 1459 s
+
+Its final layouts of both partitions (GDS), both tops and A1's top (DEF) are
+byte for byte those of the release's clean ``make signoff`` and ``make
+signoff-b0`` (``release_1_2.rst``).
+
 Pictures
 --------
 
