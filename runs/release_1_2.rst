@@ -223,9 +223,29 @@ checkout at commits ``a2b6686`` to ``9fa1944``: ``awg_partition_b0``,
 with the figures above, at seven cores (the top runs took 74 and 76 minutes
 beside CI runs). ``make signoff-b0-checks`` passed on those B0 layouts.
 
+Release bars
+------------
+
+After both makes, the sign-off command ran with ``--release`` (the release
+bars, under which nothing may be open) on the same clean builds, one whole run
+at a time at 14 cores, each with its own ``--out`` folder
+(``build/signoff_release/NAME``) and without ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS awg_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_partition_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_partition_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS awg_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS awg_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The runs took 9, 12, 10, 44, 46 and 51 minutes (09:15 to 11:16 UTC, and
+``awg_top_b0`` from 11:16 to 12:07).
+Under the release bars the ``record`` check compares each run's figures with
+``signoff.csv``, which the clean runs had written, and passed at every level.
+
 Not run
 -------
 
-- The sign-off command's release bars (``--release``) at any level of this
-  release.
 - Any run on another machine.
