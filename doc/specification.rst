@@ -1067,10 +1067,10 @@ Spare cells
 -----------
 
 Spare gates must stay within reach of any logic that a later fix touches, at
-both levels. The rule applies to every 30 um square that lies inside the
-core, wherever it stands, the squares flush with the east and north edges of
-the core and those over the channels beside the partitions included. A square
-holds a cell when the cell's bounding box lies wholly inside it.
+both levels. The rule applies to every 30 um square on the die, wherever it
+stands, the squares that reach up to 1.08 um past the core's edges into the
+die's margin and those over the channels beside the partitions included. A
+square holds a cell when the cell's bounding box lies wholly inside it.
 
 A logic cell is any standard cell other than a tap, filler, decap or tie
 cell, and other than the spare cells themselves (instances named
@@ -1080,9 +1080,10 @@ spare ties do not count. Every square that holds at least one logic cell must
 hold at least one spare gate. The same rule applies in the partition and in
 the top, and to each revision. A spare gate or tie that a metal change has
 taken into use, one whose signal nets reach a port or a cell that is not a
-spare, or a spare gate in use, counts as a logic cell from then on, so that a
+spare, or a spare in use, counts as a logic cell from then on, so that a
 later metal change still finds a free spare gate in every square
-(``make a1-spare-coverage`` on A1's layouts).
+(``make a1-spare-coverage`` on A1's layouts). A spare flop counts so when its
+data input is no longer tied, and its clock and scan pins do not count.
 
 What a square holds changes only where one of its edges crosses a cell edge,
 so no lattice of squares is enough. With spare gates at 0.1 to 0.4 um and

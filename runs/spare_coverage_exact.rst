@@ -176,3 +176,94 @@ new placements, so no final layout yet passes the exact check, and
 grow at both levels, so A0 and A1 must be laid out and signed off again. In
 A1 the spare cells that the ECO uses keep their ``spare_*`` names, so the
 check still counts them as spare gates.
+
+Squares past the core edge and spare flops in use
+-------------------------------------------------
+
+The sweep took only the squares whose corners keep them inside the core. The
+die reaches 1.08 um beyond the core on every side at both levels, so a square
+on the die may stand up to 1.08 um past the core's edge, and there it holds
+less of the core than the square flush with the edge. Spare flops also always
+counted as spares, and use spread only through gates, so a spare gate joined
+by a change only to spare flops still counted as cover.
+
+The sweep now takes every square on the die: the corners run from the die's
+lower left corner to its upper right corner less a square. A spare flop counts
+as logic once its data input reaches a cell that is not a spare, a port, or a
+spare in use, and it passes use on through its data input and output. Its
+clock and scan pins are left out, because every spare flop sits on the clock
+and a scan chain. Nets driven by a tie pass no use on either, so that a gate
+left on its cluster's tie by a change does not make the other gates on that
+tie count as used.
+
+Two bad cases join ``make spare-coverage``, both written by
+``scripts/spare_cases.py``. Each was run with the check of commit ``76dec38``
+and with the changed one.
+
+.. list-table:: New bad cases
+   :header-rows: 1
+
+   * - Case
+     - Check of ``76dec38``
+     - Changed check
+   * - ``spare_corner``: logic 5.022 um from the core's west edge in the
+       south row, the only spare gate at 29.322 to 29.538 um
+     - PASS, none bare
+     - FAIL, corners from x 0.000 to 0.6175 um and y 0.000 to 1.080 um bare,
+       ``u_logic`` named
+   * - ``spare_flop_used``: three logic cells between two spare gates that a
+       change joined only to spare flops in use
+     - PASS, none bare, no spare in use
+     - FAIL, 4 spares in use (both gates and two flops), the third flop and
+       the tie free
+
+The lattice case ``spare_between`` now names its bare corners from y 0.000 um,
+the die's edge, instead of 1.080 um, the core's.
+
+The changed check ran on the release 1.2 builds, each layout in a session of
+its own at one thread:
+
+.. list-table:: Release 1.2 final layouts under the changed check
+   :header-rows: 1
+
+   * - Layout
+     - Squares of logic
+     - Bare squares
+     - Verdict
+   * - ``awg_partition``
+     - 62,940,851,400
+     - 360,610,320 (0.57%)
+     - FAIL
+   * - ``awg_partition_b0``
+     - 62,951,005,344
+     - 252,552,000 (0.40%)
+     - FAIL
+   * - ``awg_top``
+     - 187,012,780,743
+     - 0
+     - PASS
+   * - ``awg_top_b0``
+     - 209,982,181,857
+     - 0
+     - PASS
+
+No spare flop is in use at any level. Every bare square of the partitions
+stands partly past the core's west or east edge, where a small gate that the
+placement put at the far side of an in-core square drops out when the square
+moves up to 1.08 um outward. The first runs of A0's partition::
+
+   spares: no spare gate in the squares with corners from x 0.000 to 1.0495 um, y 67.5005 to 67.7395 um
+   spares: no spare gate in the squares with corners from x 0.000 to 0.2395 um, y 67.740 to 97.200 um
+
+The placement's own sweep clipped its squares to the core in the same way. It
+now lays its squares out over the die (``flow/common/spares.tcl``), so A0, A1
+and B0 are laid out and signed off again.
+
+A stricter reading was also run, in which every square that holds a logic cell
+counts even where most of it lies off the die. Then a square hanging past an
+edge holds only the cells of the first rows or row ends, and every layout of
+release 1.2 fails at both levels (12.7% of the partition's squares of logic
+and 9.0% of the top's bare). Such a square covers a sliver of the edge rows
+and mostly empty space beyond the die, not a square of logic, so the rule is
+held for the squares on the die. The integration notes and the specification
+state it so.

@@ -9,9 +9,13 @@ CHECKS_DIR ?= build/checks
 # other fault: a small DEF with a patch of logic and no spare gate beside it, a small DEF whose
 # only bare squares stand between the points of a 2 um lattice, which must be named with their
 # corners, a small DEF whose only spare gates a metal change has taken into use, one of them
-# through the other, which must name both among the cells in bare squares, and a copy of the top's
+# through the other, which must name both among the cells in bare squares, a small DEF whose logic
+# near the core's corner is bare only in squares that reach past the core, which must be named
+# with their corners, a small DEF whose spare gates are joined only to spare flops in use, which
+# must count exactly the four spares in use and leave the third flop free, and a copy of the top's
 # final DEF whose channel stretch round a repeater has lost its spare gates, which must name the
-# repeater among the cells in bare squares.
+# repeater among the cells in bare squares. The two DEFs of the corner and the flops are written
+# by scripts/spare_cases.py.
 SPARE_PARTITION_LAYOUT ?= $(PARTITION_DIR)/7_final.odb
 SPARE_TOP_LAYOUT ?= $(TOP_DIR)/7_final.odb
 SPARE_TOP_DEF ?= $(TOP_DIR)/7_final.def
@@ -28,7 +32,7 @@ spare-coverage: spare-coverage-bad $(SPARE_PARTITION_LAYOUT) $(SPARE_TOP_LAYOUT)
 spare-coverage-bad: $(SPARE_TOP_DEF) $(SPARE_PARTITION_LEF)
 	@mkdir -p $(CHECKS_DIR)
 	rm -f $(CHECKS_DIR)/spares_bad.txt $(CHECKS_DIR)/spares_between.txt $(CHECKS_DIR)/spares_used.txt \
-	  $(CHECKS_DIR)/spares_channel.txt
+	  $(CHECKS_DIR)/spares_corner.txt $(CHECKS_DIR)/spares_flop_used.txt $(CHECKS_DIR)/spares_channel.txt
 	! DESIGN=spare_bare RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_bare.def \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_bad.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/spares_bad.log
@@ -36,7 +40,7 @@ spare-coverage-bad: $(SPARE_TOP_DEF) $(SPARE_PARTITION_LEF)
 	! DESIGN=spare_between RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_between.def \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_between.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
 	  | tee $(CHECKS_DIR)/spares_between.log
-	grep -x "bare 11.904 1.080 to 12.6055 2.430" $(CHECKS_DIR)/spares_between.txt
+	grep -x "bare 11.904 0.000 to 12.6055 2.430" $(CHECKS_DIR)/spares_between.txt
 	grep -x "bare_cell u_logic" $(CHECKS_DIR)/spares_between.txt
 	! DESIGN=spare_used RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_used.def \
 	  RESULTS_FILE=$(CHECKS_DIR)/spares_used.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
@@ -44,6 +48,19 @@ spare-coverage-bad: $(SPARE_TOP_DEF) $(SPARE_PARTITION_LEF)
 	grep -x "spares_in_use 2" $(CHECKS_DIR)/spares_used.txt
 	grep -x "bare_cell spare_0_invx1_0" $(CHECKS_DIR)/spares_used.txt
 	grep -x "bare_cell spare_0_nand2x1_0" $(CHECKS_DIR)/spares_used.txt
+	! DESIGN=spare_corner RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_corner.def \
+	  RESULTS_FILE=$(CHECKS_DIR)/spares_corner.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spares_corner.log
+	grep -x "bare 0.000 0.000 to 0.6175 1.080" $(CHECKS_DIR)/spares_corner.txt
+	grep -x "bare_cell u_logic" $(CHECKS_DIR)/spares_corner.txt
+	! DESIGN=spare_flop_used RESULTS_DIR=$(CHECKS_DIR) LAYOUT=tests/cases/spare_flop_used.def \
+	  RESULTS_FILE=$(CHECKS_DIR)/spares_flop_used.txt $(PNR) scripts/spare_coverage.tcl 2>&1 \
+	  | tee $(CHECKS_DIR)/spares_flop_used.log
+	grep -x "spares_in_use 4" $(CHECKS_DIR)/spares_flop_used.txt
+	grep -x "bare_cell spare_0_nand2x1_0" $(CHECKS_DIR)/spares_flop_used.txt
+	grep -x "bare_cell spare_0_nand2x1_1" $(CHECKS_DIR)/spares_flop_used.txt
+	grep -x "bare_cell spare_0_sdfhx1_14" $(CHECKS_DIR)/spares_flop_used.txt
+	! grep -x "bare_cell spare_0_sdfhx1_15" $(CHECKS_DIR)/spares_flop_used.txt
 	python3 scripts/strip_channel_spares.py $(SPARE_TOP_DEF) $(CHECKS_DIR)/spares_channel.def \
 	  $(CHECKS_DIR)/spares_channel_expected.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  | tee $(CHECKS_DIR)/spares_channel_strip.log

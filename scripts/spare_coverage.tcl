@@ -3,9 +3,9 @@
 source flow/common/platform.tcl
 
 # Coverage rule
-# Every square of 30 um inside the core, wherever it stands, that holds a logic cell must hold a
-# spare gate. A square holds a cell whose box lies wholly inside it. The spares, flops and ties
-# included, must take 1.5% of the cell area.
+# Every square of 30 um on the die that holds a logic cell must hold a spare gate, wherever it
+# stands, also where it reaches past the core into the die's margin. A square holds a cell whose
+# box lies wholly inside it. The spares, flops and ties included, must take 1.5% of the cell area.
 set square_um 30.0
 set least_share_percent 1.5
 
@@ -71,16 +71,18 @@ if {[file extension $layout] eq ".def"} {
   }
 }
 
-# Find the corners that squares inside the core may take
+# Find the corners that squares on the die may take
+# The die reaches past the core on every side, so a square may stand partly outside the core.
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set side [expr {round($square_um * $dbu)}]
-set corner_x0 [$core xMin]
-set corner_y0 [$core yMin]
-set corner_x1 [expr {[$core xMax] - $side}]
-set corner_y1 [expr {[$core yMax] - $side}]
+set corner_x0 [$die xMin]
+set corner_y0 [$die yMin]
+set corner_x1 [expr {[$die xMax] - $side}]
+set corner_y1 [expr {[$die yMax] - $side}]
 if {$corner_x1 < $corner_x0 || $corner_y1 < $corner_y0} {
-  error "spares: the core is smaller than one square"
+  error "spares: the die is smaller than one square"
 }
 
 # Find the corners of the squares that hold a box
@@ -103,10 +105,9 @@ proc corner_box {box} {
 
 # Sort the cells
 # Logic is every standard cell but taps, fill, decaps, ties and the spares. A spare gate is a
-# combinational spare, not a flop or tie. A spare gate or tie in use counts as logic (or as a
-# tie), no longer as a spare; spare flops, which sit on scan chains, always count as spares. The
-# boxes are
-# grouped by the span of corners in y, which is the same for every cell of a row.
+# combinational spare, not a flop or tie. A spare in use counts as logic (a tie as a tie), no
+# longer as a spare. The boxes are grouped by the span of corners in y, which is the same for
+# every cell of a row.
 set logic_cells 0
 set gate_count 0
 set spare_others 0
@@ -114,32 +115,72 @@ set used_spares 0
 set outside 0
 set cell_area 0
 set spare_area 0
+
 # Spares in use
-# A spare gate or tie is in use where one of its signal nets reaches a port or a cell that is not a
-# spare, and a spare gate is in use too where it shares a net with a spare gate in use, so that a
-# chain of spare gates counts whole. A tie passes nothing on, since one tie feeds many gates.
-proc signal_nets {inst} {
-  set nets {}
+# A spare is in use where one of its signal nets reaches a port or a cell that is not a spare, and
+# also where it shares a net with a spare in use, so that a chain of spares counts whole. A tie's
+# net passes nothing on, since one tie feeds many spares, and a gate whose input a change left on
+# its tie is no sign that the other gates there are used. A spare flop's clock and scan pins are
+# left out, because every spare flop sits on the clock and a scan chain. Its output always
+# reaches the scan chain, so only its data input shows that a change took it into use, but its
+# output passes use on to the spares that it drives.
+set scan_pins {SE SI}
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc is_tie {inst} {
+  return [regexp {^TIE} [[$inst getMaster] getName]]
+}
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_tie [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc use_pins {inst} {
+  global scan_pins
+  set flop [is_flop $inst]
+  set tie [is_tie $inst]
+  set pins {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
+    if {[$iterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {$flop && [[$iterm getMTerm] getName] in $scan_pins} {
       continue
     }
     set net [$iterm getNet]
-    if {$net ne "NULL" && $net ne ""} {
-      lappend nets $net
+    if {$net eq "NULL" || $net eq ""} {
+      continue
     }
+    if {!$tie && [tied $net]} {
+      continue
+    }
+    lappend pins $iterm
   }
-  return $nets
+  return $pins
 }
-set spare_logic {}
+set spare_cells {}
+array set use_pin {}
 foreach inst $instances {
-  if {[string match spare_* [$inst getName]] && ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    lappend spare_logic $inst
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_cells $inst
+    set pins([$inst getName]) [use_pins $inst]
+    foreach iterm $pins([$inst getName]) {
+      set use_pin([$inst getName]/[[$iterm getMTerm] getName]) 1
+    }
   }
 }
 array set in_use {}
-foreach inst $spare_logic {
-  foreach net [signal_nets $inst] {
+foreach inst $spare_cells {
+  set flop [is_flop $inst]
+  foreach iterm $pins([$inst getName]) {
+    if {$flop && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$iterm getNet]
     if {[llength [$net getBTerms]]} {
       set in_use([$inst getName]) 1
     }
@@ -153,15 +194,17 @@ foreach inst $spare_logic {
 set grown 1
 while {$grown} {
   set grown 0
-  foreach inst $spare_logic {
+  foreach inst $spare_cells {
     set name [$inst getName]
-    if {[info exists in_use($name)] || [regexp {^TIE} [[$inst getMaster] getName]]} {
+    if {[info exists in_use($name)] || [is_tie $inst]} {
       continue
     }
-    foreach net [signal_nets $inst] {
-      foreach other [$net getITerms] {
+    foreach iterm $pins($name) {
+      foreach other [[$iterm getNet] getITerms] {
         set other_inst [$other getInst]
-        if {[info exists in_use([$other_inst getName])] && ![regexp {^TIE} [[$other_inst getMaster] getName]]} {
+        set other_name [$other_inst getName]
+        if {[info exists in_use($other_name)] && ![is_tie $other_inst]
+            && [info exists use_pin($other_name/[[$other getMTerm] getName])]} {
           set in_use($name) 1
           set grown 1
         }
@@ -169,6 +212,17 @@ while {$grown} {
     }
   }
 }
+set used_flops 0
+foreach name [array names in_use] {
+  if {[is_flop [$block findInst $name]]} {
+    incr used_flops
+  }
+}
+if {[array size in_use]} {
+  set names [lsort [array names in_use]]
+  puts "spares: in use: [join [lrange $names 0 19] {, }][expr {[llength $names] > 20 ? ", and [expr {[llength $names] - 20}] more" : ""}]"
+}
+
 foreach inst $instances {
   set master [$inst getMaster]
   set name [$master getName]
@@ -212,14 +266,14 @@ foreach inst $instances {
   lappend ${kind}_rows($low_y,$high_y) [list $low_x $high_x [$inst getName]]
 }
 set spare_percent [expr {$cell_area ? 100.0 * $spare_area / $cell_area : 0.0}]
-puts [format "spares: %s, core %.3f x %.3f um, %d logic cells, %d spare gates, %d spare flops and ties (%.2f%% of the cell area), %d spares in use" \
+puts [format "spares: %s, core %.3f x %.3f um, %d logic cells, %d spare gates, %d spare flops and ties (%.2f%% of the cell area), %d spares in use, %d of them flops" \
   [$block getName] [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $logic_cells \
-  $gate_count $spare_others $spare_percent $used_spares]
+  $gate_count $spare_others $spare_percent $used_spares $used_flops]
 if {!$logic_cells} {
   error "spares: $layout holds no logic cells"
 }
 if {$outside} {
-  puts "spares: $outside logic cells lie in no square inside the core"
+  puts "spares: $outside logic cells lie in no square on the die"
 }
 
 # Merge closed intervals that overlap or touch
