@@ -173,3 +173,18 @@ b0-top-equiv: $(lastword $(sort $(wildcard $(B0_TOP_DIR)/[0-9]_*.odb)))
 
 clean-b0-top:
 	rm -rf $(B0_TOP_DIR)
+
+# Crosstalk bound of the final top, as A0's top-coupling-bound does
+.PHONY: b0-top-coupling-bound
+b0-top-coupling-bound: $(B0_TOP_DIR)/reports/coupling_bound.txt
+	@grep -qx 'result: pass' $< || { echo "b0-top-coupling-bound: $< holds negative slack or no result"; exit 1; }
+
+$(B0_TOP_DIR)/reports/coupling_bound.txt: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_BACKEND_VIEWS) \
+                                          $(call content,$(B0_TOP_DIR)/reports/coupling_bound.stamp,$(COUPLING_BOUND_TCL) \
+                                          $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	@mkdir -p $(dir $@)
+	! STAGE=7_final REPORT_FILE=$(dir $@)coupling_bound_grounded.txt COUPLING_SPEF=$(COUPLING_BOUND_BAD) $(B0_TOP_BACKEND_ENV) \
+	  $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl > $(dir $@)coupling_bound_grounded.log 2>&1
+	grep 'holds no coupling capacitor between two nets' $(dir $@)coupling_bound_grounded.log
+	STAGE=7_final REPORT_FILE=$@ $(B0_TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl \
+	  2>&1 | tee $(dir $@)coupling_bound.log

@@ -154,3 +154,26 @@ top-picture: $(TOP_DIR)/7_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(TOP_DIR)/images/awg_top.png \
 	  --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  --hide M6 --hide M7 --hide M8 --hide M9 --width 1400
+
+# Crosstalk bound of the final top
+# The final wires are extracted again with every coupling kept between its pair of nets, and both
+# modes are timed with the couplings counted twice on the late side and left out on the early
+# side, and once as extracted for reference. The partitions count by their views. The script must
+# first refuse a SPEF whose couplings are all counted as ground, and the target fails while a worst
+# slack of the report is negative.
+.PHONY: top-coupling-bound
+COUPLING_BOUND_THREADS := 3
+COUPLING_BOUND_BAD := tests/cases/coupling_grounded.spef
+COUPLING_BOUND_TCL := $(TOP_FLOW)/coupling_bound.tcl tools/extraction_options.tcl $(COUPLING_BOUND_BAD)
+
+top-coupling-bound: $(TOP_DIR)/reports/coupling_bound.txt
+	@grep -qx 'result: pass' $< || { echo "top-coupling-bound: $< holds negative slack or no result"; exit 1; }
+
+$(TOP_DIR)/reports/coupling_bound.txt: $(TOP_DIR)/7_final.odb $(TOP_BACKEND_VIEWS) \
+                                       $(call content,$(TOP_DIR)/reports/coupling_bound.stamp,$(COUPLING_BOUND_TCL) $(TOP_BACKEND_TCL))
+	@mkdir -p $(dir $@)
+	! STAGE=7_final REPORT_FILE=$(dir $@)coupling_bound_grounded.txt COUPLING_SPEF=$(COUPLING_BOUND_BAD) $(TOP_BACKEND_ENV) \
+	  $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl > $(dir $@)coupling_bound_grounded.log 2>&1
+	grep 'holds no coupling capacitor between two nets' $(dir $@)coupling_bound_grounded.log
+	STAGE=7_final REPORT_FILE=$@ $(TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl 2>&1 \
+	  | tee $(dir $@)coupling_bound.log
