@@ -188,3 +188,8 @@ $(B0_TOP_DIR)/reports/coupling_bound.txt: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_BAC
 	grep 'holds no coupling capacitor between two nets' $(dir $@)coupling_bound_grounded.log
 	STAGE=7_final REPORT_FILE=$@ $(B0_TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl \
 	  2>&1 | tee $(dir $@)coupling_bound.log
+
+# Hold cells by path group, as A0's top-hold-cells does
+.PHONY: b0-top-hold-cells
+b0-top-hold-cells:
+	$(call hold_cells,$(B0_TOP_DIR),$(B0_TOP_BACKEND_ENV))

@@ -177,3 +177,45 @@ $(TOP_DIR)/reports/coupling_bound.txt: $(TOP_DIR)/7_final.odb $(TOP_BACKEND_VIEW
 	grep 'holds no coupling capacitor between two nets' $(dir $@)coupling_bound_grounded.log
 	STAGE=7_final REPORT_FILE=$@ $(TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl 2>&1 \
 	  | tee $(dir $@)coupling_bound.log
+
+# Hold cells by path group
+# The report times a stage of the top with its wires, the final one unless HOLD_CELLS_STAGE names
+# another, and counts every hold cell once, in the path group of its worst hold path. The hold
+# cell names of each stage database tell which stage inserted a cell. A cell counts as unneeded
+# when its worst path keeps HOLD_CELLS_MARGIN without the hold cells on it (the clock tree stage
+# repairs to 10 ps). The targets take the layout as it stands and build nothing. The script must
+# first stop on the placed database, which holds no hold cell, and on the ECO database with one
+# hold cell cut from its loads, which no group takes.
+.PHONY: top-hold-cells
+HOLD_CELLS_STAGE ?= 7_final
+HOLD_CELLS_MARGIN ?= 0
+HOLD_CELLS_THREADS := 3
+HOLD_CELLS_SCRATCH := build/hold_scratch
+
+# $(call hold_cells,LEVEL_DIR,STAGE_ENV)
+define hold_cells
+@mkdir -p $(1)/reports $(HOLD_CELLS_SCRATCH)/$(notdir $(1))
+for stage in 5_cts 6_2_route 6_3_eco; do \
+  DB_FILE=$(1)/$$stage.odb NAMES_FILE=$(1)/reports/hold_cells_names_$$stage.txt $(call PNR_AT,1) \
+    $(TOP_FLOW)/hold_cell_names.tcl > $(1)/reports/hold_cells_names_$$stage.log 2>&1 \
+    || { tail -3 $(1)/reports/hold_cells_names_$$stage.log; exit 1; }; \
+  grep '^hold cell names:' $(1)/reports/hold_cells_names_$$stage.log; \
+done
+! STAGE=4_place REPORT_FILE=$(HOLD_CELLS_SCRATCH)/$(notdir $(1))/hold_cells_4_place.rpt \
+  HOLD_NAMES_DIR=$(1)/reports $(2) $(call PNR_AT,$(HOLD_CELLS_THREADS)) $(TOP_FLOW)/hold_cells.tcl \
+  > $(1)/reports/hold_cells_bad_empty.log 2>&1
+grep 'holds no hold cell' $(1)/reports/hold_cells_bad_empty.log
+DB_FILE=$(1)/6_3_eco.odb CUT_DB=$(HOLD_CELLS_SCRATCH)/$(notdir $(1))/6_3_eco.odb $(call PNR_AT,1) \
+  tests/cases/hold_cell_cut.tcl 2>&1 | grep '^hold cell cut:'
+ln -sf $(abspath $(1)/6_3_eco.spef) $(HOLD_CELLS_SCRATCH)/$(notdir $(1))/6_3_eco.spef
+! STAGE=6_3_eco REPORT_FILE=$(HOLD_CELLS_SCRATCH)/$(notdir $(1))/hold_cells_cut.rpt \
+  HOLD_NAMES_DIR=$(1)/reports $(2) RESULTS_DIR=$(HOLD_CELLS_SCRATCH)/$(notdir $(1)) \
+  $(call PNR_AT,$(HOLD_CELLS_THREADS)) $(TOP_FLOW)/hold_cells.tcl > $(1)/reports/hold_cells_bad_cut.log 2>&1
+grep 'hold cells are unclassified' $(1)/reports/hold_cells_bad_cut.log
+STAGE=$(HOLD_CELLS_STAGE) REPORT_FILE=$(1)/reports/hold_cells_$(HOLD_CELLS_STAGE).rpt HOLD_NAMES_DIR=$(1)/reports \
+  HOLD_MARGIN=$(HOLD_CELLS_MARGIN) $(2) $(call PNR_AT,$(HOLD_CELLS_THREADS)) $(TOP_FLOW)/hold_cells.tcl 2>&1 \
+  | tee $(1)/reports/hold_cells_$(HOLD_CELLS_STAGE).log
+endef
+
+top-hold-cells:
+	$(call hold_cells,$(TOP_DIR),$(TOP_BACKEND_ENV))
