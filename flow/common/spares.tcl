@@ -34,16 +34,18 @@ proc spare_master {cell} {
 }
 
 # Lay out the squares
-# The smallest logic cell sets what a free row slot is, and the small spare has that width.
+# The squares range over the die, which reaches past the core on every side, so that a square
+# that hangs past the core's edge keeps a spare gate too. The smallest logic cell sets what a free
+# row slot is, and the small spare has that width.
 proc spare_squares {} {
   global spare_block spare_square_um spare_step_um spare_side spare_step spare_xs spare_ys spare_slot_width
   global spare_corner_limits
-  set core [$spare_block getCoreArea]
+  set die [$spare_block getDieArea]
   set spare_side [ord::microns_to_dbu $spare_square_um]
-  set spare_corner_limits [list [$core xMin] [$core yMin] [expr {[$core xMax] - $spare_side}] \
-    [expr {[$core yMax] - $spare_side}]]
+  set spare_corner_limits [list [$die xMin] [$die yMin] [expr {[$die xMax] - $spare_side}] \
+    [expr {[$die yMax] - $spare_side}]]
   set spare_step [ord::microns_to_dbu $spare_step_um]
-  foreach axis {x y} low [list [$core xMin] [$core yMin]] high [list [$core xMax] [$core yMax]] {
+  foreach axis {x y} low [list [$die xMin] [$die yMin]] high [list [$die xMax] [$die yMax]] {
     set positions {}
     for {set position $low} {$position + $spare_side <= $high} {incr position $spare_step} {
       lappend positions $position
