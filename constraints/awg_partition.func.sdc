@@ -47,8 +47,8 @@ set_input_delay {*}$outside -min 30 $north_inputs
 # Output budgets to the top's output stage and return registers
 # SS: up to 20 um of wire 5 ps, an edge buffer 50 ps, setup 50 ps, 5% derate, so 110 ps.
 # The top gets about half of what remains after the partition's register and output buffer (200 ps).
-# FF: hold 1 ps and 30 ps for the top's registers behind the mean, less the edge buffer. A BUFx4
-# takes at least 17.9 ps at FF (17.0 ps with the early derate), and 11 ps of it is counted, so 20 ps.
+# FF: hold 1 ps and 30 ps for the top's registers behind the mean, less 11 ps counted for the
+# edge buffer, so the data must arrive 20 ps after the mean clock edge.
 set_output_delay {*}$outside -max 300 $north_outputs
 set_output_delay {*}$outside -min -20 $north_outputs
 set_output_delay {*}$outside -max 300 $south_outputs

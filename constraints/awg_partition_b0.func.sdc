@@ -51,9 +51,9 @@ set_input_delay {*}$outside -min 30 $north_inputs
 # SS: up to 20 um of wire 5 ps, an edge buffer 50 ps, setup 50 ps, 5% derate, so 110 ps. The
 # partition's register and output buffer need 200 ps, which leaves 356 ps, and the top gets half
 # of it (178 ps), so 288 ps in all.
-# FF: hold 1 ps and 30 ps for the top's registers behind the mean, less 10 ps through the edge
-# buffer, so the data must arrive 21 ps after the mean clock edge.
+# FF: hold 1 ps and 30 ps for the top's registers behind the mean, less 11 ps counted for the
+# edge buffer, as in A0, so the data must arrive 20 ps after the mean clock edge.
 set_output_delay {*}$outside -max 288 $north_outputs
-set_output_delay {*}$outside -min -21 $north_outputs
+set_output_delay {*}$outside -min -20 $north_outputs
 set_output_delay {*}$outside -max 288 $south_outputs
-set_output_delay {*}$outside -min -21 $south_outputs
+set_output_delay {*}$outside -min -20 $south_outputs
