@@ -26,10 +26,12 @@ B0_TOP_PARTITION_DB ?= build/awg_partition_b0/7_final.odb
 B0_TOP_PARTITION_SDC ?= constraints/awg_partition_b0.func.sdc
 B0_TOP_PARTITION_VIEWS := $(B0_TOP_DIR)/views
 B0_TOP_VIEW_FILES := $(B0_TOP_VIEWS)/awg_partition.lef $(B0_TOP_VIEWS)/awg_partition_ss.lib
-B0_TOP_SETTINGS = B0_TOP_THREADS=$(B0_TOP_THREADS) B0_TOP_VIEWS=$(B0_TOP_VIEWS)
+B0_TOP_MERGE_REGION := 1
+B0_TOP_SETTINGS = B0_TOP_THREADS=$(B0_TOP_THREADS) B0_TOP_VIEWS=$(B0_TOP_VIEWS) MERGE_REGION=$(B0_TOP_MERGE_REGION)
 
 # Settings that A0's stage scripts read
-B0_TOP_ENV = DESIGN=$(TOP) RESULTS_DIR=$(B0_TOP_DIR) FUNC_SDC=$(B0_TOP_FUNC_SDC) PARTITION_VIEWS=$(B0_TOP_VIEWS)
+B0_TOP_ENV = DESIGN=$(TOP) RESULTS_DIR=$(B0_TOP_DIR) FUNC_SDC=$(B0_TOP_FUNC_SDC) PARTITION_VIEWS=$(B0_TOP_VIEWS) \
+             MERGE_REGION=$(B0_TOP_MERGE_REGION)
 B0_TOP_BACKEND_ENV = $(B0_TOP_ENV) SHIFT_SDC=$(B0_TOP_SHIFT_SDC)
 B0_TOP_BACKEND_TCL := $(TOP_FLOW)/scenes.tcl flow/common/scenes.tcl $(TOP_COMMON) $(B0_TOP_SDC)
 B0_TOP_BACKEND_VIEWS := $(B0_TOP_VIEWS)/awg_partition_ss.lib $(B0_TOP_VIEWS)/awg_partition_ff.lib
@@ -105,29 +107,41 @@ b0-top-check: $(B0_TOP_DIR)/placed.def $(B0_TOP_VIEWS)/awg_partition.lef
 	  --partition-lef $(B0_TOP_VIEWS)/awg_partition.lef --flow $(TOP_FLOW)
 
 # Clock trees, routing, ECO and finish
+# Hold repair
+# The repairs mend only the ends below their margin. Padding the ends that already met it took
+# 2,365 hold cells where 361 serve (run record Hold cells of the top). The clock tree stage aims
+# at the route stage's 5 ps, since 10 ps there added 173 cells. The ECO keeps 5 ps on the
+# extracted wires instead of 2 ps, as margin for the chip's own extraction, for 5 cells.
+B0_TOP_HOLD_PADDING := 0
+B0_TOP_CTS_HOLD_MARGIN := 5
+B0_TOP_ECO_HOLD_TARGET := 5
+B0_TOP_HOLD_SETTINGS = HOLD_PADDING=$(B0_TOP_HOLD_PADDING) CTS_HOLD_MARGIN=$(B0_TOP_CTS_HOLD_MARGIN)
+B0_TOP_HOLD_ENV = $(B0_TOP_HOLD_SETTINGS)
+
 $(B0_TOP_DIR)/5_cts.odb: $(B0_TOP_DIR)/4_place.odb $(B0_TOP_BACKEND_VIEWS) \
                          $(call content,$(B0_TOP_DIR)/stamps/cts,$(TOP_FLOW)/cts.tcl flow/common/clock.tcl \
                          $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl tools/cts_options.tcl \
-                         $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
-	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(B0_TOP_DIR)/5_cts.log
+                         tools/hold_options.tcl $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS) $(B0_TOP_HOLD_SETTINGS))
+	$(B0_TOP_HOLD_ENV) $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(B0_TOP_DIR)/5_cts.log
 
-# The route stage leaves out the buffering against crosstalk on nets into and over the partitions,
-# which no sign-off limit asks for. On B0's views it put about 1,100 buffers into the distribution
-# wires, which were already buffered for delay, and cost 92 ps of setup. The setup repair that won
-# that back took SLVT to 28.7% of the cells.
-B0_TOP_CROSSTALK_BUFFERS := 0
+# The route repair buffers the nets into and over the partitions against crosstalk, as in A0.
+# With the return merge held beside the host side, the 1,135 buffers that it adds leave setup and
+# SLVT within their targets (run record B0 top closed on B0's partition views).
+B0_TOP_CROSSTALK_BUFFERS := 1
 
 $(B0_TOP_DIR)/6_2_route.odb: $(B0_TOP_DIR)/5_cts.odb \
                              $(call content,$(B0_TOP_DIR)/stamps/route,$(TOP_FLOW)/route.tcl flow/common/route_reports.tcl \
-                             tools/route_options.tcl $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS) \
-                             CROSSTALK_BUFFERS=$(B0_TOP_CROSSTALK_BUFFERS))
-	CROSSTALK_BUFFERS=$(B0_TOP_CROSSTALK_BUFFERS) $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 \
+                             tools/route_options.tcl tools/hold_options.tcl $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS) \
+                             CROSSTALK_BUFFERS=$(B0_TOP_CROSSTALK_BUFFERS) $(B0_TOP_HOLD_SETTINGS))
+	CROSSTALK_BUFFERS=$(B0_TOP_CROSSTALK_BUFFERS) $(B0_TOP_HOLD_ENV) $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 \
 	  | tee $(B0_TOP_DIR)/6_route.log
 
 $(B0_TOP_DIR)/6_3_eco.odb: $(B0_TOP_DIR)/6_2_route.odb \
                            $(call content,$(B0_TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl \
-                           $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
-	$(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(B0_TOP_DIR)/6_3_eco.log
+                           $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl tools/hold_options.tcl \
+                           $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS) $(B0_TOP_HOLD_SETTINGS) \
+                           ECO_HOLD_TARGET=$(B0_TOP_ECO_HOLD_TARGET))
+	ECO_HOLD_TARGET=$(B0_TOP_ECO_HOLD_TARGET) $(B0_TOP_HOLD_ENV) $(B0_TOP_BACKEND_ENV) $(B0_PNR_TOP) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(B0_TOP_DIR)/6_3_eco.log
 
 $(B0_TOP_DIR)/7_final.odb $(B0_TOP_DIR)/7_final.def $(B0_TOP_DIR)/7_final.v &: $(B0_TOP_DIR)/6_3_eco.odb \
                            $(call content,$(B0_TOP_DIR)/stamps/finish,$(TOP_FLOW)/finish.tcl $(B0_TOP_BACKEND_TCL) \
@@ -174,6 +188,11 @@ b0-top-equiv: $(lastword $(sort $(wildcard $(B0_TOP_DIR)/[0-9]_*.odb)))
 clean-b0-top:
 	rm -rf $(B0_TOP_DIR)
 
+# Slow edges of the final top, as A0's top-slow-edges does
+.PHONY: b0-top-slow-edges
+b0-top-slow-edges: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_BACKEND_VIEWS)
+	$(B0_TOP_BACKEND_ENV) $(call PNR_AT,1) $(TOP_FLOW)/slow_edges.tcl 2>&1 | grep '^slow edges:'
+
 # Crosstalk bound of the final top, as A0's top-coupling-bound does
 .PHONY: b0-top-coupling-bound
 b0-top-coupling-bound: $(B0_TOP_DIR)/reports/coupling_bound.txt
@@ -193,3 +212,23 @@ $(B0_TOP_DIR)/reports/coupling_bound.txt: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_BAC
 .PHONY: b0-top-hold-cells
 b0-top-hold-cells:
 	$(call hold_cells,$(B0_TOP_DIR),$(B0_TOP_BACKEND_ENV))
+
+# Crosstalk estimate of the final top with timing windows, as A0's top-crosstalk-window does
+.PHONY: b0-top-crosstalk-window
+
+# Time the bound again when the hook changes, since its session times the estimate too
+$(B0_TOP_DIR)/reports/coupling_bound.txt: $(call content,$(B0_TOP_DIR)/reports/coupling_bound_window.stamp,tools/crosstalk_window.tcl)
+
+b0-top-crosstalk-window: $(B0_TOP_DIR)/reports/crosstalk_window.txt
+	@grep -qx 'estimate result: pass' $< || { echo "b0-top-crosstalk-window: $< holds negative slack or no result"; exit 1; }
+
+$(B0_TOP_DIR)/reports/crosstalk_window.txt: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_BACKEND_VIEWS) \
+                                            $(call content,$(B0_TOP_DIR)/reports/crosstalk_window.stamp,$(CROSSTALK_WINDOW_TCL) \
+                                            $(B0_TOP_BACKEND_TCL) $(B0_TOP_SETTINGS))
+	@mkdir -p $(dir $@)
+	! STAGE=7_final REPORT_FILE=$(dir $@)crosstalk_window_factor_1.txt CROSSTALK_FACTOR=1 COUPLING_VERDICT=estimate \
+	  $(B0_TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl \
+	  > $(dir $@)crosstalk_window_factor_1.log 2>&1
+	grep 'crosstalk estimate equals the reference' $(dir $@)crosstalk_window_factor_1.log
+	STAGE=7_final REPORT_FILE=$@ COUPLING_VERDICT=estimate $(B0_TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) \
+	  $(TOP_FLOW)/coupling_bound.tcl 2>&1 | tee $(dir $@)crosstalk_window.log

@@ -1,4 +1,4 @@
-# Top crosstalk bound
+# Top crosstalk bound and estimate
 
 source flow/common/platform.tcl
 source flow/top/config.tcl
@@ -9,6 +9,13 @@ set stage $::env(STAGE)
 set report_file $::env(REPORT_FILE)
 set report_base [file rootname $report_file]
 file mkdir [file dirname $report_file]
+
+# Choose the readings that decide
+# The bound decides by default, and COUPLING_VERDICT=estimate lets the estimate decide instead.
+set verdict [expr {[info exists ::env(COUPLING_VERDICT)] ? $::env(COUPLING_VERDICT) : "bound"}]
+if {$verdict ni {bound estimate}} {
+  error "coupling: COUPLING_VERDICT is $verdict, not bound or estimate"
+}
 
 # Open the stage in both modes at SS and FF
 open_top_scenes $stage
@@ -224,6 +231,8 @@ proc read_factors {spef clock_spef data_late data_early clock_late clock_early} 
 }
 
 # Find the worst paths of a check, to one end if given
+# Each path is kept as its slack, start and end, because the path itself goes stale once the
+# parasitics are read again.
 proc worst_paths {scene delay count {to {}}} {
   set_mode [lindex [split $scene _] 0]
   set options [list -path_delay $delay -scenes $scene -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
@@ -232,9 +241,39 @@ proc worst_paths {scene delay count {to {}}} {
   }
   set paths {}
   foreach path [find_timing_paths {*}$options] {
-    lappend paths [list [sta::time_sta_ui [$path slack]] $path]
+    lappend paths [list [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [$path endpoint]]
   }
   return [lrange [lsort -real -index 0 $paths] 0 [expr {$count - 1}]]
+}
+
+# Write the worst paths of each scene in full
+proc report_worst_paths {base} {
+  set_mode func
+  report_checks -path_delay max -scenes func_ss -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > ${base}_setup.rpt
+  report_checks -path_delay min -scenes func_ff -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > ${base}_hold.rpt
+  set_mode shift
+  report_checks -path_delay max -scenes shift_ss -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -digits 1 > ${base}_shift_setup.rpt
+  report_checks -path_delay min -scenes shift_ff -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -digits 1 > ${base}_shift_hold.rpt
+}
+
+# Time a reading's worst paths again at the same ends
+proc path_lines {checks paths} {
+  set lines {}
+  foreach {scene delay check} $checks {
+    foreach entry [dict get $paths $scene] {
+      lassign $entry slack start end
+      set reference [lindex [worst_paths $scene $delay 1 $end] 0 0]
+      if {$reference eq ""} {
+        error "coupling: no $check path to [get_full_name $end] in $scene"
+      }
+      lappend lines [list $scene $check $slack $reference $start [get_full_name $end]]
+    }
+  }
+  return $lines
 }
 
 set worst [dict create]
@@ -255,31 +294,70 @@ foreach {label data_late data_early clock_late clock_early} $readings {
 
   # Report the bound's worst paths in full
   if {$label eq "bound"} {
-    set_mode func
-    report_checks -path_delay max -scenes func_ss -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-      -fields {slew cap fanout} -digits 1 > ${report_base}_setup.rpt
-    report_checks -path_delay min -scenes func_ff -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-      -fields {slew cap fanout} -digits 1 > ${report_base}_hold.rpt
-    set_mode shift
-    report_checks -path_delay max -scenes shift_ss -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-      -digits 1 > ${report_base}_shift_setup.rpt
-    report_checks -path_delay min -scenes shift_ff -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-      -digits 1 > ${report_base}_shift_hold.rpt
+    report_worst_paths $report_base
   }
 }
 
 # Time the bound's worst ends in the reference
 read_factors $spef $clock_spef 1 1 1 1
-set path_lines {}
-foreach {scene delay check} $checks {
-  foreach entry [dict get $bound_paths $scene] {
-    lassign $entry slack path
-    set end [$path endpoint]
-    set reference [lindex [worst_paths $scene $delay 1 $end] 0 0]
-    lappend path_lines [format "%-8s %-5s %9.1f %9.1f  %s -> %s" $scene $check $slack $reference \
-      [get_full_name [$path startpoint]] [get_full_name $end]]
+set bound_lines [path_lines $checks $bound_paths]
+
+# Time the crosstalk estimate with timing windows
+# The router's estimate adds delay to the reference's parasitics, from the neighbours in the routed
+# wires whose timing windows meet the edge. It is timed once more with crosstalk left out.
+# CROSSTALK_FACTOR 1 counts no crosstalk, and the estimate must then be refused as equal to the
+# reference.
+set crosstalk_factor [expr {[info exists ::env(CROSSTALK_FACTOR)] ? $::env(CROSSTALK_FACTOR) : 2}]
+set window_paths [dict create]
+foreach {label crosstalk_window} {"estimate without crosstalk" 0 estimate 1} {
+  source tools/crosstalk_window.tcl
+  report_scenes "coupling: $label"
+  foreach {scene delay check} $checks {
+    set paths [worst_paths $scene $delay 5]
+    if {![llength $paths]} {
+      error "coupling: no $check path in $scene ($label)"
+    }
+    dict set worst $label $scene [lindex $paths 0 0]
+    if {$label eq "estimate"} {
+      dict set window_paths $scene $paths
+    }
   }
 }
+report_worst_paths ${report_base}_estimate
+
+# Time the estimate's worst ends in the reference
+set crosstalk_window off
+source tools/crosstalk_window.tcl
+report_scenes "coupling: reference again"
+foreach {scene delay check} $checks {
+  dict set worst "reference again" $scene [lindex [worst_paths $scene $delay 1] 0 0]
+}
+set window_lines [path_lines $checks $window_paths]
+
+# Refuse an estimate that carries more than crosstalk, or none
+# The reading without crosstalk, and the reference once the estimate is cleared, must both give
+# the reference. A difference under 0.05 ps, half the report's last digit, counts as none.
+set largest_difference 0.0
+foreach {scene delay check} $checks {
+  set reference [dict get $worst reference $scene]
+  foreach label {"estimate without crosstalk" "reference again"} {
+    set slack [dict get $worst $label $scene]
+    if {$slack eq "" || abs($slack - $reference) >= 0.05} {
+      set shown [expr {$slack eq "" ? "no path" : [format "%.1f ps" $slack]}]
+      error [format "coupling: %s %s is %s in the %s and %.1f ps in the reference, so the estimate does not\
+        add crosstalk alone" $scene $check $shown $label $reference]
+    }
+  }
+  set largest_difference [expr {max($largest_difference, abs([dict get $worst estimate $scene] - $reference))}]
+}
+foreach line $window_lines {
+  lassign $line scene check slack reference
+  set largest_difference [expr {max($largest_difference, abs($slack - $reference))}]
+}
+if {$largest_difference < 0.05} {
+  error "coupling: the crosstalk estimate equals the reference at every worst slack and path, so it estimates nothing"
+}
+puts [format "coupling: the crosstalk estimate differs from the reference by up to %.1f ps" $largest_difference]
 
 # Rank the nets by coupling
 proc share {entry} {
@@ -299,6 +377,18 @@ set by_share [lrange [lsort -real -decreasing -command {apply {{a b} {
   set difference [expr {[share $a] - [share $b]}]
   expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : 0)}
 }}} $largest] 0 19]
+
+# Collect the negative worst slacks of a reading
+proc negative_slacks {worst label checks} {
+  set negative {}
+  foreach {scene delay check} $checks {
+    set slack [dict get $worst $label $scene]
+    if {$slack < 0} {
+      lappend negative [format "%s %s %.1f ps (%s)" $scene $check $slack $label]
+    }
+  }
+  return $negative
+}
 
 # Write the summary
 set report [open $report_file w]
@@ -320,23 +410,42 @@ puts $report ""
 puts $report "Worst slack in ps by reading (factors late/early on data nets, then on clock nets)"
 puts $report [format "  %-16s %-9s %-9s %14s %14s %14s %14s" reading data clock "func_ss setup" "shift_ss setup" \
   "func_ff hold" "shift_ff hold"]
-set negative {}
 foreach {label data_late data_early clock_late clock_early} $readings {
   set line [format "  %-16s %-9s %-9s" $label $data_late/$data_early $clock_late/$clock_early]
   foreach {scene delay check} $checks {
-    set slack [dict get $worst $label $scene]
-    append line [format " %14.1f" $slack]
-    if {$slack < 0} {
-      lappend negative [format "%s %s %.1f ps (%s)" $scene $check $slack $label]
-    }
+    append line [format " %14.1f" [dict get $worst $label $scene]]
   }
   puts $report $line
 }
 puts $report ""
 puts $report "Five worst paths of each check under the bound, with the reference slack at the same end"
 puts $report [format "  %-8s %-5s %9s %9s  %s" scene check "bound ps" "ref ps" path]
-foreach line $path_lines {
-  puts $report "  $line"
+foreach line $bound_lines {
+  lassign $line scene check slack reference start end
+  puts $report [format "  %-8s %-5s %9.1f %9.1f  %s -> %s" $scene $check $slack $reference $start $end]
+}
+puts $report ""
+puts $report "Crosstalk estimate with timing windows at factor $crosstalk_factor, on the reference's parasitics, not a bound"
+puts $report [format "  %-34s %14s %14s %14s %14s" reading "func_ss setup" "shift_ss setup" "func_ff hold" "shift_ff hold"]
+foreach label {reference "estimate without crosstalk" estimate "estimate less reference"} {
+  set line [format "  %-34s" $label]
+  foreach {scene delay check} $checks {
+    if {$label eq "estimate less reference"} {
+      set slack [expr {[dict get $worst estimate $scene] - [dict get $worst reference $scene]}]
+    } else {
+      set slack [dict get $worst $label $scene]
+    }
+    append line [format " %14.1f" $slack]
+  }
+  puts $report $line
+}
+puts $report ""
+puts $report "Five worst paths of each check under the estimate, with the reference slack at the same end"
+puts $report [format "  %-8s %-5s %9s %9s %9s  %s" scene check "est ps" "ref ps" "diff ps" path]
+foreach line $window_lines {
+  lassign $line scene check slack reference start end
+  puts $report [format "  %-8s %-5s %9.1f %9.1f %9.1f  %s -> %s" $scene $check $slack $reference \
+    [expr {$slack - $reference}] $start $end]
 }
 puts $report ""
 puts $report "Nets with the largest coupling capacitance"
@@ -351,16 +460,29 @@ foreach entry $by_share {
   puts $report "  [net_line $entry $clock_sections]"
 }
 puts $report ""
+set negative {}
+foreach {label data_late data_early clock_late clock_early} $readings {
+  lappend negative {*}[negative_slacks $worst $label $checks]
+}
+set estimate_negative [negative_slacks $worst estimate $checks]
 if {[llength $negative]} {
   puts $report "result: fail, [llength $negative] negative worst slacks: [join $negative {, }]"
 } else {
   puts $report "result: pass"
 }
+if {[llength $estimate_negative]} {
+  puts $report "estimate result: fail, [llength $estimate_negative] negative worst slacks: [join $estimate_negative {, }]"
+} else {
+  puts $report "estimate result: pass"
+}
 close $report
 puts "coupling: wrote $report_file"
 
 # Fail on negative slack once every report is written
+if {$verdict eq "estimate"} {
+  set negative $estimate_negative
+}
 if {[llength $negative]} {
   error "coupling: negative slack, [join $negative {, }]"
 }
-puts "coupling: no negative slack"
+puts "coupling: no negative slack in the $verdict"

@@ -178,10 +178,11 @@ report_scenes "cts: before repair"
 # Setup is repaired at SS and hold at FF in both modes, and scan_en gets its buffer tree with the
 # rest of the electrical repair.
 set setup_margin 10
-set hold_margin 10
+set hold_margin [expr {[info exists ::env(CTS_HOLD_MARGIN)] ? $::env(CTS_HOLD_MARGIN) : 10}]
 repair_design_all
 repair_setup $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source tools/hold_options.tcl
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

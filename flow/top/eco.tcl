@@ -113,10 +113,10 @@ report_port_spread "eco: calibrated"
 report_scenes "eco: calibrated"
 
 # Count what the ECO must mend
-# Hold must keep 2 ps and setup 20 ps, which the sign-off extraction may take from the flow's.
-# One layout read +12.5 ps in the flow and -6.5 ps at sign-off on a 440 um repeated wire in the
-# north band.
-set hold_target 2
+# Hold must keep 2 ps, unless ECO_HOLD_TARGET gives more, and setup 20 ps, which the sign-off
+# extraction may take from the flow's. One layout read +12.5 ps in the flow and -6.5 ps at
+# sign-off on a 440 um repeated wire in the north band.
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 2}]
 set setup_target 20
 proc eco_misses {hold_target} {
   global setup_target
@@ -152,7 +152,8 @@ puts "eco: mending [join $misses {, }]"
 # picosecond or two.
 repair_design_all
 repair_setup [expr {$setup_target + 5}] -few_cells
-repair_timing -hold -hold_margin $hold_target
+source tools/hold_options.tcl
+repair_timing -hold -hold_margin $hold_target {*}$hold_repair_options
 detailed_placement
 global_connect
 check_flavours eco

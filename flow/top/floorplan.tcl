@@ -370,6 +370,35 @@ foreach inst $partitions {
   incr column
 }
 
+# Keep the return merge beside the host side
+# The merged read data and done flag are registered once for the whole row, next to the registers
+# that answer the host in the middle of the north band. Left free, one placement put
+# load_rdata[26] 230 um west of the other bits, which stretched its path from the far partition to
+# 560 um of buffered wire. The region takes the four rows above the port registers.
+if {[info exists ::env(MERGE_REGION)] && $::env(MERGE_REGION)} {
+  set merge_half_width 40.0
+  set merge_rows 4
+  set merge_members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_distribution\.(load_rdata|load_done)} [$inst getName]]} {
+      lappend merge_members $inst
+    }
+  }
+  if {[llength $merge_members] != 33} {
+    error "floorplan: found [llength $merge_members] return merge registers, not 33"
+  }
+  set region [odb::dbRegion_create $block return_merge]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$trunk_x - $merge_half_width}]] \
+    [ord::microns_to_dbu $north_high] [ord::microns_to_dbu [expr {$trunk_x + $merge_half_width}]] \
+    [ord::microns_to_dbu [expr {$north_high + $merge_rows * $row_height}]]
+  set group [odb::dbGroup_create $region return_merge]
+  foreach member $merge_members {
+    $group addInst $member
+  }
+  puts "floorplan: [llength $merge_members] return merge registers held within $merge_half_width um of the clock trunk"
+}
+
 # Report the areas
 set free 0.0
 foreach row [$block getRows] {

@@ -49,7 +49,8 @@ set hold_margin 5
 global_route -start_incremental
 repair_design_all
 repair_setup 0 -few_cells
-repair_timing -hold -hold_margin $hold_margin
+source tools/hold_options.tcl
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_connect
 

@@ -98,17 +98,17 @@ top-gds: $(TOP_DIR)/7_final.gds
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_BACKEND_VIEWS) \
                       $(call content,$(TOP_DIR)/stamps/cts,$(TOP_FLOW)/cts.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl tools/cts_options.tcl \
-                      $(TOP_BACKEND_TCL))
+                      tools/hold_options.tcl $(TOP_BACKEND_TCL))
 	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_DIR)/5_cts.log
 
 # The route stops after the global route, with 6_1_global.odb saved, while any gcell edge is over capacity.
 $(TOP_DIR)/6_2_route.odb: $(TOP_DIR)/5_cts.odb $(call content,$(TOP_DIR)/stamps/route,$(TOP_FLOW)/route.tcl \
-                          flow/common/route_reports.tcl tools/route_options.tcl $(TOP_BACKEND_TCL))
+                          flow/common/route_reports.tcl tools/route_options.tcl tools/hold_options.tcl $(TOP_BACKEND_TCL))
 	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_DIR)/6_route.log
 
 $(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_2_route.odb \
                         $(call content,$(TOP_DIR)/stamps/eco,$(TOP_FLOW)/eco.tcl flow/common/clock.tcl $(TOP_FLOW)/clock_arrival.tcl $(TOP_FLOW)/clock_structure.tcl \
-                        $(TOP_BACKEND_TCL))
+                        tools/hold_options.tcl $(TOP_BACKEND_TCL))
 	$(TOP_BACKEND_ENV) $(PNR_TOP) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/6_3_eco.log
 
 $(TOP_DIR)/7_final.odb $(TOP_DIR)/7_final.def $(TOP_DIR)/7_final.v &: $(TOP_DIR)/6_3_eco.odb \
@@ -154,6 +154,13 @@ top-picture: $(TOP_DIR)/7_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(TOP_DIR)/images/awg_top.png \
 	  --layer-properties $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  --hide M6 --hide M7 --hide M8 --hide M9 --width 1400
+
+# Slow edges of the final top
+# The count of cell inputs whose edge at SS is slower than the route repair's threshold, which the
+# crosstalk buffering holds down. The target reports and judges nothing.
+.PHONY: top-slow-edges
+top-slow-edges: $(TOP_DIR)/7_final.odb $(TOP_BACKEND_VIEWS)
+	$(TOP_BACKEND_ENV) $(call PNR_AT,1) $(TOP_FLOW)/slow_edges.tcl 2>&1 | grep '^slow edges:'
 
 # Crosstalk bound of the final top
 # The final wires are extracted again with every coupling kept between its pair of nets, and both
@@ -219,3 +226,28 @@ endef
 
 top-hold-cells:
 	$(call hold_cells,$(TOP_DIR),$(TOP_BACKEND_ENV))
+
+# Crosstalk estimate of the final top with timing windows
+# The bound's session also times the router's own crosstalk estimate, which counts a neighbour
+# only where its timing window meets the edge, and reports it beside the bound. This target fails
+# while a worst slack of the estimate is negative, and the bound's target keeps failing on the
+# bound. The script must first refuse the estimate at factor 1, which counts no crosstalk and so
+# equals the reference.
+.PHONY: top-crosstalk-window
+CROSSTALK_WINDOW_TCL := $(COUPLING_BOUND_TCL) tools/crosstalk_window.tcl
+
+# Time the bound again when the hook changes, since its session times the estimate too
+$(TOP_DIR)/reports/coupling_bound.txt: $(call content,$(TOP_DIR)/reports/coupling_bound_window.stamp,tools/crosstalk_window.tcl)
+
+top-crosstalk-window: $(TOP_DIR)/reports/crosstalk_window.txt
+	@grep -qx 'estimate result: pass' $< || { echo "top-crosstalk-window: $< holds negative slack or no result"; exit 1; }
+
+$(TOP_DIR)/reports/crosstalk_window.txt: $(TOP_DIR)/7_final.odb $(TOP_BACKEND_VIEWS) \
+                                         $(call content,$(TOP_DIR)/reports/crosstalk_window.stamp,$(CROSSTALK_WINDOW_TCL) $(TOP_BACKEND_TCL))
+	@mkdir -p $(dir $@)
+	! STAGE=7_final REPORT_FILE=$(dir $@)crosstalk_window_factor_1.txt CROSSTALK_FACTOR=1 COUPLING_VERDICT=estimate \
+	  $(TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) $(TOP_FLOW)/coupling_bound.tcl \
+	  > $(dir $@)crosstalk_window_factor_1.log 2>&1
+	grep 'crosstalk estimate equals the reference' $(dir $@)crosstalk_window_factor_1.log
+	STAGE=7_final REPORT_FILE=$@ COUPLING_VERDICT=estimate $(TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) \
+	  $(TOP_FLOW)/coupling_bound.tcl 2>&1 | tee $(dir $@)crosstalk_window.log
