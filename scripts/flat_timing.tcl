@@ -34,21 +34,25 @@ read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design awg_top
 
+# Read both modes' constraints
+# The partitions' SRAMs have a typical view only, so they keep the partition's doubled derate.
+proc read_modes_flat {} {
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  foreach mode {func shift} {
+    set_mode $mode
+    set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+    set_timing_derate -early 0.90 -cell_delay $srams
+    set_timing_derate -late 1.10 -cell_delay $srams
+  }
+  set_mode func
+}
+
 # Both modes at this corner, behind the built trees
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
+read_modes_flat
 define_scene func_$corner -mode func -liberty $libraries
 define_scene shift_$corner -mode shift -liberty $libraries
-
-# The partitions' SRAMs have a typical view only, so they keep the partition's doubled derate.
-foreach mode {func shift} {
-  set_mode $mode
-  set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
-  set_timing_derate -early 0.90 -cell_delay $srams
-  set_timing_derate -late 1.10 -cell_delay $srams
-}
-set_mode func
 
 # The top's wires, then each partition's under its instance
 read_spef $::env(TOP_SPEF)
@@ -60,6 +64,13 @@ foreach cell [get_cells -filter "ref_name == awg_partition"] {
 if {$copies != 8} {
   error "flat: found $copies partition copies, not 8"
 }
+
+# Read the constraints again on the extracted wires
+# The port budgets take their reference pin from the registers' mean clock arrival when the
+# constraints are read. Read before the wires, B0's constraints took an SRAM clock pin that the
+# extracted wires put 34 ps later at SS than the pin chosen on them, which moved every port
+# budget by as much.
+read_modes_flat
 
 # Report each mode's worst slack, total negative slack and failing ends
 set results [open $::env(RESULTS_FILE) w]
