@@ -46,16 +46,21 @@ $(eval $(call handoff_folder,B0,$(TOP),$(B0_TOP_DIR),7_final,$(B0_TOP_HANDOFF),$
 
 # Hand-off constraints against B0's own
 # The rule of A0's check at SS, TT and FF on B0's folders, the top timed with the partition views
-# that it was built with. The bad cases are the functional files of the other two corners at each
-# corner, which must fail on their reference pins.
+# that it was built with. The bad cases at each corner are the functional files of the other two
+# corners, a file whose tx_valid[0] or smp_valid counts from another register, a file without one
+# derate and a file of the top without the uncertainty between its clocks.
+HANDOFF_CHECK_SUFFIX_B0 := _b0
 B0_HANDOFF_CHECK_CASES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
                           $(foreach mode,$(HANDOFF_MODES),B0/$(corner)/$(level).$(mode).$(corner).handoff)))
 B0_HANDOFF_CHECK_BAD_CASES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
-                              $(foreach other,$(filter-out $(corner),$(HANDOFF_CORNERS)),B0/$(corner)/$(level).func.$(other).handoff)))
+                              $(foreach other,$(filter-out $(corner),$(HANDOFF_CORNERS)),B0/$(corner)/$(level).func.$(other).handoff) \
+                              B0/$(corner)/$(level).func.reference.bad B0/$(corner)/$(level).func.derate.bad) \
+                              B0/$(corner)/$(TOP).func.crossing.bad)
 
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_check_level,B0,$(PARTITION),$(corner),$(HANDOFF_SRAM_LIBS),$(PARTITION)_b0))\
-  $(eval $(call handoff_check_level,B0,$(TOP),$(corner),$(B0_TOP_VIEWS)/$(PARTITION)_CORNER.lib,$(TOP)_b0)))
+  $(eval $(call handoff_check_level,B0,$(TOP),$(corner),$(B0_TOP_VIEWS)/$(PARTITION)_CORNER.lib,$(TOP)_b0))\
+  $(foreach level,$(PARTITION) $(TOP),$(eval $(call handoff_check_faults,B0,$(level),$(corner)))))
 
 b0-handoff-sdc-sessions: $(call handoff_case_sessions,$(B0_HANDOFF_CHECK_CASES) $(B0_HANDOFF_CHECK_BAD_CASES))
 
@@ -69,13 +74,7 @@ b0-handoff-sdc-check: b0-handoff-sdc-check-bad
 
 b0-handoff-sdc-check-bad: b0-handoff
 	$(MAKE) -j $(HANDOFF_CHECK_JOBS) b0-handoff-sdc-sessions
-	@$(foreach case,$(B0_HANDOFF_CHECK_BAD_CASES),\
-	  if $(call handoff_check_compare,$(case)); then echo "handoff sdc: $(case) passed, but must fail"; exit 1; fi;) \
-	  cat $(addprefix $(HANDOFF_CHECK_DIR)/,$(addsuffix .report,$(B0_HANDOFF_CHECK_BAD_CASES))) > $(HANDOFF_CHECK_DIR)/check_b0_bad.log; \
-	  grep -h "^FAIL" $(HANDOFF_CHECK_DIR)/check_b0_bad.log
-	@$(foreach case,$(B0_HANDOFF_CHECK_BAD_CASES),\
-	  grep -q "^FAIL .* port delays name another reference pin" $(HANDOFF_CHECK_DIR)/$(case).report \
-	  || { echo "handoff sdc: $(case) failed, but not for its reference pins"; exit 1; };)
+	@$(call handoff_check_rejected,$(B0_HANDOFF_CHECK_BAD_CASES),$(HANDOFF_CHECK_DIR)/check_b0_bad.log)
 
 # Early sign-off of each placed DEF
 b0-partition-early: $(B0_PARTITION_DIR)/placed.def

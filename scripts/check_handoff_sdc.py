@@ -2,7 +2,9 @@
 # Hand-off constraints against the project's
 
 import argparse
+import fnmatch
 import math
+import os
 import re
 import sys
 
@@ -201,6 +203,96 @@ def read_sdc(path):
     return clocks, own, between, derates, delays, other
 
 
+def derate_atoms(found, rest, where):
+    """Expand one derate into ((edge, transition, path, delay, kind, name), value) pairs as the timer applies it."""
+    unknown = set(found) - {"-early", "-late", "-rise", "-fall", "-clock", "-data", "-net_delay", "-cell_delay",
+                            "-cell_check"}
+    if unknown:
+        raise Unreadable(f"{where}: cannot read {sorted(unknown)[0]} of a derate")
+    if ("-early" in found) == ("-late" in found):
+        raise Unreadable(f"{where}: a derate needs one of -early and -late")
+    if len(rest) not in (1, 2):
+        raise Unreadable(f"{where}: cannot read the derate")
+    value = number(rest[0], where)
+    targets = [("design", "")]
+    if len(rest) == 2:
+        match = OBJECTS.match(rest[1])
+        if not match or match.group(1) not in ("lib_cells", "cells"):
+            raise Unreadable(f"{where}: cannot read the objects of the derate '{rest[1]}'")
+        targets = [(match.group(1), name) for name in objects(rest[1], where)]
+
+    # A derate of cells without -cell_delay or -cell_check derates their delay, and one of the
+    # design without a kind derates both cells and nets.
+    delays = [delay for delay in ("net_delay", "cell_delay", "cell_check") if f"-{delay}" in found]
+    if len(rest) == 2 and not {"-cell_delay", "-cell_check"} & set(found):
+        delays = ["cell_delay"]
+    elif not delays:
+        delays = ["net_delay", "cell_delay"]
+    edge = "early" if "-early" in found else "late"
+    transitions = [word for word in ("rise", "fall") if f"-{word}" in found] or ["rise", "fall"]
+    paths = [word for word in ("clock", "data") if f"-{word}" in found] or ["clock", "data"]
+    return [((edge, transition, path, delay, kind, name), value) for transition in transitions for path in paths
+            for delay in delays for kind, name in targets]
+
+
+def read_derates(path):
+    """Return the derates of a constraint file in the order given, each as its atoms and value.
+
+    The project's constraints are Tcl, so a derate must stand on a line of its own with no variable."""
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    with handle:
+        lines = handle.read().replace("\\\n", " ").splitlines()
+    atoms = []
+    for count, line in enumerate(lines, 1):
+        where = f"{path}:{count}"
+        line = line.strip()
+        if line.startswith("#") or "set_timing_derate" not in line:
+            continue
+        words = WORD.findall(line)
+        if words[0] != "set_timing_derate" or "$" in line:
+            raise Unreadable(f"{where}: cannot read the derate of '{line}'")
+        found, rest = options(words[1:], (), where)
+        atoms.extend(derate_atoms(found, rest, where))
+    return atoms
+
+
+def covers(pattern, atom):
+    """Tell whether a derate of the project's constraints, with its name pattern, applies to a written one."""
+    *head, kind, name = atom
+    *pattern_head, pattern_kind, pattern_name = pattern
+    if head != pattern_head or kind != pattern_kind:
+        return False
+    if kind == "lib_cells" and "/" not in pattern_name:
+        name = name.split("/")[-1]
+    return fnmatch.fnmatchcase(name, pattern_name)
+
+
+def compare_project_derates(label, project_path, project, candidate):
+    """Return the number of derates of the hand-off file that the project's constraints do not give."""
+    faults = set()
+    written = dict(candidate)
+    for atom, value in written.items():
+        given = [theirs for pattern, theirs in project if covers(pattern, atom)]
+        if not given:
+            faults.add((atom, value, "none"))
+        elif abs(given[-1] - value) > 1e-9:
+            faults.add((atom, value, given[-1]))
+    for pattern, value in project:
+        if not any(covers(pattern, atom) for atom in written):
+            faults.add((pattern, "missing", value))
+    if not faults:
+        return 0
+
+    # Name each fault once, whatever its transitions and paths
+    listed = sorted({f"{edge} {delay} {' '.join(filter(None, (kind, name)))} {theirs} against {ours}"
+                     for (edge, _, _, delay, kind, name), theirs, ours in faults})
+    print(f"FAIL  {label}: {len(listed)} derates differ from {project_path}: {', '.join(listed)}")
+    return len(listed)
+
+
 def uncertainty(sdc, path):
     """Return {(from, to, check): value} for every ordered pair of clocks.
 
@@ -283,6 +375,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.5, help="largest slack difference in ps")
     parser.add_argument("--reference-sdc", required=True, help="the project's constraints as the session wrote them")
     parser.add_argument("--candidate-sdc", required=True, help="the hand-off constraint file")
+    parser.add_argument("--project-sdc", required=True, help="the project's constraints that the session read")
     parser.add_argument("--revision", default="", help="revision named in the report")
     parser.add_argument("reference", help="slack under the project's constraints")
     parser.add_argument("candidate", help="slack under the hand-off constraints")
@@ -296,6 +389,8 @@ def main():
         candidate_sdc = read_sdc(args.candidate_sdc)
         reference_uncertainty = uncertainty(reference_sdc, args.reference_sdc)
         candidate_uncertainty = uncertainty(candidate_sdc, args.candidate_sdc)
+        project_derates = read_derates(args.project_sdc)
+        candidate_derate_atoms = read_derates(args.candidate_sdc)
     except Unreadable as error:
         print(f"FAIL  {error}")
         return 1
@@ -303,6 +398,9 @@ def main():
     print(f"handoff sdc: {label}, tolerance {args.tolerance} ps")
     if reference_header.split()[:2] != candidate_header.split()[:2]:
         print(f"FAIL  {label}: the files time different levels or corners")
+        return 1
+    if os.path.basename(args.project_sdc) != reference_header.split()[-1]:
+        print(f"FAIL  {label}: the project's constraints given are {args.project_sdc}, not those of the session")
         return 1
     missing = sorted(set(reference) ^ set(candidate))
     if missing:
@@ -362,10 +460,11 @@ def main():
     if reference_derates != candidate_derates:
         differing = sorted(key for key in set(reference_derates) | set(candidate_derates)
                            if reference_derates.get(key) != candidate_derates.get(key))
-        flags, names = differing[0]
-        print(f"FAIL  {label}: {len(differing)} derates differ, first {flags} {' '.join(names) or 'design'} "
-              f"({candidate_derates.get(differing[0])} against {reference_derates.get(differing[0])})")
+        listed = ", ".join(f"{flags} {' '.join(names) or 'design'} {candidate_derates.get(key, 'missing')} against "
+                           f"{reference_derates.get(key, 'none')}" for key in differing for flags, names in [key])
+        print(f"FAIL  {label}: {len(differing)} derates differ: {listed}")
         faults += len(differing)
+    faults += compare_project_derates(label, args.project_sdc, project_derates, candidate_derate_atoms)
     faults += compare_delays(label, reference_sdc[4], candidate_sdc[4])
     reference_other, candidate_other = sorted(reference_sdc[5]), sorted(candidate_sdc[5])
     if reference_other != candidate_other:
@@ -377,7 +476,7 @@ def main():
     print(f"PASS  {label}: {len(reference)} ports and {len(reference_pairs)} clock pairs, setup and hold within "
           f"{args.tolerance} ps (largest difference {max(worst[0], pair_worst[0]):.3f} ps); "
           f"{len(reference_sdc[4])} port delays, {len(reference_uncertainty)} uncertainties and "
-          f"{len(reference_derates)} derates as the project's")
+          f"{len(reference_derates)} derates as the project's and as {args.project_sdc} gives them")
     return 0
 
 

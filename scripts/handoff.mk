@@ -121,10 +121,13 @@ $(eval $(call handoff_folder,A1,$(TOP),$(HANDOFF_A1_TOP_RESULTS),$(HANDOFF_A1_ST
 # wires. The project's constraints of a mode and the hand-off file of that mode and corner must give
 # every port and every pair of clocks the same setup and hold slack within the tolerance, and the
 # file must hold the clock uncertainty, derates and port delays, with their clocks and reference
-# pins, that the project's constraints give in that session. The bad cases run first and must fail:
-# at each corner the functional files of both other corners, an SS file whose tx_valid[0] or
-# smp_valid counts from another register and an SS file of the top without the uncertainty between
-# its clocks, and a cut slack file.
+# pins, that the project's constraints give in that session, and the derates that the project's
+# constraint file itself gives. The bad cases run first and each must fail for its own reason: at
+# each corner the functional files of both other corners and a file without one derate, an SS file
+# whose tx_valid[0] or smp_valid counts from another register, an SS file of the top without the
+# uncertainty between its clocks and a cut slack file. Last, the partition's SS file without its
+# SRAM derate stands for the project's written constraints as well, as if the writer had lost the
+# derate on both sides, and only the project's own constraint file may show it.
 .PHONY: handoff-sdc-check handoff-sdc-check-bad handoff-sdc-sessions
 HANDOFF_CHECK_REVISIONS := A0 A1
 HANDOFF_CHECK_TOLERANCE ?= 0.5
@@ -139,12 +142,14 @@ HANDOFF_CHECK_CASES := $(foreach revision,$(HANDOFF_CHECK_REVISIONS),$(foreach c
                        $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
                        $(revision)/$(corner)/$(level).$(mode).$(corner).handoff))))
 HANDOFF_CHECK_BAD_CASES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),\
-                           $(foreach other,$(filter-out $(corner),$(HANDOFF_CORNERS)),A0/$(corner)/$(level).func.$(other).handoff))) \
+                           $(foreach other,$(filter-out $(corner),$(HANDOFF_CORNERS)),A0/$(corner)/$(level).func.$(other).handoff) \
+                           A0/$(corner)/$(level).func.derate.bad)) \
                            A0/ss/$(PARTITION).func.reference.bad A0/ss/$(TOP).func.reference.bad A0/ss/$(TOP).func.crossing.bad
 handoff_case_word = $(word $(2),$(subst /, ,$(subst ., ,$(1))))
 handoff_case_project = $(HANDOFF_CHECK_DIR)/$(basename $(basename $(1))).project
-handoff_case_file = $(if $(filter %.bad,$(1)),$(HANDOFF_CHECK_DIR)/faults,$(HANDOFF_DIR))/$(call handoff_case_word,$(1),1)/$(if \
-  $(filter %.bad,$(1)),,$(call handoff_case_word,$(1),3)/)$(basename $(notdir $(1))).sdc
+handoff_case_file = $(if $(filter %.bad,$(1)),$(HANDOFF_CHECK_DIR)/faults/$(call handoff_case_word,$(1),1)/$(call \
+  handoff_case_word,$(1),2),$(HANDOFF_DIR)/$(call handoff_case_word,$(1),1)/$(call handoff_case_word,$(1),3))/$(basename \
+  $(notdir $(1))).sdc
 handoff_case_sessions = $(foreach case,$(1),$(call handoff_case_project,$(case)).txt $(HANDOFF_CHECK_DIR)/$(case).txt)
 
 # Slack of one level at one corner: revision, level, corner, macro views with CORNER, and the
@@ -160,7 +165,7 @@ $(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.handoff.txt: $(HANDOFF_DIR)/$(1)/$(2)/$(2)
       $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef $(subst CORNER,$(3),$(4)) $$(HANDOFF_CHECK_STAMP)
 	$$(call handoff_check_slack,$(1),$(2),$(3),$(4))
 
-$(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.bad.txt: $(HANDOFF_CHECK_DIR)/faults/$(1)/$(2).%.sdc $(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
+$(HANDOFF_CHECK_DIR)/$(1)/$(3)/$(2).%.bad.txt: $(HANDOFF_CHECK_DIR)/faults/$(1)/$(3)/$(2).%.sdc $(HANDOFF_DIR)/$(1)/$(2)/$(2).odb \
       $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).spef $(subst CORNER,$(3),$(4)) $$(HANDOFF_CHECK_STAMP)
 	$$(call handoff_check_slack,$(1),$(2),$(3),$(4))
 
@@ -176,28 +181,72 @@ $(foreach revision,$(HANDOFF_CHECK_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS
   $(eval $(call handoff_check_level,$(revision),$(PARTITION),$(corner),$(HANDOFF_SRAM_LIBS)))\
   $(eval $(call handoff_check_level,$(revision),$(TOP),$(corner),$(HANDOFF_DIR)/$(revision)/$(PARTITION)/$(PARTITION)_CORNER.lib))))
 
-# Faulty SS files
-# The wrong reference pin is the register that the typical file names for the port.
-HANDOFF_FAULTS_DIR := $(HANDOFF_CHECK_DIR)/faults/A0
-$(HANDOFF_FAULTS_DIR)/$(PARTITION).func.reference.sdc: $(HANDOFF_DIR)/A0/$(PARTITION)/$(PARTITION).func.ss.sdc \
-      $(HANDOFF_DIR)/A0/$(PARTITION)/$(PARTITION).func.tt.sdc scripts/handoff_sdc_faults.py
-	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc_faults.py reference $< $@ --port smp_valid --pins-from $(word 2,$^)
+# Faults of each level
+# The wrong reference pin is the register that the next corner's file names for the port, or the
+# corner after it where the two name the same one. The
+# partition loses the late derate of its larger SRAM, and the top its own late derate.
+HANDOFF_FAULT_PORT_$(PARTITION) := smp_valid
+HANDOFF_FAULT_PORT_$(TOP) := tx_valid[0]
+HANDOFF_FAULT_DERATE_$(PARTITION) := set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+HANDOFF_FAULT_DERATE_$(TOP) := set_timing_derate -late 1.0500
+handoff_next_corner = $(if $(filter ss,$(1)),tt,$(if $(filter tt,$(1)),ff,ss))
 
-$(HANDOFF_FAULTS_DIR)/$(TOP).func.reference.sdc: $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.ss.sdc \
-      $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.tt.sdc scripts/handoff_sdc_faults.py
-	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc_faults.py reference $< $@ --port 'tx_valid[0]' --pins-from $(word 2,$^)
+# Faulty copies of one functional file: revision, level, corner
+define handoff_check_faults
+$(HANDOFF_CHECK_DIR)/faults/$(1)/$(3)/$(2).func.reference.sdc: $(HANDOFF_DIR)/$(1)/$(2)/$(2).func.$(3).sdc \
+      $(HANDOFF_DIR)/$(1)/$(2)/$(2).func.$(call handoff_next_corner,$(3)).sdc \
+      $(HANDOFF_DIR)/$(1)/$(2)/$(2).func.$(call handoff_next_corner,$(call handoff_next_corner,$(3))).sdc scripts/handoff_sdc_faults.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc_faults.py reference $$< $$@ --port '$(HANDOFF_FAULT_PORT_$(2))' \
+	  --pins-from $$(word 2,$$^) $$(word 3,$$^)
 
-$(HANDOFF_FAULTS_DIR)/$(TOP).func.crossing.sdc: $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.ss.sdc scripts/handoff_sdc_faults.py
-	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc_faults.py crossing $< $@
+$(HANDOFF_CHECK_DIR)/faults/$(1)/$(3)/$(2).func.crossing.sdc: $(HANDOFF_DIR)/$(1)/$(2)/$(2).func.$(3).sdc \
+      scripts/handoff_sdc_faults.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc_faults.py crossing $$< $$@
+
+$(HANDOFF_CHECK_DIR)/faults/$(1)/$(3)/$(2).func.derate.sdc: $(HANDOFF_DIR)/$(1)/$(2)/$(2).func.$(3).sdc \
+      scripts/handoff_sdc_faults.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc_faults.py derate $$< $$@ --derate '$(HANDOFF_FAULT_DERATE_$(2))'
+
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach level,$(PARTITION) $(TOP),$(eval $(call handoff_check_faults,A0,$(level),$(corner)))))
+
+# Reason that each bad case must fail for, by kind and level, and a second one that some kinds
+# must also give
+HANDOFF_BAD_REASON_handoff := port delays name another reference pin
+HANDOFF_BAD_REASON_reference := port delays name another reference pin
+HANDOFF_BAD_REASON_crossing := clock uncertainties differ: .*setup axi_clk to clk 21.0 against 41.0 ps
+HANDOFF_BAD_REASON_derate_$(PARTITION) := 1 derates differ: -cell_delay -late fakeram_256x128/fakeram_256x128 missing against 1.1
+HANDOFF_BAD_REASON_derate_$(TOP) := 1 derates differ: -late design missing against 1.05
+HANDOFF_BAD_ALSO_crossing := clock pair checks differ
+HANDOFF_BAD_ALSO_derate_$(PARTITION) := derates differ from constraints/.*: late cell_delay lib_cells \*/fakeram_256x128 missing against 1.1
+HANDOFF_BAD_ALSO_derate_$(TOP) := derates differ from constraints/.*: late cell_delay design missing against 1.05, late net_delay design missing
+handoff_case_kind = $(if $(filter %.bad,$(1)),$(call handoff_case_word,$(1),5),handoff)
+handoff_bad_reason = $(or $(HANDOFF_BAD_REASON_$(call handoff_case_kind,$(1))_$(call handoff_case_word,$(1),3)),$(HANDOFF_BAD_REASON_$(call handoff_case_kind,$(1))))
+handoff_bad_also = $(or $(HANDOFF_BAD_ALSO_$(call handoff_case_kind,$(1))_$(call handoff_case_word,$(1),3)),$(HANDOFF_BAD_ALSO_$(call handoff_case_kind,$(1))))
 
 # Compare one case with the project's constraints, into the case's own report
+# A revision whose constraints are named apart from its levels gives the suffix of their stem.
+handoff_case_constraints = constraints/$(call handoff_case_word,$(1),3)$(HANDOFF_CHECK_SUFFIX_$(call \
+  handoff_case_word,$(1),1)).$(call handoff_case_word,$(1),4).sdc
 handoff_check_compare = python3 scripts/check_handoff_sdc.py --tolerance $(HANDOFF_CHECK_TOLERANCE) \
   --revision $(call handoff_case_word,$(1),1) --reference-sdc $(call handoff_case_project,$(1)).sdc \
-  --candidate-sdc $(call handoff_case_file,$(1)) \
+  --candidate-sdc $(call handoff_case_file,$(1)) --project-sdc $(call handoff_case_constraints,$(1)) \
   $(call handoff_case_project,$(1)).txt $(HANDOFF_CHECK_DIR)/$(1).txt > $(HANDOFF_CHECK_DIR)/$(1).report
+
+# Require every bad case to be rejected for its own reason
+# The message's comma stands in a variable, since a bare one would end the argument of the if.
+handoff_comma := ,
+handoff_check_rejected = $(foreach case,$(1),\
+  if $(call handoff_check_compare,$(case)); then echo "handoff sdc: $(case) passed, but must fail"; exit 1; fi; \
+  $(foreach reason,handoff_bad_reason handoff_bad_also,$(if $(call $(reason),$(case)),\
+  grep -q "^FAIL .* $(call $(reason),$(case))" $(HANDOFF_CHECK_DIR)/$(case).report \
+  || { echo "handoff sdc: $(case) failed$(handoff_comma) but not with '$(call $(reason),$(case))'"; exit 1; };))) \
+  cat $(addprefix $(HANDOFF_CHECK_DIR)/,$(addsuffix .report,$(1))) > $(2); grep -h "^FAIL" $(2); \
+  echo "handoff sdc: $(words $(1)) bad files rejected, each for its own reason"
 
 # Time every case, a few sessions side by side
 handoff-sdc-sessions: $(call handoff_case_sessions,$(HANDOFF_CHECK_CASES) $(HANDOFF_CHECK_BAD_CASES))
@@ -210,21 +259,16 @@ handoff-sdc-check: handoff-sdc-check-bad
 	test $$(grep -c "^PASS" $(HANDOFF_CHECK_DIR)/check.log) -eq $(words $(HANDOFF_CHECK_CASES))
 	@echo "handoff sdc: PASS, $(words $(HANDOFF_CHECK_CASES)) files at their own corner, $(words $(HANDOFF_CHECK_BAD_CASES)) bad files rejected"
 
-# Each bad case must fail, the reference pins of every one but the dropped uncertainty, whose
-# crossings must show in both the uncertainty and the slack.
 handoff-sdc-check-bad: handoff
 	$(MAKE) -j $(HANDOFF_CHECK_JOBS) handoff-sdc-sessions
-	@$(foreach case,$(HANDOFF_CHECK_BAD_CASES),\
-	  if $(call handoff_check_compare,$(case)); then echo "handoff sdc: $(case) passed, but must fail"; exit 1; fi;) \
-	  cat $(addprefix $(HANDOFF_CHECK_DIR)/,$(addsuffix .report,$(HANDOFF_CHECK_BAD_CASES))) > $(HANDOFF_CHECK_DIR)/check_bad.log; \
-	  grep -h "^FAIL" $(HANDOFF_CHECK_DIR)/check_bad.log
-	@$(foreach case,$(filter-out %.crossing.bad,$(HANDOFF_CHECK_BAD_CASES)),\
-	  grep -q "^FAIL .* port delays name another reference pin" $(HANDOFF_CHECK_DIR)/$(case).report \
-	  || { echo "handoff sdc: $(case) failed, but not for its reference pins"; exit 1; };)
-	grep "^FAIL .* clock uncertainties differ: .*setup axi_clk to clk 21.0 against 41.0 ps" \
-	  $(HANDOFF_CHECK_DIR)/A0/ss/$(TOP).func.crossing.bad.report
-	grep "^FAIL .* clock pair checks differ" $(HANDOFF_CHECK_DIR)/A0/ss/$(TOP).func.crossing.bad.report
+	@$(call handoff_check_rejected,$(HANDOFF_CHECK_BAD_CASES),$(HANDOFF_CHECK_DIR)/check_bad.log)
 	! python3 scripts/check_handoff_sdc.py --reference-sdc $(HANDOFF_CHECK_DIR)/A0/ff/$(TOP).func.project.sdc \
-	  --candidate-sdc $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.ff.sdc $(HANDOFF_CHECK_DIR)/A0/ff/$(TOP).func.project.txt \
-	  tests/cases/handoff_sdc_cut.txt | tee $(HANDOFF_CHECK_DIR)/check_cut.log
+	  --candidate-sdc $(HANDOFF_DIR)/A0/$(TOP)/$(TOP).func.ff.sdc --project-sdc constraints/$(TOP).func.sdc \
+	  $(HANDOFF_CHECK_DIR)/A0/ff/$(TOP).func.project.txt tests/cases/handoff_sdc_cut.txt | tee $(HANDOFF_CHECK_DIR)/check_cut.log
 	grep -q "has no end line" $(HANDOFF_CHECK_DIR)/check_cut.log
+	! python3 scripts/check_handoff_sdc.py --reference-sdc $(HANDOFF_CHECK_DIR)/faults/A0/ss/$(PARTITION).func.derate.sdc \
+	  --candidate-sdc $(HANDOFF_CHECK_DIR)/faults/A0/ss/$(PARTITION).func.derate.sdc --project-sdc constraints/$(PARTITION).func.sdc \
+	  $(HANDOFF_CHECK_DIR)/A0/ss/$(PARTITION).func.project.txt $(HANDOFF_CHECK_DIR)/A0/ss/$(PARTITION).func.project.txt \
+	  | grep "^FAIL" | tee $(HANDOFF_CHECK_DIR)/check_writer.log
+	grep -q "^FAIL .* derates differ from constraints/$(PARTITION).func.sdc" $(HANDOFF_CHECK_DIR)/check_writer.log
+	! grep -q "^FAIL .* derates differ:" $(HANDOFF_CHECK_DIR)/check_writer.log
