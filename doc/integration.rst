@@ -456,11 +456,66 @@ the same files as A0's and A1's, constraints for each mode and corner
 included, and checks those constraints at SS, TT and FF against
 ``constraints/awg_partition_b0.*.sdc`` and ``constraints/awg_top_b0.*.sdc``.
 The partition's port budgets at 666 ps are 315 ps for inputs and 288 ps for
-outputs, with a hold budget of -21 ps. The top draws 880.0 mW at TT in B0's
+outputs, with A0's hold budget of -20 ps (specification, section Clocks and
+the host handshake). The top draws 880.0 mW at TT in B0's
 workload, against 822.9 mW for A0 (sign-off, run record Release 1.2), so each
 bump of the committed plan carries 880.0 mW / 0.7 V / 63, about 20.0 mA. B0
 drops 1.52% (VDD) and 1.55% (VSS) on the committed plan, and its bump map
 needs larger pads than A0's at 90 um (section Bump pitch).
+
+Long nets and crosstalk
+-----------------------
+
+The top's longest signal nets are the distribution chains along the partition
+row in the north and south bands, which reach about 450 um each way from the
+host registers in the middle, and the clock links beside them. In both
+revisions the route stage's repair buffers every net into or over a partition
+against crosstalk, which shortens the unbuffered runs and sharpens their
+edges. In B0 the merged read data and done flag (``load_rdata``,
+``load_done``) are also placed within 40 um of the clock trunk, beside the
+host registers, so the return from the far partitions takes the shortest
+chain. At SS, 54 cell inputs of A0's top and 76 of B0's see an edge slower
+than 71.3 ps (the repair's threshold), the slowest 77.3 and 81.4 ps
+(``make top-slow-edges``, ``make b0-top-slow-edges``).
+
+The sign-off times no coupling. The flow's extraction gives each coupling
+capacitance apart from the ground capacitance, and about four fifths of the
+top's wire capacitance is coupling. Two readings of it miss at both revisions
+(run record Crosstalk bound of the routed tops):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Reading
+     - A0 setup SS
+     - A0 hold FF
+     - B0 setup SS
+     - B0 hold FF
+   * - Couplings as extracted (reference)
+     - +25.3 ps
+     - +6.0 ps
+     - +25.8 ps
+     - +5.9 ps
+   * - Couplings counted twice late and left out early (bound)
+     - -211.5 ps
+     - -74.5 ps
+     - -223.3 ps
+     - -105.3 ps
+   * - The router's estimate with timing windows
+     - -167.2 ps
+     - +2.8 ps
+     - -180.0 ps
+     - -7.6 ps
+
+Neither reading is a sign-off crosstalk analysis. The bound lets every
+neighbour switch against every net at once, and the estimate is the router's
+own forecast. Both miss on the distribution chains into the partitions
+(``load_addr`` and ``load_wdata``) and, for hold, on the host reset input. The
+chip team must therefore time the top with a crosstalk analysis that uses
+timing windows, on the chip's own extraction with the partitions' parasitics,
+and repair what it finds before tape-out, first on those chains, the clock
+links and the AXI inputs.
 
 Bump plan
 ---------
@@ -628,6 +683,9 @@ current between the bumps, and run the IR analysis again with them.
 Open items
 ----------
 
+- Crosstalk is not signed off. Both tops miss the coupling bound and the
+  router's estimate with timing windows in setup, and B0 also in hold (see
+  Long nets and crosstalk).
 - The SRAMs have no layout and a typical timing view only (see Hand-off
   folders).
 - The Liberty views cover the functional mode only.

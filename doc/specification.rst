@@ -636,7 +636,8 @@ trigger register). Placed with B0's constraints, this RTL met 666 ps in every
 register stage of both levels, so no stage boundary or arithmetic differs from
 A0. The constraints are ``constraints/awg_partition_b0.*.sdc`` and
 ``constraints/awg_top_b0.*.sdc``; the partition's port budgets keep A0's
-ratios (inputs 315 ps, outputs 288 ps of the cycle, output hold -21 ps).
+ratios (inputs 315 ps, outputs 288 ps of the cycle) and A0's output hold
+budget of -20 ps.
 
 RTL freeze
 ----------
@@ -781,6 +782,16 @@ its output stage and return registers capture every output.
      - -20 to 300 ps output
      -
      - 4 fF
+
+The output hold budget of -20 ps asks the data to arrive 20 ps after the mean
+clock edge at FF. It is the top register's hold time (1 ps) plus 30 ps for the
+top's registers that sit behind the mean arrival, less 11 ps for the top's edge
+buffer. That 11 ps comes from the fastest BUFx4 that the top can place at the
+edge, ``BUFx4_ASAP7_75t_SL``. Its least delay in the FF library is 14.3 ps (rising,
+5 ps input slew, 2.88 fF load). Taken down to 1 fF, one input pin behind a
+short wire, along the table's slope of 0.65 ps/fF, it is 13.1 ps, and 12.4 ps
+with the 5% early derate. The budget counts 11 ps, 1.4 ps below that figure.
+Revisions A0, A1 and B0 use the same 11 ps and the same -20 ps.
 
 The core side cannot tell the phase of ``axi_clk`` from its own clock, and a
 signal that lasts one core cycle can fall between two AXI edges. The host path
