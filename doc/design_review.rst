@@ -8,7 +8,8 @@ the design and the testbench run or flow check that covers it. A second review
 of the plan gave the last two rows. Where the design's fix differs from the one
 that the review suggested, the row says so. Rows INT-1 to INT-6 come from a read of
 release 1.0 as a chip integrator would read it, and were fixed in release 1.1.
-Rows INT-7 to INT-11 come from the same kind of read of release 1.1.
+Rows INT-7 to INT-11 come from the same kind of read of release 1.1, and rows
+INT-12 to INT-17 from one of release 1.2.
 
 Runs are named by testbench and ``+test=`` argument. Both testbenches run
 revision A0, and with ``+revision=A1`` the RTL of revision A1 that ``make
@@ -339,3 +340,77 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
        buffer, whose FF delay is at least 17 ps, so 20 ps as set.
      - None for the records. The pictures were drawn again and compared byte
        for byte.
+   * - INT-12
+     - B0's top routed without the crosstalk buffering that A0's keeps: 210
+       pins over the partitions saw edges slower than 71 ps, the worst
+       126 ps, on the chains of B0's worst paths, such as
+       ``rdata_s1[250]`` to ``load_rdata[26]`` through 14 BUFx12f across half
+       the row at +22.7 ps. Sign-off times no coupling, and nothing bounded
+       the exposure.
+     - serious
+     - One merge register had been placed 230 um from the others. B0's
+       floorplan holds the 33 merge registers beside the host side, and the
+       route repair's crosstalk buffering is on again: 76 inputs over
+       71.3 ps at SS, the worst 81.4 ps, SLVT at most 22.8% at any stage.
+       The top's coupling is timed counted twice late and left out early,
+       and with the router's estimate with timing windows. Both miss at both
+       revisions (B0 -223.3 and -180.0 ps setup), which stays open, and the
+       integration notes ask the chip team for a crosstalk analysis.
+     - ``make b0-top-slow-edges``, ``make top-coupling-bound``,
+       ``make top-crosstalk-window`` and their B0 targets (run records B0
+       top closed on B0's partition views and Crosstalk bound of the routed
+       tops). The coupling targets fail and are not in the sign-off makes.
+   * - INT-13
+     - The top's hold cells were counted, not fixed at their cause: 2,154 in
+       B0 against 4,152 synthesized cells, 1,360 in A0, with a breakdown from
+       an older build.
+     - moderate
+     - A table of hold cells by path group at both revisions gives each
+       group's cause in figures. Most cells padded ends that already met the
+       repair's margin. B0's hold repairs mend only the ends below their
+       margin, at 5 ps in the clock tree stage and 5 ps in the ECO: 361 cells
+       where the same build with A0's settings had 2,365. The crossings, host
+       inputs and scan keep theirs, for the reasons the record gives.
+     - ``make top-hold-cells``, ``make b0-top-hold-cells`` (run record Hold
+       cells of the top by path group, section Release 1.3), with B0's sign-off hold and
+       ``make b0-flat-timing`` non-negative at FF.
+   * - INT-14
+     - The partition's output hold budget was derived twice: A0 counted 11 ps
+       of the edge BUFx4 and set -20 ps, B0 10 ps and -21 ps. An A0 output
+       with +0.5 ps of hold slack passed A0's budget and failed B0's.
+     - minor
+     - The specification derives the 11 ps once from the FF library, and A0,
+       A1 and B0 all set -20 ps. A0's file changed only in its comment.
+     - ``make handoff-sdc-check`` and ``make b0-handoff-sdc-check`` hold the
+       hand-off files to the constraints, and the release's sign-off times
+       both partitions with them.
+   * - INT-15
+     - The spare sweep took only squares inside the core, while the die
+       reaches about 1.08 um beyond it, and counted a spare flop in use as a
+       spare.
+     - moderate
+     - The sweep takes every square on the die, and a flop that a change took
+       into use counts as logic. The placement lays its squares out over the
+       die, and every level was laid out again.
+     - ``make spare-coverage``, ``make a1-spare-coverage``, ``make
+       b0-spare-coverage``, each first rejecting ``spare_corner.def`` and
+       ``spare_flop_used.def`` (run record Exact spare coverage, section Release
+       1.3 layouts).
+   * - INT-16
+     - Release figures without a report line: B0's partition port skew of
+       32.7 ps and the build times. B0's hand-off constraint check had only
+       other corners' files as bad inputs.
+     - minor
+     - The release 1.2 record quotes the sign-off's port skew line and the
+       stage outputs' times. B0's check also rejects a wrong reference pin, a
+       dropped crossing uncertainty and a dropped derate at every corner, and
+       A0's a dropped derate.
+     - ``make b0-handoff-sdc-check`` (27 bad files), ``make
+       handoff-sdc-check`` (21 bad files), run record Hand-off constraints at
+       every corner, section Bad inputs at every corner.
+   * - INT-17
+     - The README ran to 480 lines with three release histories.
+     - minor
+     - The README is a short page with one table of targets and results. Each
+       release's history is in its run record.
+     - None. Its figures agree with the specification and integration notes.

@@ -208,3 +208,101 @@ repair's own threshold), 13 over 100 ps and none over 150 ps. The worst is
 125.8 ps at ``load_slew5143/A``. Release 1.1's A0 top has 102 such pins, and
 its worst is 77.6 ps. Sign-off does not time coupling, so the effect of
 crosstalk on these nets is unchecked at both revisions.
+
+Release 1.3
+-----------
+
+Release 1.3 closes B0's top with the route repair's crosstalk buffering on,
+as A0's top has it.
+
+Cause of the long chains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 B0's worst path ran from ``u_distribution.rdata_s1[250]``
+(x = 778 um, at partition 7) to ``u_distribution.load_rdata[26]``. The other
+32 registers of the return merge (``load_rdata`` and ``load_done``) stood at
+x = 385 to 452 um beside the host registers, as all 33 do in A0, but the
+placer had put ``load_rdata[26]`` at x = 215 um. Its chain ran 560 um, mostly
+on M6, through 14 BUFx12f. Nothing in the floorplan held the merge registers
+to the host side, since in A0 their placement had kept them there unaided.
+
+B0's floorplan now puts the 33 registers into a region 80 um wide, centred on
+the clock trunk, in the four rows above the north band's port registers
+(``MERGE_REGION``, ``flow/top/floorplan.tcl``). In the rebuilt top they stand
+at x = 407.2 to 459.5 um.
+
+Crosstalk buffering back on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the region, the route stage's repair inserted 1,135 buffers in 1,114
+nets, and the top closed without the setup repair that took release 1.2's
+trial over the SLVT limit. Hold was repaired without padding
+(``top_hold_cells.rst``, section Release 1.3). The stage logs of the build in
+``build/awg_top_b0`` give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage
+     - Cells (RVT, LVT, SLVT)
+     - SLVT
+   * - Placement
+     - 6,172, 882, 1,063
+     - 13.1%
+   * - Clock trees
+     - 6,968, 1,347, 2,456
+     - 22.8%
+   * - Routing
+     - 7,071, 2,999, 1,881
+     - 15.7%
+   * - ECO and finish
+     - 7,081, 2,994, 1,882
+     - 15.7%
+
+``make b0-top-slow-edges`` counts the cell inputs whose edge at SS is slower
+than the repair's own threshold of 71.3 ps:
+
+.. code-block:: text
+
+   slow edges: build/awg_top_b0, 20846 cell inputs at SS: 76 over 71.3 ps, 0 over 100 ps, 0 over 150 ps, worst 81.4 ps at load_slew4041/A
+   slow edges: build/awg_top, 22150 cell inputs at SS: 54 over 71.3 ps, 0 over 100 ps, 0 over 150 ps, worst 77.3 ps at hold6852/A
+
+Release 1.2's figures above (210 pins, worst 125.8 ps) were counted by another
+script on that layout, which was not kept, so the comparison is by figure
+only.
+
+Checks on the build
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Flow, finish
+     - setup +25.8 ps at SS, hold +5.9 ps at FF
+   * - Sign-off, ``--only slack,electrical,clocks``
+     - 3 of 3 pass. Setup +40.7 ps at SS, from ``rdata_s1[250]`` to
+       ``load_rdata[26]``. Hold +5.9 ps at FF, ``rdata_s1[130]`` to the scan
+       input of ``rdata_s1[128]``. Output hold +35.9 ps at FF. Port skew
+       9.6 ps of 33.3 ps at SS (out folder ``build/signoff_only/b0_top``)
+   * - ``b0-flat-timing``
+     - pass with the constraints read on the extracted wires. Setup +12.1 ps
+       at SS (inside partition 4), hold +16.2 ps at SS and +1.9 ps at FF
+       (``tx_data[60]``)
+   * - ``b0-clock-levels``
+     - pass. ``clk`` top registers -10.4 ps from the partitions' leaves at SS
+       and -2.9 ps at FF, skew 57.0 ps at SS and 32.1 ps at FF over 61,384
+       registers
+   * - ``b0-spare-coverage``
+     - pass at both levels over the die. Spares 1.78% of the partition's
+       cell area and 10.51% of the top's
+   * - ``b0-handoff-sdc-check``
+     - 12 files pass at their own corners, 27 bad files rejected, each for
+       its own reason
+
+These ran in a working checkout at ``1367f41`` with the release's changes not
+yet committed. The whole sign-off of this layout is the release's own run
+(``release_1_3.rst``).

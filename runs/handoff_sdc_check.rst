@@ -144,11 +144,59 @@ slack, so the old check could not have seen it.
      - about 30 s, without make's reading
      - 2 min 19 s, about 1 min 40 s without make's reading
 
+Bad inputs at every corner
+--------------------------
+
+For release 1.3 the bad inputs cover B0 as well, and each must fail for its
+own reason, which the check greps from its report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Bad input
+     - Where
+     - Must fail with
+   * - Each other corner's functional file
+     - A0 and B0, both levels, each corner
+     - port delays naming another reference pin
+   * - A file without one derate (the partition's late SRAM derate, the
+       top's late derate)
+     - A0 and B0, both levels, each corner
+     - the derate missing against the project's session, and against the
+       project's constraint file
+   * - A wrong reference pin on one port (``smp_valid``, ``tx_valid[0]``)
+     - A0 at SS, B0 at each corner, both levels
+     - port delays naming another reference pin
+   * - The top's file without the uncertainty between its clocks
+     - A0 at SS, B0 at each corner
+     - the clock uncertainties and the clock pair checks differing
+   * - The partition's SS file without its SRAM derate on both sides
+     - A0
+     - only against the project's constraint file
+
+The wrong reference pin is the one that the next corner's file names for the
+port. B0's top names the same pin for ``tx_valid[0]`` at SS and TT, so at SS
+the fault takes the FF file's pin. The derate is also compared with the
+project's own constraint file, so that a derate that the writer lost on both
+sides still fails.
+
+On the release 1.3 builds in a working checkout at ``1367f41`` with the
+release's changes not yet committed, ``make handoff-sdc-check`` passed 24
+files of A0 and A1 at their own corners with 21 bad files rejected, and ``make
+b0-handoff-sdc-check`` passed B0's 12 files with 27 bad files rejected. Two
+lines of B0's bad-input log:
+
+.. code-block:: text
+
+   handoff sdc: 27 bad files rejected, each for its own reason
+   handoff sdc: B0 PASS, 12 files at their own corner, 27 bad files rejected
+
 Not checked
 -----------
 
-The bad inputs are A0's functional files. A1's files and the shift files are
-checked at their own corners only, because they come from the same writer and
+The bad inputs are A0's and B0's functional files. A1's files and the shift
+files are checked at their own corners only, because they come from the same writer and
 session script. The uncertainty, derates and port delays are compared as the
 router's timer writes the project's constraints back out, which is also how
 the hand-off files were written. A fault of that writer shared by both sides

@@ -249,3 +249,60 @@ Not run
 -------
 
 - Any run on another machine.
+
+Corrections
+-----------
+
+This section was added with release 1.3 and corrects two figures above.
+
+The port skew of ``awg_partition_b0`` (32.7 ps against 33.3 ps) is the clocks
+check's own item in the clean run's ``report.json``:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk 0.032721 ns (at most 0.0333), load_wstrb_q[0]$_DFFE_PP_/CLK at 0.378, mean 0.3452; 0 of 156 port registers over
+
+The same item gave 24.5 ps at TT and 20.3 ps at FF. It measures the spread of
+the partition's 156 port registers about their mean arrival. The skew of
+32.7 ps at FF that ``make b0-clock-levels`` gives across both levels is a
+different measure over 61,384 registers, and the two figures are equal only
+by chance.
+
+The release timeline above gave about 8 minutes from the start of each make to
+its first sign-off run. The stage times below are the modification times of
+the stage outputs in the two clean build folders, read before the folders were
+removed. The stage logs themselves were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage output
+     - ``make signoff`` (A0)
+     - ``make signoff-b0``
+   * - Make started
+     - 06:14:15
+     - 07:58:26
+   * - Partition netlist (``1_synth.v``)
+     - 06:15:08
+     -
+   * - Partition GDS
+     - 06:18:31
+     - 08:02:20
+   * - Top GDS
+     - 06:22:16
+     - 08:05:23
+   * - Hand-off folder
+     - 06:22:31
+     - 08:05:34
+   * - First sign-off run started
+     - 06:22
+     - 08:06
+
+So A0 took 8.3 minutes and B0 7.1 minutes from the start to the hand-off
+folder. CI's figures of about 10 and 11.5 minutes for the same flows
+(``ci_timing.rst``) come from steps that run up to four at a time, with each
+flow's stages at the same thread counts, so the flows share the cores there. In a
+rebuild on 25 December, B0's partition went from its netlist to GDS in
+2 minutes 9 seconds (13:25:55 to 13:28:04 UTC, outputs' times) beside A0's
+partition flow.

@@ -58,3 +58,9 @@ awg_partition_a1,release 1.2 clean make signoff,6b827b6,8_a1,23.4,0,9.9,,0,
 awg_top_a1,release 1.2 clean make signoff,6b827b6,8_a1,32.6,0,6.8,,0,
 awg_partition_b0,release 1.2 clean make signoff-b0,6b827b6,7_final,25.4,0,8.7,,0,
 awg_top_b0,release 1.2 clean make signoff-b0,6b827b6,7_final,22.7,0,8.7,,0,
+awg_top_b0,release 1.3 trial A0 hold settings with crosstalk buffering (2365 hold cells),1367f41 with changes,7_final,24.1,0,8.9,,,
+awg_top_b0,release 1.3 trial clock tree hold margin 5 ps (2343 hold cells),1367f41 with changes,7_final,25.4,0,6.0,,,
+awg_top_b0,release 1.3 trial no hold padding (529 hold cells),1367f41 with changes,7_final,23.8,0,2.5,,,
+awg_top_b0,release 1.3 trial no hold padding and margin 5 ps (356 hold cells),1367f41 with changes,7_final,25.7,0,2.7,,,
+awg_top_b0,release 1.3 candidate with ECO hold target 5 ps (361 hold cells),1367f41 with changes,7_final,25.8,0,5.9,,,
+awg_top,release 1.3 candidate with spares over the die,1367f41 with changes,7_final,25.3,0,6.0,,,

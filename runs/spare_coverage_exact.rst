@@ -267,3 +267,55 @@ and 9.0% of the top's bare). Such a square covers a sliver of the edge rows
 and mostly empty space beyond the die, not a square of logic, so the rule is
 held for the squares on the die. The integration notes and the specification
 state it so.
+
+Release 1.3 layouts
+-------------------
+
+With the placement's squares laid out over the die, every level was built
+again and swept over the die. The sweeps below ran in a working checkout at
+``1367f41`` with the release's changes not yet committed (``make
+spare-coverage``, ``make a1-spare-coverage``, ``make b0-spare-coverage``). Each
+first rejected its bad layouts, ``spare_corner.def`` and
+``spare_flop_used.def`` among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 12 16 22
+
+   * - Level
+     - Squares of logic
+     - Bare
+     - Spares in use
+     - Spare share of cell area
+   * - ``awg_partition``
+     - 62,950,810,944
+     - 0
+     - 0
+     - 1.78%
+   * - ``awg_top``
+     - 199,730,268,501
+     - 0
+     - 0
+     - 10.04%
+   * - ``awg_partition_a1``
+     - 62,950,810,944
+     - 0
+     - 1 (tie)
+     - 1.78%
+   * - ``awg_top_a1``
+     - 199,730,268,501
+     - 0
+     - 3 (gates)
+     - 10.03%
+   * - ``awg_partition_b0``
+     - 62,952,515,076
+     - 0
+     - 0
+     - 1.78%
+   * - ``awg_top_b0``
+     - 186,093,974,690
+     - 0
+     - 0
+     - 10.51%
+
+The release's own runs of these checks are in ``release_1_3.rst``.

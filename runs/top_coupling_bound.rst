@@ -303,3 +303,298 @@ of the script was not reached on either top. It was run once by hand on A0's
 top in the scratch folder, with a copy of the targets' SPEF whose couplings
 were cut to 1% and the rest moved to ground, where it wrote ``result: pass``
 and ended without error, with the bound 1.3 ps below the reference at SS.
+
+Estimate with timing windows
+----------------------------
+
+The bound lets every neighbour switch against every net at the same moment.
+The router has a crosstalk estimate of its own that delays a late edge only by
+the neighbours whose timing windows meet it, and the bound's script now times
+that estimate beside the bound (Tools, section Hooks). The estimate is the
+router's forecast and not a sign-off crosstalk analysis, and it is no bound.
+
+How the estimate was run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layouts were the final databases of the working tree of commit
+``1367f41``. The working tree held uncommitted changes to stage scripts,
+constraints and make files besides this change, so these layouts are not
+those of release 1.2 and their figures do not compare with the sections above
+(A0's top now has 12,505 nets where it had 11,195, and B0's 11,196).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - Top
+     - Database
+     - Written
+     - MD5, first 16 digits
+   * - A0
+     - ``build/awg_top/7_final.odb``
+     - 13:50:14
+     - ``b6c6ea562c656687``
+   * - B0
+     - ``build/awg_top_b0/7_final.odb``
+     - 14:15:11
+     - ``8c18362b76c506b0``
+
+A0's database was written again at 14:15:57 with the same content. B0's top
+was being built during this work. An earlier B0 database (13:37:50,
+``2019d06169e5a296``) was read first and then replaced, so none of its figures
+are given here.
+
+Each database was copied with its partition views to
+``build/xtalk_scratch/``, and both the bound and the estimate were read from
+that copy. You run the targets the same way on a copy by setting the level's
+folder and marking the database and views old, so that nothing is rebuilt::
+
+   S=build/xtalk_scratch/awg_top
+   make top-crosstalk-window TOP_DIR=$S -o $S/7_final.odb \
+     -o $S/views/awg_partition_ss.lib -o $S/views/awg_partition_ff.lib
+
+``top-crosstalk-window``, ``top-coupling-bound``,
+``b0-top-crosstalk-window`` and ``b0-top-coupling-bound`` ran in turn this
+way (``B0_TOP_DIR`` for B0), each session at three threads and about 25 s.
+After the bound's readings the script reads the couplings once as extracted
+and times three more readings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Reading
+     - Requirement
+   * - estimate without crosstalk
+     - equal to the reference at every worst slack, to 0.05 ps
+   * - estimate
+     - differs from the reference at some worst slack or path
+   * - reference, with the estimate cleared
+     - equal to the reference at every worst slack, to 0.05 ps
+
+The estimate's five worst paths of each check are then timed again in the
+reference at the same end. Each estimate target first runs the script with
+``CROSSTALK_FACTOR=1``, which counts no crosstalk, and requires it to be
+refused. It was refused at both tops:
+
+.. code-block:: text
+
+   coupling: the crosstalk estimate equals the reference at every worst slack and path, so it estimates nothing
+
+``top-coupling-bound`` still decides on the bound alone, and reports the
+estimate in a line of its own (``estimate result``). The estimate targets
+decide on the estimate alone (``COUPLING_VERDICT=estimate``) and fail while
+one of its worst slacks is negative. Both summaries of each top hold the same
+figures, and all four targets failed.
+
+Estimate results
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Worst slack in ps of the final tops, from the scratch copies
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Check
+     - A0 reference
+     - A0 bound
+     - A0 estimate
+     - B0 reference
+     - B0 bound
+     - B0 estimate
+   * - Setup at SS, functional
+     - +25.3
+     - -211.5
+     - -167.2
+     - +25.8
+     - -223.3
+     - -180.0
+   * - Setup at SS, shift
+     - +7,479.7
+     - +7,284.7
+     - +7,418.5
+     - +7,496.7
+     - +7,435.8
+     - +7,453.1
+   * - Hold at FF, functional
+     - +6.0
+     - -74.5
+     - +2.8
+     - +5.9
+     - -105.3
+     - -7.6
+   * - Hold at FF, shift
+     - +6.0
+     - -74.5
+     - +2.8
+     - +5.9
+     - -105.3
+     - -7.6
+
+The functional setup TNS at SS is -37,895.2 ps under the estimate and
+-56,919.5 ps under the bound at A0, and -49,295.5 ps and -59,133.0 ps at B0.
+The split readings of the bound on the same copies were these:
+
+.. list-table:: Worst slack in ps of the bound's split readings
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Reading
+     - A0 setup at SS
+     - A0 hold at FF
+     - B0 setup at SS
+     - B0 hold at FF
+   * - data nets only
+     - -94.2
+     - +3.1
+     - -94.8
+     - -9.4
+   * - clock nets only
+     - -127.1
+     - -72.7
+     - -95.1
+     - -86.5
+
+Setup misses under the estimate at both tops, by 167.2 ps at A0 and 180.0 ps
+at B0, against 211.5 and 223.3 ps under the bound. Hold is met at A0 and
+misses by 7.6 ps at B0, against 74.5 and 105.3 ps under the bound. The worst
+setup ends are again the distribution registers. The worst hold ends are AXI
+inputs and short scan hops at A0, and at B0 also paths between the AXI slave
+and the register file and within the distribution. From A0's summary:
+
+.. code-block:: text
+
+   Five worst paths of each check under the estimate, with the reference slack at the same end
+     scene    check    est ps    ref ps   diff ps  path
+     func_ss  setup    -167.2     110.2    -277.4  u_distribution.load_addr_s1[9]$_DFF_P_/QN -> u_distribution.partition_load_addr[9]$_DFF_P_/D
+     func_ss  setup    -160.3     107.1    -267.4  u_distribution.load_addr_s1[8]$_DFF_P_/QN -> u_distribution.partition_load_addr[8]$_DFF_P_/D
+     func_ss  setup    -158.2     110.8    -268.9  u_distribution.load_wdata_s1[21]$_DFF_P_/QN -> u_distribution.partition_load_wdata[21]$_DFF_P_/D
+     func_ss  setup    -157.0     107.6    -264.6  u_distribution.load_wdata_s1[24]$_DFF_P_/QN -> u_distribution.partition_load_wdata[24]$_DFF_P_/D
+     func_ss  setup    -156.2     105.2    -261.5  u_distribution.load_wdata_s1[30]$_DFF_P_/QN -> u_distribution.partition_load_wdata[30]$_DFF_P_/D
+     func_ff  hold        2.8      21.2     -18.4  s_axi_aresetn -> u_axi_slave.aresetn_q$_DFF_P_/D
+     func_ff  hold        3.2      19.7     -16.5  scan_in[82] -> u_axi_slave.request_address[8]$_DFFE_PP_/SI
+     func_ff  hold        5.4       6.0      -0.6  u_distribution.rdata_s1[241]$_DFF_P_/QN -> u_distribution.rdata_s1[235]$_DFF_P_/SI
+     func_ff  hold        5.6      16.0     -10.5  s_axi_araddr[14] -> u_axi_slave.ar_address[14]$_DFFE_PP_/D
+     func_ff  hold        6.5      10.8      -4.3  u_distribution.rdata_s1[139]$_DFF_P_/QN -> u_distribution.rdata_s1[144]$_DFF_P_/SI
+
+From B0's summary:
+
+.. code-block:: text
+
+   Five worst paths of each check under the estimate, with the reference slack at the same end
+     scene    check    est ps    ref ps   diff ps  path
+     func_ss  setup    -180.0      74.3    -254.3  u_distribution.load_wdata_s1[16]$_DFF_P_/QN -> u_distribution.partition_load_wdata[240]$_DFF_P_/D
+     func_ss  setup    -175.5      78.5    -254.0  u_distribution.load_wdata_s1[17]$_DFF_P_/QN -> u_distribution.partition_load_wdata[241]$_DFF_P_/D
+     func_ss  setup    -173.2      80.9    -254.1  u_distribution.load_wdata_s1[31]$_DFF_P_/QN -> u_distribution.partition_load_wdata[31]$_DFF_P_/D
+     func_ss  setup    -169.0      81.8    -250.8  u_distribution.load_wdata_s1[2]$_DFF_P_/QN -> u_distribution.partition_load_wdata[226]$_DFF_P_/D
+     func_ss  setup    -166.1      85.8    -251.9  u_distribution.load_wdata_s1[26]$_DFF_P_/QN -> u_distribution.partition_load_wdata[250]$_DFF_P_/D
+     func_ff  hold       -7.6       5.9     -13.5  s_axi_aresetn -> u_axi_slave.aresetn_q$_DFF_P_/D
+     func_ff  hold       -6.0      14.9     -20.8  u_registers.response_data[12]$_SDFFE_PP0P_/QN -> u_axi_slave.s_axi_rdata[12]$_DFFE_PP_/D
+     func_ff  hold       -5.8       7.2     -13.0  u_distribution.fire_last_s1[3]$_DFF_P_/QN -> u_distribution.partition_fire_last[39]$_DFF_P_/D
+     func_ff  hold       -5.1      20.0     -25.2  u_axi_slave.request_address[4]$_DFFE_PP_/QN -> u_registers.response_data[22]$_SDFFE_PP0P_/D
+     func_ff  hold       -4.4      13.7     -18.1  u_distribution.load_wdata_s1[3]$_DFF_P_/QN -> u_distribution.partition_load_wdata[99]$_DFF_P_/D
+
+The shift mode's worst hold paths are the same as the functional mode's. The
+full path reports are the ``*_estimate_*.rpt`` files beside each summary.
+
+How the estimate differs from the bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A separate session on A0's copy reported the worst end of the estimate in
+full under all three readings (``report_checks -format full_clock_expanded``):
+
+.. list-table:: A0, ``load_addr_s1[9]`` to ``partition_load_addr[9]``, setup at SS, in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part of the path
+     - Reference
+     - Bound
+     - Estimate
+   * - Launch clock at the register
+     - 498.0
+     - 568.8
+     - 498.0
+   * - Clock to output
+     - 53.8
+     - 55.9
+     - 101.7
+   * - Output to the capture register
+     - 445.5
+     - 615.5
+     - 675.0
+   * - Required time
+     - 1,107.5
+     - 1,104.3
+     - 1,107.5
+   * - Slack
+     - +110.2
+     - -135.9
+     - -167.2
+
+The estimate leaves every load and slew of the path as in the reference and
+lengthens the delay of each stage instead, by 89% at the register's output
+and by 23 to 54% at each of the ten buffers. The last wire into the capture
+register goes from 7.1 to 53.2 ps. On this data path the estimate therefore adds more than coupling
+counted twice does. It leaves the clock alone. With and without it,
+``report_clock_latency`` and ``report_clock_skew`` gave the same figures at
+A0, and the path above keeps its clock arrivals and its 14.2 ps of
+reconvergence credit. The estimate's hold figures are close to the bound's
+"data nets only" reading (+2.8 against +3.1 ps at A0, -7.6 against -9.4 ps
+at B0), and most of the bound's hold failure comes from its clock nets.
+
+What the estimate leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Crosstalk on the clock nets is not estimated, although about half of
+  their wire capacitance is coupling (0.548 pF at both tops).
+- As the router describes it, early edges are hastened by each net's share
+  of coupling and its input slew, and the timing windows of the neighbours
+  decide only the late side.
+- The neighbours come from the routed wires of the database and not from the
+  SPEF. The extraction settings of the bound (every coupling by its pair of
+  nets, a threshold of 0) therefore do not reach the estimate.
+- The router's sign-off forecast adds further terms that are fitted rather
+  than taken from the wires, and these were left out. With them, a trial
+  session on A0's copy read -187.3 ps of setup and -8.3 ps of hold.
+- Glitches on quiet nets, the partitions' own nets and couplings to the
+  supply nets are not looked at, as with the bound.
+- The estimate was not compared with a sign-off crosstalk analysis, which the
+  project does not have.
+
+Checks of the estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the factor 1 run of each target, each check of the script was seen to
+fail once, by hand in ``build/xtalk_scratch/checks/`` on A0's copy with a
+changed copy of the hook:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Stop
+   * - Fitted terms left on
+     - the hook, which found them on
+   * - A late derate of 1.10 in the reading without crosstalk
+     - shift_ss setup 7,436.6 ps against 7,479.7 ps in the reference
+   * - Estimate not cleared
+     - func_ss setup -167.2 ps in the reference again against +25.3 ps
+   * - ``COUPLING_VERDICT=estimates``
+     - the script, before it opens the database
+
+The passing end was reached once by hand at ``CROSSTALK_FACTOR=1.1``, where
+the estimate read +21.2 ps of setup and +6.0 ps of hold at A0, and the script
+wrote ``estimate result: pass`` and ended without error. The grounded SPEF of
+the bound's targets is no bad input for the estimate. The script refuses it
+before any timing, and a SPEF with every coupling moved to ground gave the
+same estimate as the targets' SPEF.
+
+Not run for the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A1's top, the TT corner and the partitions were not estimated. The targets
+were not run in the level folders, which were being rebuilt, and nothing
+was built for this record. If either top is rebuilt, its figures here no
+longer hold. The estimate was not run with the router's full sign-off
+forecast, apart from the trial above, and no crosstalk repair was tried.

@@ -352,3 +352,163 @@ What was not done
   specification, section A1 trials). Its other 1,296 cells fall into the
   same groups as A0's, one fewer among the trigger and reset inputs.
 * Sign-off was not run on any of this.
+
+Release 1.3
+-----------
+
+Both tops were built again for release 1.3, A0 with its settings unchanged and
+B0 with the route repair's crosstalk buffering on and the return merge held
+beside the host side (``b0_top_closure.rst``, section Release 1.3). The
+tables below come from ``make top-hold-cells`` and ``make b0-top-hold-cells``
+on those builds, at checkout ``1367f41`` with the release's changes not yet
+committed.
+
+.. list-table:: Hold cells by group at finish, release 1.3 builds
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Group
+     - A0
+     - B0 before the fixes
+     - B0 as released
+   * - ``clk`` to ``axi_clk``
+     - 93
+     - 130
+     - 40
+   * - ``axi_clk`` to ``clk``
+     - 304
+     - 378
+     - 137
+   * - host inputs
+     - 75
+     - 100
+     - 74
+   * - trigger and reset inputs
+     - 15
+     - 10
+     - 8
+   * - output ports
+     - 200
+     - 354
+     - 0
+   * - partition ports
+     - 277
+     - 604
+     - 0
+   * - scan
+     - 269
+     - 392
+     - 91
+   * - other
+     - 270
+     - 397
+     - 11
+   * - Total
+     - 1,503
+     - 2,365
+     - 361
+
+"B0 before the fixes" is B0's top with A0's hold settings (clock tree margin
+10 ps, ECO target 2 ps, padding on), built from the same placement in
+``build/b0_trial_base``.
+
+Fixes in B0
+~~~~~~~~~~~
+
+Each fix was built from the same placed database of B0's top, in a folder of
+its own, through the clock tree, route, ECO and finish stages. The counts are
+the hold cells in the final DEF. Sign-off slack is ``signoff run --only
+slack,electrical,clocks``, and flat timing is ``make b0-flat-timing`` with the
+constraints read on the extracted wires (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Build
+     - Hold cells
+     - Flow finish, setup SS / hold FF
+     - Sign-off, setup / hold
+     - Flat timing, worst hold
+   * - A0's settings (before)
+     - 2,365
+     - +24.1 / +8.9 ps
+     - +27.8 / +8.8 ps
+     - +8.9 ps FF
+   * - Clock tree margin 5 ps
+     - 2,343
+     - +25.4 / +6.0 ps
+     - not run
+     - +6.0 ps FF, old script
+   * - No padding
+     - 529
+     - +23.8 / +2.5 ps
+     - not run
+     - not run
+   * - No padding, clock tree margin 5 ps
+     - 356
+     - +25.7 / +2.7 ps
+     - +40.7 / +3.7 ps
+     - +1.8 ps FF
+   * - As released: no padding, margin 5 ps, ECO target 5 ps
+     - 361
+     - +25.8 / +5.9 ps
+     - +40.7 / +5.9 ps
+     - +1.9 ps FF
+
+The padding is the cause of most cells. The repair pads ends that already meet
+its margin to keep slack in hand, and at the clock tree stage of the build
+before the fixes it took 1,963 cells for the ends below its margin and those
+just above it, against 470 with the padding off. A margin of 5 ps at the
+clock tree stage instead of 10 ps alone saved only 22 cells, because the
+padding then filled the gap. Without padding the margin saved 173 more. The
+ECO target of 5 ps added five cells and lifted the top's hold at FF from +2.7
+to +5.9 ps in the flow and from +3.7 to +5.9 ps at sign-off, on the scan hop
+``rdata_s1[130]`` to ``rdata_s1[128]``. The output ports hold +35.9 ps at FF
+at the top's sign-off (``tx_data[121]``) but only +1.9 ps in flat timing
+(``tx_data[60]``). In flat timing the outputs' reference pin is a partition
+register, whose clock path shares only the trunk with the output registers,
+so the 5% derates act on nearly the whole insertion (about 34 ps at FF). At
+the top the reference is a top register beside them, and the common path
+takes the derates back. That 1.9 ps is the least margin of B0's flat timing,
+and it is listed as an open item.
+
+Flat timing first failed on every build, in a way that the fixes only moved.
+With padding, B0's trigger inputs missed setup at SS by 18.9 ps (``trig_set[1]``,
+two HB4xp67 cells of 216 ps at SS), and without it the output ports missed
+hold at SS by 37.7 ps on 58 ends. The script had read the constraints before
+the extracted wires, so the port budgets took their reference pin from clock
+arrivals without wire delays. On B0 that chose an SRAM clock pin that the
+extracted wires put 34 ps later at SS than the pin chosen on them, and every
+input and output budget moved by as much. The script now reads the
+constraints again after the wires (``scripts/flat_timing.tcl``). With that,
+the build before the fixes, the one without padding at a margin of 5 ps and
+the released one pass flat timing. The other two were timed flat only with
+the old script. A0's flat timing on release 1.3's build
+gives +11.2 ps setup at SS and +6.0 ps hold at FF with the fixed script.
+
+Groups that stay
+~~~~~~~~~~~~~~~~
+
+- The crossings (40 and 137 cells) need hold cells because the two clocks
+  enter at separate pins with no common path, so the 5% derates act on the
+  whole insertion (33.6 ps at FF on B0's worst path), and the crossing
+  uncertainty is 28 ps. The worst ``axi_clk`` to ``clk`` path would miss by
+  40.3 ps without its two cells. A shorter insertion would cut the derate's
+  share, but the row of eight partitions sets it (about 335 ps at FF), and the
+  crossing uncertainty is the specification's pin skew budget. No exception
+  was added, because the specification has no crossing that needs one.
+- The host inputs (74 cells) count from the mean clock arrival with a
+  minimum delay of 0 ps, so each input carries the whole derate and the
+  lateness of its capturing register (needed 34.4 ps on the worst). A
+  minimum input delay above 0 would remove most of them, but it would ask the
+  chip's AXI interconnect for a hold time at the pins that no interface
+  document fixes, so it was not set.
+- Scan (91 cells) holds the chain hops between the top's register groups, at
+  10 ns shift with the same derates (needed 36.4 ps on the worst).
+- The trigger and reset inputs (8 cells) have the same cause as the host
+  inputs.
+
+What was not done: the sign-off command was run whole on none of the trial
+builds, and the hold cell tables of the trials other than the first and last
+were not written. A0 keeps its settings and its 1,503 cells.
