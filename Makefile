@@ -111,9 +111,14 @@ $(PARTITION_DIR)/6_2_route.odb: $(PARTITION_DIR)/5_cts.odb \
                                 $(call content,$(PARTITION_DIR)/stamps/route,$(PARTITION_FLOW)/route.tcl $(PARTITION_BACKEND_TCL))
 	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/route.tcl 2>&1 | tee $(PARTITION_DIR)/6_route.log
 
+# The ECO keeps 10 ps of setup on the extracted wires, since sign-off read the worst input path
+# 4.7 ps below the flow.
+PARTITION_ECO_SETUP_TARGET := 10
 $(PARTITION_DIR)/6_3_eco.odb: $(PARTITION_DIR)/6_2_route.odb \
-                              $(call content,$(PARTITION_DIR)/stamps/eco,$(PARTITION_FLOW)/eco.tcl $(PARTITION_BACKEND_TCL))
-	$(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/eco.tcl 2>&1 | tee $(PARTITION_DIR)/6_3_eco.log
+                              $(call content,$(PARTITION_DIR)/stamps/eco,$(PARTITION_FLOW)/eco.tcl $(PARTITION_BACKEND_TCL) \
+                              ECO_SETUP_TARGET=$(PARTITION_ECO_SETUP_TARGET))
+	ECO_SETUP_TARGET=$(PARTITION_ECO_SETUP_TARGET) $(PARTITION_BACKEND_ENV) $(PNR) $(PARTITION_FLOW)/eco.tcl 2>&1 \
+	  | tee $(PARTITION_DIR)/6_3_eco.log
 
 $(PARTITION_DIR)/7_final.odb $(PARTITION_DIR)/7_final.def $(PARTITION_DIR)/7_final.v &: $(PARTITION_DIR)/6_3_eco.odb \
                               $(call content,$(PARTITION_DIR)/stamps/finish,$(PARTITION_FLOW)/finish.tcl $(PARTITION_BACKEND_TCL))

@@ -32,12 +32,15 @@ report_scenes "eco: routed"
 
 # Count what the ECO must mend
 # Hold must keep 5 ps as margin for flat timing of the top, which reads hold inside the
-# partition with the top's clock.
+# partition with the top's clock. Setup must keep ECO_SETUP_TARGET, 0 ps unless given, because
+# sign-off's extraction read one input path of A0's partition 4.7 ps slower than the flow's.
 set hold_target 5
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0}]
 proc eco_misses {hold_target} {
+  global setup_target
   set misses {}
   foreach scene {func_ss shift_ss} {
-    if {[sta::worst_slack -max -scene $scene] < 0} {
+    if {[sta::worst_slack -max -scene $scene] < $setup_target} {
       lappend misses "setup in $scene"
     }
   }
@@ -72,7 +75,7 @@ foreach inst [$block getInsts] {
 # global routes, and one end that it left at +5.1 ps read +4.7 ps once routed and extracted.
 global_route -start_incremental
 repair_design_all
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_target
 repair_timing -hold -hold_margin [expr {$hold_target + 1}]
 detailed_placement
 global_connect
