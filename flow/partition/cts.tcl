@@ -61,6 +61,9 @@ estimate_parasitics -placement
 # branch of its own, so a buffer fed beside the leaf clocked it 10 to 25 ps after the registers
 # even at BUFx16f. A late SRAM clock costs hold buffers on the SRAM inputs, which need about
 # 50 ps of hold.
+# SRAM_BUFFER_INSET moves each buffer that much further into the row, away from the rail's end
+# at the SRAM's edge, whose supply comes from one side only.
+set sram_buffer_inset [expr {[info exists ::env(SRAM_BUFFER_INSET)] ? $::env(SRAM_BUFFER_INSET) : 0.0}]
 set mean_arrival [mean_clock_arrival clk func_ss]
 set sram_buffers {}
 foreach inst $srams {
@@ -85,7 +88,7 @@ foreach inst $srams {
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set offset [ord::microns_to_dbu [expr {[$inst getOrient] eq "MY" ? 1.0 : -2.0}]]
+  set offset [ord::microns_to_dbu [expr {[$inst getOrient] eq "MY" ? 1.0 + $sram_buffer_inset : -2.0 - $sram_buffer_inset}]]
   $buffer setLocation [expr {$pin_x + $offset}] $pin_y
   $buffer setPlacementStatus PLACED
   lappend sram_buffers $buffer
