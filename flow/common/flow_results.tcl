@@ -35,6 +35,11 @@ if {$routed_nets > 0} {
   set spef_file $results_dir/${stage}_results.spef
   write_spef $spef_file
   read_spef $spef_file
+
+  # Read the constraints again on the extracted wires
+  # The port budgets take their reference pin from the registers' mean clock arrival when the
+  # constraints are read, and the extracted clock wires move that arrival.
+  read_sdc $::env(FUNC_SDC)
 } else {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers 0.25
