@@ -82,10 +82,10 @@ $(B0_PARTITION_DIR)/reports/%_stages.rpt: $(B0_PARTITION_DIR)/%.odb \
 	  | tee $(B0_PARTITION_DIR)/$*_stages.log
 
 # Clock tree, routing, ECO and finish
-# The SRAM clock buffers stand 3.5 um further into the row than in A0. B0's tree sizes most of them
+# The SRAM clock buffers stand 3 um further into the row than in A0. B0's tree sizes most of them
 # BUFx16f, and one at the end of a rail beside its SRAM, 4 um from the nearest via stack, dropped
 # 1.03% of VDD where the limit is 1%.
-B0_SRAM_BUFFER_INSET := 3.5
+B0_SRAM_BUFFER_INSET := 3.0
 $(B0_PARTITION_DIR)/5_cts.odb: $(B0_PARTITION_DIR)/4_place.odb \
                                $(call content,$(B0_PARTITION_DIR)/stamps/cts,$(PARTITION_FLOW)/cts.tcl flow/common/clock.tcl \
                                tools/cts_options.tcl $(B0_PARTITION_BACKEND_TCL) ROUND_TIE=$(B0_ROUND_TIE) THREADS=$(B0_THREADS) \
