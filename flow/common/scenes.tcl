@@ -20,6 +20,10 @@ proc corner_libraries {flavour} {
 proc read_modes {} {
   read_sdc -mode func $::env(FUNC_SDC)
   read_sdc -mode shift $::env(SHIFT_SDC)
+  if {[info exists ::env(LAYOUT_HOLD_SDC)]} {
+    read_sdc -mode func $::env(LAYOUT_HOLD_SDC)
+    read_sdc -mode shift $::env(LAYOUT_HOLD_SDC)
+  }
   set_mode func
 }
 
