@@ -109,7 +109,8 @@ b0-top-check: $(B0_TOP_DIR)/placed.def $(B0_TOP_VIEWS)/awg_partition.lef
 # Clock trees, routing, ECO and finish
 # Hold repair
 # The repairs mend only the ends below their margin. Padding the ends that already met it took
-# 2,365 hold cells where 361 serve (run record Hold cells of the top). The clock tree stage aims
+# 2,365 hold cells, and without it the flow's margins took 356 (run record Hold cells of the top
+# by path group); the margins below bring that to 760. The clock tree stage aims
 # at the route stage's 5 ps, since 10 ps there added 173 cells. The ECO keeps 15 ps on the
 # extracted wires, because sign-off's extraction read the crossing from the AXI slave into the
 # register file 10 ps worse than the flow's (-4.7 ps where the flow had +5.5 ps). The three stages
