@@ -350,11 +350,11 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
      - serious
      - One merge register had been placed 230 um from the others. B0's
        floorplan holds the 33 merge registers beside the host side, and the
-       route repair's crosstalk buffering is on again: 76 inputs over
-       71.3 ps at SS, the worst 81.4 ps, SLVT at most 22.8% at any stage.
+       route repair's crosstalk buffering is on again: 74 inputs over
+       71.3 ps at SS, the worst 89.7 ps, SLVT at most 24.0% at any stage.
        The top's coupling is timed counted twice late and left out early,
        and with the router's estimate with timing windows. Both miss at both
-       revisions (B0 -223.3 and -180.0 ps setup), which stays open, and the
+       revisions (B0 -237.1 and -235.0 ps setup), which stays open, and the
        integration notes ask the chip team for a crosstalk analysis.
      - ``make b0-top-slow-edges``, ``make top-coupling-bound``,
        ``make top-crosstalk-window`` and their B0 targets (run records B0
@@ -368,9 +368,11 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
      - A table of hold cells by path group at both revisions gives each
        group's cause in figures. Most cells padded ends that already met the
        repair's margin. B0's hold repairs mend only the ends below their
-       margin, at 5 ps in the clock tree stage and 5 ps in the ECO: 361 cells
-       where the same build with A0's settings had 2,365. The crossings, host
-       inputs and scan keep theirs, for the reasons the record gives.
+       margin, at 5 ps in the clock tree stage, with 35 ps more asked of the
+       sample outputs for flat timing and 15 ps kept in the ECO for
+       sign-off's extraction: 760 cells where the same build with A0's
+       settings had 2,365. The crossings, host inputs, outputs and scan keep
+       theirs, for the reasons the record gives.
      - ``make top-hold-cells``, ``make b0-top-hold-cells`` (run record Hold
        cells of the top by path group, section Release 1.3), with B0's sign-off hold and
        ``make b0-flat-timing`` non-negative at FF.

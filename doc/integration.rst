@@ -474,8 +474,8 @@ against crosstalk, which shortens the unbuffered runs and sharpens their
 edges. In B0 the merged read data and done flag (``load_rdata``,
 ``load_done``) are also placed within 40 um of the clock trunk, beside the
 host registers, so the return from the far partitions takes the shortest
-chain. At SS, 54 cell inputs of A0's top and 76 of B0's see an edge slower
-than 71.3 ps (the repair's threshold), the slowest 77.3 and 81.4 ps
+chain. At SS, 50 cell inputs of A0's top and 74 of B0's see an edge slower
+than 71.3 ps (the repair's threshold), the slowest 77.1 and 89.7 ps
 (``make top-slow-edges``, ``make b0-top-slow-edges``).
 
 The sign-off times no coupling. The flow's extraction gives each coupling
@@ -493,25 +493,28 @@ top's wire capacitance is coupling. Two readings of it miss at both revisions
      - B0 setup SS
      - B0 hold FF
    * - Couplings as extracted (reference)
-     - +25.3 ps
-     - +6.0 ps
-     - +25.8 ps
-     - +5.9 ps
-   * - Couplings counted twice late and left out early (bound)
-     - -211.5 ps
-     - -74.5 ps
-     - -223.3 ps
-     - -105.3 ps
-   * - The router's estimate with timing windows
-     - -167.2 ps
+     - +27.4 ps
+     - +8.0 ps
      - +2.8 ps
-     - -180.0 ps
-     - -7.6 ps
+     - +15.1 ps
+   * - Couplings counted twice late and left out early (bound)
+     - -200.2 ps
+     - -72.7 ps
+     - -237.1 ps
+     - -97.2 ps
+   * - The router's estimate with timing windows
+     - -181.5 ps
+     - -5.5 ps
+     - -235.0 ps
+     - -7.5 ps
+
+The reference is the flow's own timing of the final top, which reads B0's
+band wires slower than sign-off does (+23.7 ps setup there).
 
 Neither reading is a sign-off crosstalk analysis. The bound lets every
 neighbour switch against every net at once, and the estimate is the router's
 own forecast. Both miss on the distribution chains into the partitions
-(``load_addr`` and ``load_wdata``) and, for hold, on the host reset input. The
+(``load_addr`` and ``load_wdata``) and, for hold, on the host inputs. The
 chip team must therefore time the top with a crosstalk analysis that uses
 timing windows, on the chip's own extraction with the partitions' parasitics,
 and repair what it finds before tape-out, first on those chains, the clock
@@ -684,8 +687,8 @@ Open items
 ----------
 
 - Crosstalk is not signed off. Both tops miss the coupling bound and the
-  router's estimate with timing windows in setup, and B0 also in hold (see
-  Long nets and crosstalk).
+  router's estimate with timing windows in setup and hold (see Long nets and
+  crosstalk).
 - The SRAMs have no layout and a typical timing view only (see Hand-off
   folders).
 - The Liberty views cover the functional mode only.

@@ -24,8 +24,8 @@ something:
 - ``clock_pin_skew.rst``: the crossings between the two clocks with the skew
   budget between their pins
 - ``release_1_1.rst``: the clean ``make signoff`` of release 1.1
-- ``release_1_2.rst``: the sign-off runs of release 1.2 so far, the new A0
-  and revision B0
+- ``release_1_2.rst``: the clean sign-off of release 1.2, the new A0 and
+  revision B0
 - ``ci_timing.rst``: the run times of ``make ci`` one step after another and
   side by side, and the pictures drawn again from the release 1.1 GDS
 - ``handoff_sdc_check.rst``: the hand-off constraints of both revisions
@@ -47,8 +47,16 @@ something:
   top built with release 1.1's partition views and what waits for B0's
   partition
 - ``b0_top_closure.rst``: revision B0's top on B0's own partition views, the
-  route stage's crosstalk buffering that stopped it, and the checks on the
-  closed top
+  route stage's crosstalk buffering that stopped it, the checks on the closed
+  top, and for release 1.3 the return merge held beside the host side with
+  the buffering on again
+- ``top_coupling_bound.rst``: the tops timed with their coupling counted twice
+  late and left out early, and with the router's crosstalk estimate with
+  timing windows
+- ``top_hold_cells.rst``: the tops' hold cells by path group with each group's
+  cause, and B0's count after each fix of release 1.3
+- ``release_1_3.rst``: the clean sign-off of release 1.3 against release
+  1.2's figures
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

@@ -228,17 +228,17 @@ to the host side, since in A0 their placement had kept them there unaided.
 
 B0's floorplan now puts the 33 registers into a region 80 um wide, centred on
 the clock trunk, in the four rows above the north band's port registers
-(``MERGE_REGION``, ``flow/top/floorplan.tcl``). In the rebuilt top they stand
-at x = 407.2 to 459.5 um.
+(``MERGE_REGION``, ``flow/top/floorplan.tcl``). In the released top they
+stand at x = 408.4 to 452.5 um.
 
 Crosstalk buffering back on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the region, the route stage's repair inserted 1,135 buffers in 1,114
+With the region, the route stage's repair inserted 1,110 buffers in 1,065
 nets, and the top closed without the setup repair that took release 1.2's
 trial over the SLVT limit. Hold was repaired without padding
-(``top_hold_cells.rst``, section Release 1.3). The stage logs of the build in
-``build/awg_top_b0`` give:
+(``top_hold_cells.rst``, section Release 1.3). The stage logs of a build of
+the release commit ``f646c80`` in a working checkout give:
 
 .. list-table::
    :header-rows: 1
@@ -248,25 +248,32 @@ trial over the SLVT limit. Hold was repaired without padding
      - Cells (RVT, LVT, SLVT)
      - SLVT
    * - Placement
-     - 6,172, 882, 1,063
-     - 13.1%
+     - 5,995, 1,204, 1,497
+     - 17.2%
    * - Clock trees
-     - 6,968, 1,347, 2,456
-     - 22.8%
+     - 7,335, 1,457, 2,359
+     - 21.2%
    * - Routing
-     - 7,071, 2,999, 1,881
-     - 15.7%
+     - 7,400, 1,770, 2,893
+     - 24.0%
    * - ECO and finish
-     - 7,081, 2,994, 1,882
-     - 15.7%
+     - 7,590, 1,734, 2,890
+     - 23.7%
+
+The first build on B0's final partition views, with the SRAM clock buffers
+3.5 um into the row, missed setup by 28 ps at the clock tree stage and
+stopped there at 29.8% SLVT. The partition was then built again with the
+buffers 2, 3 and 4 um into the row, and the top on each closed. 3 um is
+released (``release_1_3.rst``).
 
 ``make b0-top-slow-edges`` counts the cell inputs whose edge at SS is slower
-than the repair's own threshold of 71.3 ps:
+than the repair's own threshold of 71.3 ps. A0's count is from a copy of the
+release's clean top:
 
 .. code-block:: text
 
-   slow edges: build/awg_top_b0, 20846 cell inputs at SS: 76 over 71.3 ps, 0 over 100 ps, 0 over 150 ps, worst 81.4 ps at load_slew4041/A
-   slow edges: build/awg_top, 22150 cell inputs at SS: 54 over 71.3 ps, 0 over 100 ps, 0 over 150 ps, worst 77.3 ps at hold6852/A
+   slow edges: build/awg_top_b0, 21088 cell inputs at SS: 74 over 71.3 ps, 0 over 100 ps, 0 over 150 ps, worst 89.7 ps at load_slew3453/A
+   slow edges: build/rel_a0_top, 22114 cell inputs at SS: 50 over 71.3 ps, 0 over 100 ps, 0 over 150 ps, worst 77.1 ps at output1493/A
 
 Release 1.2's figures above (210 pins, worst 125.8 ps) were counted by another
 script on that layout, which was not kept, so the comparison is by figure
@@ -282,27 +289,18 @@ Checks on the build
    * - Check
      - Result
    * - Flow, finish
-     - setup +25.8 ps at SS, hold +5.9 ps at FF
+     - setup +2.8 ps at SS, hold +15.1 ps at FF. The flow's extraction reads
+       the band wires slower than sign-off's.
    * - Sign-off, ``--only slack,electrical,clocks``
-     - 3 of 3 pass. Setup +40.7 ps at SS, from ``rdata_s1[250]`` to
-       ``load_rdata[26]``. Hold +5.9 ps at FF, ``rdata_s1[130]`` to the scan
-       input of ``rdata_s1[128]``. Output hold +35.9 ps at FF. Port skew
-       9.6 ps of 33.3 ps at SS (out folder ``build/signoff_only/b0_top``)
+     - 3 of 3 pass. Setup +23.7 ps at SS, from ``request_toggle`` to
+       ``response_data[28]``. Hold +7.5 ps at FF, ``request_address[3]`` to
+       ``load_addr_s1[1]``. Output hold +51.2 ps at FF. Port skew 14.6 ps of
+       33.3 ps at SS (out folder ``build/signoff_only/b0_top``)
    * - ``b0-flat-timing``
-     - pass with the constraints read on the extracted wires. Setup +12.1 ps
-       at SS (inside partition 4), hold +16.2 ps at SS and +1.9 ps at FF
-       (``tx_data[60]``)
-   * - ``b0-clock-levels``
-     - pass. ``clk`` top registers -10.4 ps from the partitions' leaves at SS
-       and -2.9 ps at FF, skew 57.0 ps at SS and 32.1 ps at FF over 61,384
-       registers
-   * - ``b0-spare-coverage``
-     - pass at both levels over the die. Spares 1.78% of the partition's
-       cell area and 10.51% of the top's
-   * - ``b0-handoff-sdc-check``
-     - 12 files pass at their own corners, 27 bad files rejected, each for
-       its own reason
+     - pass with the constraints read on the extracted wires. Setup +2.8 ps
+       at SS, hold +24.5 ps at SS and +9.6 ps at FF
+   * - ``b0-flow-results``
+     - pass at both levels
 
-These ran in a working checkout at ``1367f41`` with the release's changes not
-yet committed. The whole sign-off of this layout is the release's own run
-(``release_1_3.rst``).
+The whole sign-off of B0 and its other own checks belong to the release's
+``make signoff-b0`` (``release_1_3.rst``).

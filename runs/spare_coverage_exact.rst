@@ -272,11 +272,11 @@ Release 1.3 layouts
 -------------------
 
 With the placement's squares laid out over the die, every level was built
-again and swept over the die. The sweeps below ran in a working checkout at
-``1367f41`` with the release's changes not yet committed (``make
-spare-coverage``, ``make a1-spare-coverage``, ``make b0-spare-coverage``). Each
-first rejected its bad layouts, ``spare_corner.def`` and
-``spare_flop_used.def`` among them.
+again and swept over the die, each sweep after its bad layouts
+(``spare_corner.def`` and ``spare_flop_used.def`` among them) had failed.
+B0's sweeps ran on a build of the release commit ``f646c80`` in a working
+checkout (``make b0-spare-coverage``). A0's and A1's are those of the
+release's clean ``make signoff`` (``release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -287,35 +287,13 @@ first rejected its bad layouts, ``spare_corner.def`` and
      - Bare
      - Spares in use
      - Spare share of cell area
-   * - ``awg_partition``
-     - 62,950,810,944
-     - 0
-     - 0
-     - 1.78%
-   * - ``awg_top``
-     - 199,730,268,501
-     - 0
-     - 0
-     - 10.04%
-   * - ``awg_partition_a1``
-     - 62,950,810,944
-     - 0
-     - 1 (tie)
-     - 1.78%
-   * - ``awg_top_a1``
-     - 199,730,268,501
-     - 0
-     - 3 (gates)
-     - 10.03%
    * - ``awg_partition_b0``
-     - 62,952,515,076
+     - 62,953,629,744
      - 0
      - 0
      - 1.78%
    * - ``awg_top_b0``
-     - 186,093,974,690
+     - 206,818,047,243
      - 0
      - 0
-     - 10.51%
-
-The release's own runs of these checks are in ``release_1_3.rst``.
+     - 10.73%

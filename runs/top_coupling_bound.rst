@@ -598,3 +598,57 @@ were not run in the level folders, which were being rebuilt, and nothing
 was built for this record. If either top is rebuilt, its figures here no
 longer hold. The estimate was not run with the router's full sign-off
 forecast, apart from the trial above, and no crosstalk repair was tried.
+
+Release 1.3 builds
+------------------
+
+Both reports ran again on the release commit ``f646c80``: A0's on a copy of
+the top of the release's clean ``make signoff`` (``build/rel_a0_top``), B0's
+on a build of the same commit in a working checkout. Each ran ``make
+top-coupling-bound`` and ``make top-crosstalk-window`` or their B0 targets,
+and all four failed as before.
+
+.. list-table:: Worst slack in ps, release 1.3
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Reading
+     - A0 setup SS
+     - A0 hold FF
+     - B0 setup SS
+     - B0 hold FF
+   * - reference
+     - +27.4
+     - +8.0
+     - +2.8
+     - +15.1
+   * - bound
+     - -200.2
+     - -72.7
+     - -237.1
+     - -97.2
+   * - data nets only
+     - -105.0
+     - +2.4
+     - -107.4
+     - -6.5
+   * - clock nets only
+     - -117.1
+     - -59.0
+     - -119.4
+     - -77.6
+   * - estimate with timing windows
+     - -181.5
+     - -5.5
+     - -235.0
+     - -7.5
+
+Coupling is 78.3% of A0's wire capacitance and 77.9% of B0's. The reference
+is the flow's own timing. B0's reads +2.8 ps of setup there and +23.7 ps at
+sign-off, because the flow's extraction reads the band wires slower, so the
+bound and the estimate are at least that pessimistic on B0's worst ends. No
+fix was tried for the bound or the estimate in this release. The nets that
+they name are the distribution chains into the partitions, which the route
+repair already buffers against crosstalk. Wider spacing or shielding on them
+is the next thing to try, and the integration notes ask the chip team for a
+crosstalk analysis with timing windows.

@@ -360,8 +360,9 @@ Both tops were built again for release 1.3, A0 with its settings unchanged and
 B0 with the route repair's crosstalk buffering on and the return merge held
 beside the host side (``b0_top_closure.rst``, section Release 1.3). The
 tables below come from ``make top-hold-cells`` and ``make b0-top-hold-cells``
-on those builds, at checkout ``1367f41`` with the release's changes not yet
-committed.
+at ``f646c80``, the release commit. A0's ran on a copy of the top of the
+release's clean ``make signoff``, and B0's on a build in a working checkout,
+whose layout the same flow makes.
 
 .. list-table:: Hold cells by group at finish, release 1.3 builds
    :header-rows: 1
@@ -372,54 +373,56 @@ committed.
      - B0 before the fixes
      - B0 as released
    * - ``clk`` to ``axi_clk``
-     - 93
+     - 95
      - 130
-     - 40
+     - 45
    * - ``axi_clk`` to ``clk``
-     - 304
+     - 314
      - 378
-     - 137
+     - 125
    * - host inputs
-     - 75
+     - 81
      - 100
-     - 74
+     - 81
    * - trigger and reset inputs
-     - 15
+     - 14
      - 10
      - 8
    * - output ports
-     - 200
+     - 268
      - 354
-     - 0
+     - 290
    * - partition ports
-     - 277
+     - 283
      - 604
      - 0
    * - scan
-     - 269
+     - 253
      - 392
-     - 91
+     - 205
    * - other
-     - 270
+     - 342
      - 397
-     - 11
+     - 6
    * - Total
-     - 1,503
+     - 1,650
      - 2,365
-     - 361
+     - 760
 
 "B0 before the fixes" is B0's top with A0's hold settings (clock tree margin
-10 ps, ECO target 2 ps, padding on), built from the same placement in
-``build/b0_trial_base``.
+10 ps, ECO target 2 ps, padding on), built from the placement of an earlier
+B0 partition in ``build/b0_trial_base``. The released B0 stands on B0's final
+partition, whose SRAM clock buffers were moved afterwards, so its placement
+differs too.
 
 Fixes in B0
 ~~~~~~~~~~~
 
-Each fix was built from the same placed database of B0's top, in a folder of
-its own, through the clock tree, route, ECO and finish stages. The counts are
-the hold cells in the final DEF. Sign-off slack is ``signoff run --only
-slack,electrical,clocks``, and flat timing is ``make b0-flat-timing`` with the
-constraints read on the extracted wires (see below).
+Each of the first four builds below was built from the same placed database
+of B0's top, in a folder of its own, through the clock tree, route, ECO and
+finish stages. The counts are the hold cells in the final DEF. Sign-off slack
+is ``signoff run --only slack,electrical,clocks``, and flat timing is ``make
+b0-flat-timing`` with the constraints read on the extracted wires (see below).
 
 .. list-table::
    :header-rows: 1
@@ -450,28 +453,38 @@ constraints read on the extracted wires (see below).
      - +25.7 / +2.7 ps
      - +40.7 / +3.7 ps
      - +1.8 ps FF
-   * - As released: no padding, margin 5 ps, ECO target 5 ps
-     - 361
-     - +25.8 / +5.9 ps
-     - +40.7 / +5.9 ps
-     - +1.9 ps FF
+   * - Same, ECO target 5 ps, final partition views
+     - 624
+     - +24.7 / +5.5 ps
+     - +26.0 / -4.7 ps
+     - +5.5 ps FF
+   * - As released: ECO target 15 ps
+     - 760
+     - +2.8 / +15.1 ps
+     - +23.7 / +7.5 ps
+     - +9.6 ps FF
 
 The padding is the cause of most cells. The repair pads ends that already meet
 its margin to keep slack in hand, and at the clock tree stage of the build
 before the fixes it took 1,963 cells for the ends below its margin and those
 just above it, against 470 with the padding off. A margin of 5 ps at the
 clock tree stage instead of 10 ps alone saved only 22 cells, because the
-padding then filled the gap. Without padding the margin saved 173 more. The
-ECO target of 5 ps added five cells and lifted the top's hold at FF from +2.7
-to +5.9 ps in the flow and from +3.7 to +5.9 ps at sign-off, on the scan hop
-``rdata_s1[130]`` to ``rdata_s1[128]``. The output ports hold +35.9 ps at FF
-at the top's sign-off (``tx_data[121]``) but only +1.9 ps in flat timing
-(``tx_data[60]``). In flat timing the outputs' reference pin is a partition
-register, whose clock path shares only the trunk with the output registers,
-so the 5% derates act on nearly the whole insertion (about 34 ps at FF). At
-the top the reference is a top register beside them, and the common path
-takes the derates back. That 1.9 ps is the least margin of B0's flat timing,
-and it is listed as an open item.
+padding then filled the gap. Without padding the margin saved 173 more.
+
+Two margins then had to be put back where the padding had covered for them.
+On B0's final partition views the layout stages also read
+``constraints/awg_top_b0.layout_hold.sdc``, which asks the sample outputs for
+35 ps more hold, because flat timing had read them at -0.6 ps at FF
+(``tx_valid[6]``). The outputs hold +35.9 ps at FF at the top's sign-off on
+the fourth build and only +1.8 ps in flat timing. In flat timing their
+reference pin is a partition register, whose clock path shares only the trunk
+with the output registers, so the 5% derates act on nearly the whole insertion
+(about 34 ps at FF). At the top the reference is a top register beside them,
+and the common path takes the derates back. Sign-off then read the crossing
+from ``u_axi_slave.request_address[2]`` into ``u_registers.response_data[21]``
+at -4.7 ps of hold at FF, 9 ends, where the flow read at least +5.5 ps, so the
+ECO keeps 15 ps. That costs setup in the flow's timing (+2.8 ps at SS) but not
+at sign-off (+23.7 ps), whose extraction reads the band wires faster.
 
 Flat timing first failed on every build, in a way that the fixes only moved.
 With padding, B0's trigger inputs missed setup at SS by 18.9 ps (``trig_set[1]``,
@@ -481,34 +494,33 @@ the extracted wires, so the port budgets took their reference pin from clock
 arrivals without wire delays. On B0 that chose an SRAM clock pin that the
 extracted wires put 34 ps later at SS than the pin chosen on them, and every
 input and output budget moved by as much. The script now reads the
-constraints again after the wires (``scripts/flat_timing.tcl``). With that,
-the build before the fixes, the one without padding at a margin of 5 ps and
-the released one pass flat timing. The other two were timed flat only with
-the old script. A0's flat timing on release 1.3's build
-gives +11.2 ps setup at SS and +6.0 ps hold at FF with the fixed script.
+constraints again after the wires (``scripts/flat_timing.tcl``). The flow
+results check had the same fault and has the same fix
+(``flow/common/flow_results.tcl``).
 
 Groups that stay
 ~~~~~~~~~~~~~~~~
 
-- The crossings (40 and 137 cells) need hold cells because the two clocks
+- The output ports (290 cells) hold the margin that flat timing needs, as
+  above.
+- The crossings (45 and 125 cells) need hold cells because the two clocks
   enter at separate pins with no common path, so the 5% derates act on the
-  whole insertion (33.6 ps at FF on B0's worst path), and the crossing
-  uncertainty is 28 ps. The worst ``axi_clk`` to ``clk`` path would miss by
-  40.3 ps without its two cells. A shorter insertion would cut the derate's
-  share, but the row of eight partitions sets it (about 335 ps at FF), and the
-  crossing uncertainty is the specification's pin skew budget. No exception
-  was added, because the specification has no crossing that needs one.
-- The host inputs (74 cells) count from the mean clock arrival with a
+  whole insertion (about 33 ps at FF), and the crossing uncertainty is 28 ps.
+  A shorter insertion would cut the derate's share, but the row of eight
+  partitions sets it (about 335 ps at FF), and the crossing uncertainty is
+  the specification's pin skew budget. No exception was added, because the
+  specification has no crossing that needs one.
+- The host inputs (81 cells) count from the mean clock arrival with a
   minimum delay of 0 ps, so each input carries the whole derate and the
-  lateness of its capturing register (needed 34.4 ps on the worst). A
-  minimum input delay above 0 would remove most of them, but it would ask the
-  chip's AXI interconnect for a hold time at the pins that no interface
-  document fixes, so it was not set.
-- Scan (91 cells) holds the chain hops between the top's register groups, at
-  10 ns shift with the same derates (needed 36.4 ps on the worst).
+  lateness of its capturing register (needed 34.4 ps on the worst of the
+  fourth build). A minimum input delay above 0 would remove most of them, but
+  it would ask the chip's AXI interconnect for a hold time at the pins that no
+  interface document fixes, so it was not set.
+- Scan (205 cells, 132 of them from the ECO's 15 ps) holds the chain hops
+  between the top's register groups at 10 ns shift with the same derates.
 - The trigger and reset inputs (8 cells) have the same cause as the host
   inputs.
 
 What was not done: the sign-off command was run whole on none of the trial
 builds, and the hold cell tables of the trials other than the first and last
-were not written. A0 keeps its settings and its 1,503 cells.
+were not written. A0 keeps its settings and its 1,650 cells.
