@@ -518,7 +518,12 @@ own forecast. Both miss on the distribution chains into the partitions
 chip team must therefore time the top with a crosstalk analysis that uses
 timing windows, on the chip's own extraction with the partitions' parasitics,
 and repair what it finds before tape-out, first on those chains, the clock
-links and the AXI inputs.
+links and the AXI inputs. On B0's top, twice the spacing on the long nets or
+on the clock nets, and setup repair against the router's estimate, were tried
+and closed neither reading: the chains keep about 80% of their capacitance as
+coupling at twice the spacing, and the repair left the estimate at -159.7 ps
+with SLVT at its limit (run record Crosstalk bound of the routed tops, section
+Trials on B0's final top).
 
 Bump plan
 ---------

@@ -64,3 +64,6 @@ awg_top_b0,release 1.3 trial no hold padding (529 hold cells),1367f41 with chang
 awg_top_b0,release 1.3 trial no hold padding and margin 5 ps (356 hold cells),1367f41 with changes,7_final,25.7,0,2.7,,,
 awg_top_b0,release 1.3 candidate with ECO hold target 5 ps (361 hold cells),1367f41 with changes,7_final,25.8,0,5.9,,,
 awg_top,release 1.3 candidate with spares over the die,1367f41 with changes,7_final,25.3,0,6.0,,,
+awg_top_b0,crosstalk trial clock nets at twice the spacing (bound -215.4 setup -81.7 hold; estimate -232.1),c6c969b with the trial targets,7_final,0.2,0,13.0,,0,
+awg_top_b0,crosstalk trial long nets at twice the spacing (bound -235.5 setup -93.3 hold; estimate -235.4),c6c969b with the trial targets,7_final,1.0,0,14.4,,0,
+awg_top_b0,crosstalk trial setup repair against the estimate (estimate -159.7; stopped at SLVT 25.0%),c6c969b with the trial targets,6_3_eco,,,,,,

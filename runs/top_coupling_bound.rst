@@ -647,8 +647,133 @@ Coupling is 78.3% of A0's wire capacitance and 77.9% of B0's. The reference
 is the flow's own timing. B0's reads +2.8 ps of setup there and +23.7 ps at
 sign-off, because the flow's extraction reads the band wires slower, so the
 bound and the estimate are at least that pessimistic on B0's worst ends. No
-fix was tried for the bound or the estimate in this release. The nets that
+fix was tried for the bound or the estimate in the release. The nets that
 they name are the distribution chains into the partitions, which the route
-repair already buffers against crosstalk. Wider spacing or shielding on them
-is the next thing to try, and the integration notes ask the chip team for a
-crosstalk analysis with timing windows.
+repair already buffers against crosstalk. Three trials after the release
+(section Trials on B0's final top) did not close either reading, and the
+integration notes ask the chip team for a crosstalk analysis with timing
+windows.
+
+Trials on B0's final top
+------------------------
+
+Three fixes were tried on B0's final top after release 1.3 was committed.
+None is part of the release, and none closed the bound or the estimate. Each
+ran on a copy of the level's folder from a build of commit ``c6c969b`` in a
+working checkout, whose flow and constraints are those of the release commit
+``f646c80`` (its final DEF hashes ``dacffeb49144a0b0``, first 16 digits of
+MD5). The baseline readings of that build were made again first with ``make
+b0-top-coupling-bound b0-top-crosstalk-window`` and equal the release 1.3
+figures above. Each trial is a make target of its own, which copies the folder
+to ``build/spacing_trial/NETS`` or ``build/estimate_trial``, changes the copy
+and runs both crosstalk targets on it. The targets failed in every trial, as
+they do on the release, and their summaries were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Trial
+     - What it changes
+   * - ``make b0-top-spacing-trial-clock``
+     - The 375 clock nets of the top get a non-default rule of twice each
+       layer's spacing on M4 to M7, lose their wires and are routed again
+       (``flow/top/spacing_trial.tcl``).
+   * - ``make b0-top-spacing-trial-long``
+     - The same for the 1,449 signal nets whose pins span 60 um or more, the
+       distribution chains among them.
+   * - ``make b0-top-estimate-trial``
+     - The ECO database is timed with the router's crosstalk estimate on and
+       repaired against it, setup and the electrical limits first, then hold
+       with the ECO's 15 ps (``flow/top/estimate_repair_trial.tcl``).
+
+.. list-table:: Worst slack in ps of B0's final top, trials after release 1.3
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Reading
+     - Baseline
+     - Clock nets spaced
+     - Long nets spaced
+     - Repair against the estimate
+   * - reference, setup at SS
+     - +2.8
+     - +0.2
+     - +1.0
+     - not reached
+   * - reference, hold at FF
+     - +15.1
+     - +13.0
+     - +14.4
+     - not reached
+   * - bound, setup at SS
+     - -237.1
+     - -215.4
+     - -235.5
+     - not reached
+   * - bound, hold at FF
+     - -97.2
+     - -81.7
+     - -93.3
+     - not reached
+   * - data nets only, setup and hold
+     - -107.4, -6.5
+     - -107.2, -7.1
+     - -110.8, -6.4
+     - not reached
+   * - clock nets only, setup and hold
+     - -119.4, -77.6
+     - -103.7, -64.1
+     - -120.1, -74.5
+     - not reached
+   * - estimate, setup at SS
+     - -235.0
+     - -232.1
+     - -235.4
+     - -159.7 after repair, on global routes of the touched nets
+   * - estimate, hold at FF
+     - -7.5
+     - -8.1
+     - -7.5
+     - -7.5 after repair
+   * - coupling, share of the wire
+     - 25.570 pF, 77.9%
+     - 25.531 pF, 77.9%
+     - 24.938 pF, 76.7%
+     -
+   * - clock nets' coupling
+     - 0.528 pF, 48.3%
+     - 0.489 pF, 45.4%
+     - as baseline
+     -
+
+Both spacing trials routed with no router violation and left every chosen
+net routed.
+
+- **Spacing.** Twice the spacing took the clock nets' coupling from 48.3% to
+  45.4% of their wire, and the long nets' total coupling fell by 0.6 pF. The
+  nets with the most coupling kept 80 to 95% of their capacitance as
+  coupling, for example ``net2453``, a ``load_wdata`` chain net in the north
+  band, with 15.3 of 16.0 fF in both layouts. Most of the coupling of these
+  nets is therefore not to a neighbour on the same layer at the minimum
+  spacing, which the rule moves away, and the estimate, which goes by each
+  net's coupling share and its neighbours' windows, hardly moved. Spacing the
+  clock nets gained 14 to 16 ps in the bound's clock readings and lost 2.6 ps
+  of reference setup.
+- **Repair against the estimate.** The estimate read -235.0 ps of setup on
+  the ECO database, with 843 failing ends. Repair took it to -159.7 ps with
+  839 ends still failing, by resizing 782 cells, 218 of them to a faster
+  threshold, and then added 139 hold buffers; hold under the estimate stayed
+  at -7.5 ps. SLVT then reached 25.0% of the cells, above the specification's
+  limit, so the trial stopped there, before routing, and its finish and
+  readings did not run.
+
+What limits a fix here: the chains carry about 80% of their capacitance as
+coupling whatever their spacing, and the bus bits beside each other switch in
+the same window, so the estimate adds 23 to 54% to each stage. Setup repair
+against the estimate gains about 75 ps and uses up the SLVT share, while the
+estimate misses by 235 ps. Closing it would need less wire per cycle on the
+chains, such as a further register stage along the row, which would change
+the cycle behaviour at the pins that B0 keeps from A1, and a sign-off
+crosstalk analysis to decide whether the estimate holds. Shielding was not
+tried, because the router has no shielding command.

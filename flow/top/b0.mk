@@ -239,3 +239,44 @@ $(B0_TOP_DIR)/reports/crosstalk_window.txt: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_B
 	grep 'crosstalk estimate equals the reference' $(dir $@)crosstalk_window_factor_1.log
 	STAGE=7_final REPORT_FILE=$@ COUPLING_VERDICT=estimate $(B0_TOP_BACKEND_ENV) $(call PNR_AT,$(COUPLING_BOUND_THREADS)) \
 	  $(TOP_FLOW)/coupling_bound.tcl 2>&1 | tee $(dir $@)crosstalk_window.log
+
+# Crosstalk trial: B0's final top with chosen nets routed again at wider spacing
+# A trial, not part of the release: it copies the level's folder to build/spacing_trial/NETS, routes
+# the chosen nets (long, clock or both; flow/top/spacing_trial.tcl) again there and times the copy
+# with the crosstalk bound and estimate. Both targets fail while a slack is negative, so their
+# reports are kept and the trial goes on.
+SPACING_TRIAL_DIR := build/spacing_trial
+.PHONY: b0-top-spacing-trial-long b0-top-spacing-trial-clock b0-top-spacing-trial-both
+b0-top-spacing-trial-long b0-top-spacing-trial-clock b0-top-spacing-trial-both: b0-top-spacing-trial-%: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_BACKEND_VIEWS)
+	rm -rf $(SPACING_TRIAL_DIR)/$*
+	mkdir -p $(SPACING_TRIAL_DIR)/$*
+	cp -r $(B0_TOP_DIR) $(SPACING_TRIAL_DIR)/$*/awg_top_b0
+	rm -f $(SPACING_TRIAL_DIR)/$*/awg_top_b0/reports/coupling_bound* $(SPACING_TRIAL_DIR)/$*/awg_top_b0/reports/crosstalk_window*
+	SPACING_NETS=$* $(B0_TOP_BACKEND_ENV) RESULTS_DIR=$(SPACING_TRIAL_DIR)/$*/awg_top_b0 \
+	  PARTITION_VIEWS=$(SPACING_TRIAL_DIR)/$*/awg_top_b0/views $(B0_PNR_TOP) $(TOP_FLOW)/spacing_trial.tcl \
+	  2>&1 | tee $(SPACING_TRIAL_DIR)/$*/spacing_trial.log
+	-$(MAKE) -k b0-top-coupling-bound b0-top-crosstalk-window B0_TOP_DIR=$(SPACING_TRIAL_DIR)/$*/awg_top_b0 \
+	  -o $(SPACING_TRIAL_DIR)/$*/awg_top_b0/7_final.odb \
+	  -o $(SPACING_TRIAL_DIR)/$*/awg_top_b0/views/awg_partition_ss.lib \
+	  -o $(SPACING_TRIAL_DIR)/$*/awg_top_b0/views/awg_partition_ff.lib
+
+# Crosstalk trial: B0's routed top repaired against the router's crosstalk estimate
+# A trial, not part of the release: it copies the level's folder to build/estimate_trial, repairs
+# its ECO database against the estimate (flow/top/estimate_repair_trial.tcl), finishes the copy and
+# times it with the crosstalk bound and estimate, whose targets fail while a slack is negative. It
+# stops before routing where the repair takes SLVT past 25% of the cells, as in its one run.
+ESTIMATE_TRIAL_DIR := build/estimate_trial/awg_top_b0
+.PHONY: b0-top-estimate-trial
+b0-top-estimate-trial: $(B0_TOP_DIR)/7_final.odb $(B0_TOP_BACKEND_VIEWS)
+	rm -rf $(dir $(ESTIMATE_TRIAL_DIR))
+	mkdir -p $(dir $(ESTIMATE_TRIAL_DIR))
+	cp -r $(B0_TOP_DIR) $(ESTIMATE_TRIAL_DIR)
+	rm -f $(ESTIMATE_TRIAL_DIR)/reports/coupling_bound* $(ESTIMATE_TRIAL_DIR)/reports/crosstalk_window*
+	ECO_HOLD_TARGET=$(B0_TOP_ECO_HOLD_TARGET) $(B0_TOP_HOLD_ENV) $(B0_TOP_BACKEND_ENV) RESULTS_DIR=$(ESTIMATE_TRIAL_DIR) \
+	  PARTITION_VIEWS=$(ESTIMATE_TRIAL_DIR)/views $(B0_PNR_TOP) $(TOP_FLOW)/estimate_repair_trial.tcl \
+	  2>&1 | tee $(dir $(ESTIMATE_TRIAL_DIR))estimate_trial.log
+	$(B0_TOP_BACKEND_ENV) RESULTS_DIR=$(ESTIMATE_TRIAL_DIR) PARTITION_VIEWS=$(ESTIMATE_TRIAL_DIR)/views $(B0_PNR_TOP) \
+	  $(TOP_FLOW)/finish.tcl 2>&1 | tee $(dir $(ESTIMATE_TRIAL_DIR))finish.log
+	-$(MAKE) -k b0-top-coupling-bound b0-top-crosstalk-window B0_TOP_DIR=$(ESTIMATE_TRIAL_DIR) \
+	  -o $(ESTIMATE_TRIAL_DIR)/7_final.odb -o $(ESTIMATE_TRIAL_DIR)/views/awg_partition_ss.lib \
+	  -o $(ESTIMATE_TRIAL_DIR)/views/awg_partition_ff.lib
