@@ -52,7 +52,7 @@ something:
   the buffering on again
 - ``top_coupling_bound.rst``: the tops timed with their coupling counted twice
   late and left out early, and with the router's crosstalk estimate with
-  timing windows
+  timing windows, and three trials on B0's final top that did not close them
 - ``top_hold_cells.rst``: the tops' hold cells by path group with each group's
   cause, and B0's count after each fix of release 1.3
 - ``release_1_3.rst``: the clean sign-off of release 1.3 against release

@@ -67,3 +67,9 @@ awg_top,release 1.3 candidate with spares over the die,1367f41 with changes,7_fi
 awg_top_b0,crosstalk trial clock nets at twice the spacing (bound -215.4 setup -81.7 hold; estimate -232.1),c6c969b with the trial targets,7_final,0.2,0,13.0,,0,
 awg_top_b0,crosstalk trial long nets at twice the spacing (bound -235.5 setup -93.3 hold; estimate -235.4),c6c969b with the trial targets,7_final,1.0,0,14.4,,0,
 awg_top_b0,crosstalk trial setup repair against the estimate (estimate -159.7; stopped at SLVT 25.0%),c6c969b with the trial targets,6_3_eco,,,,,,
+awg_partition,release 1.3 clean make signoff,f646c80,7_final,6.3,0,9.4,,0,
+awg_top,release 1.3 clean make signoff,f646c80,7_final,17.4,0,8.0,,0,
+awg_partition_a1,release 1.3 clean make signoff,f646c80,8_a1,6.3,0,9.4,,0,
+awg_top_a1,release 1.3 clean make signoff,f646c80,8_a1,17.4,0,8.0,,0,
+awg_partition_b0,release 1.3 clean make signoff-b0,f646c80,7_final,22.4,0,9.4,,0,
+awg_top_b0,release 1.3 clean make signoff-b0,f646c80,7_final,23.7,0,7.5,,0,

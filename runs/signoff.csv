@@ -3,92 +3,92 @@ awg_partition,bench_channel_rate_msps,88.152
 awg_partition,bench_cycles,107866
 awg_partition,bench_workload_end_ns,29972.3
 awg_partition,bench_workload_start_ns,18174.5
-awg_partition,cell_area_um2,5672.58
+awg_partition,cell_area_um2,5668.88
 awg_partition,core_area_um2,27363.5
 awg_partition,die_area_um2,28162.3
 awg_partition,excepted_endpoints,0
 awg_partition,exceptions,2
-awg_partition,hold_slack_ns,0.009907
+awg_partition,hold_slack_ns,0.009371
 awg_partition,period_ns,0.709
-awg_partition,power_mw,102.01
-awg_partition,setup_slack_ns,0.023425
+awg_partition,power_mw,102.091
+awg_partition,setup_slack_ns,0.006312
 awg_partition,synth_cells,31808
 awg_partition,timed_endpoints,32826
-awg_partition,wire_length_um,325086
+awg_partition,wire_length_um,324948
 awg_partition_a1,bench_channel_rate_msps,88.152
 awg_partition_a1,bench_cycles,107866
 awg_partition_a1,bench_workload_end_ns,29972.3
 awg_partition_a1,bench_workload_start_ns,18174.5
-awg_partition_a1,cell_area_um2,5672.58
+awg_partition_a1,cell_area_um2,5668.88
 awg_partition_a1,core_area_um2,27363.5
 awg_partition_a1,die_area_um2,28162.3
 awg_partition_a1,excepted_endpoints,0
 awg_partition_a1,exceptions,2
-awg_partition_a1,hold_slack_ns,0.009907
+awg_partition_a1,hold_slack_ns,0.009371
 awg_partition_a1,period_ns,0.709
-awg_partition_a1,power_mw,102.01
-awg_partition_a1,setup_slack_ns,0.023425
-awg_partition_a1,synth_cells,37997
+awg_partition_a1,power_mw,102.091
+awg_partition_a1,setup_slack_ns,0.006312
+awg_partition_a1,synth_cells,37986
 awg_partition_a1,timed_endpoints,32826
-awg_partition_a1,wire_length_um,325089
+awg_partition_a1,wire_length_um,324950
 awg_partition_b0,bench_channel_rate_msps,93.844
 awg_partition_b0,bench_cycles,107866
 awg_partition_b0,bench_workload_end_ns,28154.5
 awg_partition_b0,bench_workload_start_ns,17072.2
-awg_partition_b0,cell_area_um2,5730.46
+awg_partition_b0,cell_area_um2,5732.45
 awg_partition_b0,core_area_um2,27363.5
 awg_partition_b0,die_area_um2,28162.3
 awg_partition_b0,excepted_endpoints,0
 awg_partition_b0,exceptions,2
-awg_partition_b0,hold_slack_ns,0.008688
+awg_partition_b0,hold_slack_ns,0.00939
 awg_partition_b0,period_ns,0.666
-awg_partition_b0,power_mw,109.099
-awg_partition_b0,setup_slack_ns,0.02542
+awg_partition_b0,power_mw,109.13
+awg_partition_b0,setup_slack_ns,0.022371
 awg_partition_b0,synth_cells,32600
 awg_partition_b0,timed_endpoints,32828
-awg_partition_b0,wire_length_um,329558
+awg_partition_b0,wire_length_um,330129
 awg_top,bench_channel_rate_msps,88.152
 awg_top,bench_trigger_latency_cycles,44
 awg_top,bench_trigger_latency_spread_cycles,0
-awg_top,cell_area_um2,1562.49
+awg_top,cell_area_um2,1636.08
 awg_top,core_area_um2,257873
 awg_top,die_area_um2,260420
 awg_top,excepted_endpoints,0
 awg_top,exceptions,2
-awg_top,hold_slack_ns,0.006772
+awg_top,hold_slack_ns,0.007983
 awg_top,period_ns,0.709
-awg_top,power_mw,822.92
-awg_top,setup_slack_ns,0.032622
+awg_top,power_mw,823.582
+awg_top,setup_slack_ns,0.017437
 awg_top,synth_cells,4137
 awg_top,timed_endpoints,9190
-awg_top,wire_length_um,179115
+awg_top,wire_length_um,182770
 awg_top_a1,bench_channel_rate_msps,88.152
 awg_top_a1,bench_trigger_latency_cycles,44
 awg_top_a1,bench_trigger_latency_spread_cycles,0
-awg_top_a1,cell_area_um2,1562.49
+awg_top_a1,cell_area_um2,1636.08
 awg_top_a1,core_area_um2,257873
 awg_top_a1,die_area_um2,260420
 awg_top_a1,excepted_endpoints,0
 awg_top_a1,exceptions,2
-awg_top_a1,hold_slack_ns,0.006787
+awg_top_a1,hold_slack_ns,0.007983
 awg_top_a1,period_ns,0.709
-awg_top_a1,power_mw,822.922
-awg_top_a1,setup_slack_ns,0.032622
-awg_top_a1,synth_cells,11831
+awg_top_a1,power_mw,823.584
+awg_top_a1,setup_slack_ns,0.017437
+awg_top_a1,synth_cells,13164
 awg_top_a1,timed_endpoints,9190
-awg_top_a1,wire_length_um,179122
+awg_top_a1,wire_length_um,182775
 awg_top_b0,bench_channel_rate_msps,93.844
 awg_top_b0,bench_trigger_latency_cycles,44
 awg_top_b0,bench_trigger_latency_spread_cycles,0
-awg_top_b0,cell_area_um2,1618.51
+awg_top_b0,cell_area_um2,1583.27
 awg_top_b0,core_area_um2,257873
 awg_top_b0,die_area_um2,260420
 awg_top_b0,excepted_endpoints,0
 awg_top_b0,exceptions,2
-awg_top_b0,hold_slack_ns,0.008678
+awg_top_b0,hold_slack_ns,0.007507
 awg_top_b0,period_ns,0.666
-awg_top_b0,power_mw,880.046
-awg_top_b0,setup_slack_ns,0.022676
-awg_top_b0,synth_cells,4152
+awg_top_b0,power_mw,880.379
+awg_top_b0,setup_slack_ns,0.023668
+awg_top_b0,synth_cells,4154
 awg_top_b0,timed_endpoints,9190
-awg_top_b0,wire_length_um,184555
+awg_top_b0,wire_length_um,181266
