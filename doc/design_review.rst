@@ -354,12 +354,18 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
        71.3 ps at SS, the worst 89.7 ps, SLVT at most 24.0% at any stage.
        The top's coupling is timed counted twice late and left out early,
        and with the router's estimate with timing windows. Both miss at both
-       revisions (B0 -237.1 and -235.0 ps setup), which stays open, and the
-       integration notes ask the chip team for a crosstalk analysis.
+       revisions (B0 -237.1 and -235.0 ps setup), which stays open. Twice
+       the spacing on the long nets or the clock nets, and setup repair
+       against the estimate (best -159.7 ps, SLVT at its limit), did not
+       close them on B0, and the integration notes ask the chip team for a
+       crosstalk analysis.
      - ``make b0-top-slow-edges``, ``make top-coupling-bound``,
        ``make top-crosstalk-window`` and their B0 targets (run records B0
        top closed on B0's partition views and Crosstalk bound of the routed
-       tops). The coupling targets fail and are not in the sign-off makes.
+       tops, with its section Trials on B0's final top for ``make
+       b0-top-spacing-trial-long``, ``make b0-top-spacing-trial-clock`` and
+       ``make b0-top-estimate-trial``). The coupling targets fail and are not
+       in the sign-off makes.
    * - INT-13
      - The top's hold cells were counted, not fixed at their cause: 2,154 in
        B0 against 4,152 synthesized cells, 1,360 in A0, with a breakdown from

@@ -115,8 +115,8 @@ and came out byte for byte the same:
 
 .. code-block:: text
 
-   48715961deda9580e355...  doc/images/awg_top.png
-   714bb38f15acb1994527...  doc/images/awg_partition.png
+   48715961deda9580e355b34286f9325dd499f292cfcff58655d399a5b9b0cf5e  doc/images/awg_top.png
+   714bb38f15acb19945275f09753e1948e536bc17ccdc4701bacd2657149d6945  doc/images/awg_partition.png
 
 Figures against release 1.2
 ---------------------------
