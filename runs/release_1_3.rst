@@ -107,7 +107,30 @@ minutes (``awg_partition_b0``, 18:46:39 to 18:52:17) and 19 minutes
 files. ``signoff.csv`` holds the figures that the six runs recorded, and
 ``xor/`` the A0-to-A1 comparison reports that ``make signoff`` wrote.
 
-RELEASE_BARS
+Release bars
+------------
+
+After both makes, the sign-off command ran with ``--release`` (the release
+bars, under which nothing may be open) on the same clean builds, one whole run
+at a time at 14 cores, each with its own ``--out`` folder
+(``build/signoff_release/NAME``) and without ``--record``, started by the same
+script once ``awg_top_b0``'s sign-off run had ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS awg_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS awg_partition_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS awg_partition_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The runs took 5.5, 18, 6, 21.5, 4.5 and 19.5 minutes (19:12:06 to 20:27:17
+UTC, from the script's log). Under the release bars the ``record`` check
+compares each run's figures with ``signoff.csv``, which the clean runs had
+written, and passed at every level. A0's and A1's release runs started while
+``make signoff-b0`` still ran B0's own checks, which call the sign-off command
+only with ``--only``.
 
 The committed pictures (``doc/images``) were drawn again from this run's GDS
 of A0 with the commands of ``make top-picture`` and ``make partition-picture``
@@ -295,5 +318,7 @@ Not run
   fail at both tops (``top_coupling_bound.rst``), and the trials after the
   release did not close them.
 - A1's top, the TT corner and the partitions were not bounded for crosstalk.
+- CI on a quiet machine: its one run of this commit shared the cores with
+  ``make signoff`` (1,955 s at two steps at a time).
 - Any run on another machine.
 
