@@ -60,7 +60,11 @@ script once ``make signoff`` had reached its own checks, so that no two whole
 sign-off runs overlapped. While ``make signoff`` built A0 and ran its first
 two sign-off runs, CI's steps (``.ci/run`` with an empty home folder and two
 steps at a time) ran on a third clean clone of the same commit: 32 steps
-passed and none failed, in 1,955 s on the shared cores.
+passed and none failed, in 1,955 s on the shared cores. After the release
+runs, CI ran again on a clean clone of commit ``b6268d9``, which adds only
+records, documents and trial targets to the release commit, on the otherwise
+idle machine at its default of four steps at a time: 32 steps passed and none
+failed, in 772 s (20:30:20 to 20:43:30 UTC).
 
 The stage outputs' times of the clean builds:
 
@@ -318,7 +322,5 @@ Not run
   fail at both tops (``top_coupling_bound.rst``), and the trials after the
   release did not close them.
 - A1's top, the TT corner and the partitions were not bounded for crosstalk.
-- CI on a quiet machine: its one run of this commit shared the cores with
-  ``make signoff`` (1,955 s at two steps at a time).
 - Any run on another machine.
 
