@@ -366,9 +366,12 @@ What the chip must provide
        last sample of the first frame leaves the pins 44 cycles after the
        edge that samples the trigger. In A0 a trigger restarts a firing in
        progress, and triggers less than 4 cycles apart hold off host writes
-       to channels 0 and 1 of every partition while they last. In A1 a
-       trigger is ignored while ``STATUS.playing`` is set, at the edge that
-       clears it, and in the cycle after an accepted trigger.
+       to channels 0 and 1 of every partition while they last. With triggers
+       1 or 2 cycles apart sample reads of channels 0 and 1 wait too, and
+       with triggers in consecutive cycles so does every access to a
+       coefficient word of an even channel. In A1 a trigger is ignored while
+       ``STATUS.playing`` is set, at the edge that clears it, and in the
+       cycle after an accepted trigger.
    * - SerDes
      - Captures every stream at every rising edge of ``clk`` without
        backpressure, within the 250 ps output budget. It sits next to the

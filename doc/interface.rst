@@ -284,12 +284,14 @@ Partition ports
      - 32
      - out
      - north
-     - Read data with ``load_done``, 0 otherwise and in reset
+     - Read data with the ``load_done`` of a read, 0 otherwise and in reset
    * - ``ctrl_enable``
      - 16
      - in
      - north
-     - Static channel enables, bit ``c`` for tag ``c``
+     - Channel enables, bit ``c`` for tag ``c``. A value sampled by the
+       edge of the fire command applies to the whole firing, and a later
+       change applies from some sample on.
    * - ``fire_start``
      - 1
      - in
@@ -335,12 +337,16 @@ new ``load_valid`` before it has raised ``load_done``. The partition captures
 ``load_write``, ``load_addr``, ``load_wdata`` and ``load_wstrb`` at the edge
 that samples ``load_valid``, so they need to be valid only in that cycle.
 
+A partition reset holds ``smp_*`` at 0 from the edge after ``rst_n`` is
+sampled low until the next firing, and it ends the access in flight without
+``load_done``.
+
 A partition must raise ``load_done`` at most 15 cycles after the edge that
 samples ``load_valid``. The latency is 2 to 5 cycles while no fire command
-arrives during the access, and each fire command that arrives during it adds
-up to 3 cycles. The testbenches measured up to 8. The bound therefore holds
-with up to three fire commands in one access, and section Known limitation of
-A0 gives the case in which it does not.
+arrives during the access or in the cycle before it, and each such fire
+command adds up to 3 cycles. The testbenches measured up to 8. The bound
+therefore holds with up to three such fire commands, and section Known
+limitation of A0 gives the case in which it does not.
 
 Address map
 -----------
@@ -460,9 +466,10 @@ for any number of cycles, and a testbench must not assume when they rise.
 ``WSTRB`` is honoured per byte in the registers and in both memories. A write
 with ``WSTRB = 0`` changes nothing and is answered with OKAY.
 
-An idle slave passes an access to the core side at the ``axi_clk`` edge after
-the one that took its last channel. Let A be that edge. The table counts
-``clk`` edges from it, and ``L`` is the load latency of the partition.
+A slave with no other access waiting to be passed or in progress on the core
+side passes an access to the core side at the ``axi_clk`` edge after the one
+that took its last channel. Let A be that edge. The table counts ``clk`` edges
+from it, and ``L`` is the load latency of the partition.
 
 .. list-table:: Host access timing
    :header-rows: 1
@@ -626,9 +633,11 @@ Where requests meet
    * - Host read during a firing
      - Returns the word as last written. The firing is not affected.
    * - Register write during a firing
-     - ``FIRE_LAST`` applies to the next firing. A change of
-       ``CHANNEL_ENABLE`` takes effect from some sample of the firing on, and
-       which sample is free. Check such a channel only in later firings.
+     - ``FIRE_LAST`` applies to the next firing. A ``CHANNEL_ENABLE`` write
+       whose response is launched before edge ``T`` applies to the whole
+       firing. A later change takes effect from some sample of the firing
+       on, and which sample is free. Check such a channel only in later
+       firings.
    * - ``FIRE_LAST`` write in the cycle of a decision
      - The decision uses the value before its edge. A write that updates the
        register at the decision edge applies to the next firing. At the
@@ -654,7 +663,10 @@ Where requests meet
        of a read is 0.
    * - Triggers less than 4 cycles apart in A0
      - A sample write to channel 0 or 1 of a partition can wait as long as
-       they continue. See section Known limitation of A0.
+       they continue. With triggers 1 or 2 cycles apart a sample read of
+       channel 0 or 1 waits too, and with triggers in consecutive cycles so
+       does every access to a coefficient word of an even channel. See
+       section Known limitation of A0.
    * - AXI reset with an access in flight
      - The response is dropped. An access already passed to the core side
        completes there, so a write leaves its 32 bits old or new. The slave
@@ -676,9 +688,14 @@ Every restart issues slots 0 and 1 again, and both read sample SRAM 0 of each
 partition, which holds channels 0 and 1. While triggers, and so fire commands,
 come less than 4 cycles apart, that SRAM never has the two free cycles in a
 row that a host write needs, and the write waits for as long as they continue.
-The host bus stalls meanwhile, because the top keeps one access in flight, and
-the 15-cycle bound of the load port does not hold. There is no fix while lane
-reads never wait. A1 ignores triggers during a firing and is not affected.
+While they come 1 or 2 cycles apart, slots 0 and 1 read that SRAM in every
+cycle, so a host read of channel 0 or 1 waits too. While they come in
+consecutive cycles, slot 0 also reads coefficient bank 0 in every cycle, so
+every host access to the coefficient word of an even channel waits as well.
+Each of these accesses completes once the triggers stop. The host bus stalls
+meanwhile, because the top keeps one access in flight, and the 15-cycle bound
+of the load port does not hold. There is no fix while lane reads never wait.
+A1 ignores triggers during a firing and is not affected.
 
 Resets at the ports
 -------------------

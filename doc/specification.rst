@@ -319,10 +319,13 @@ the read and the write of a read-modify-write. The interface specification
 gives the resulting latency of the load port.
 
 Every restart issues slots 0 and 1 again, which read sample SRAM 0, so
-closely spaced restarts can hold off a host write to that SRAM. This is a
-known limitation of A0, which the interface specification states in its
-section Known limitation of A0. It has no fix while lane reads never wait, and
-A1 does not restart.
+closely spaced restarts can hold off a host write to that SRAM. With triggers
+1 or 2 cycles apart a host read of channel 0 or 1 waits too, and with triggers
+in consecutive cycles so does every host access to a coefficient word of an
+even channel, because slot 0 then reads coefficient bank 0 in every cycle.
+This is a known limitation of A0, which the interface specification states
+in its section Known limitation of A0. It has no fix while lane reads never
+wait, and A1 does not restart.
 
 The memory units write an SRAM only with a complete merged word in a single
 SRAM cycle, and never while the partition is in reset. A core reset therefore
@@ -898,7 +901,7 @@ idle. When both resets are asserted, each behaves as above and the slave waits
 for the later of the two.
 
 The minimum core reset is ``rst_n`` low at 8 consecutive ``clk`` edges. The
-RTL needs 3, and the rest is margin.
+RTL needs 4, and the rest is margin.
 
 .. list-table:: Minimum core reset length
    :header-rows: 1
@@ -925,11 +928,13 @@ RTL needs 3, and the rest is margin.
        while no access waits is dropped
      - 1
    * - Fire and lane pipelines, sequencer, output stage
-     - Every valid flag has a reset and clears in one edge
-     - 1
+     - Every valid flag has a reset and clears in one edge. The output stage
+       must leave reset after the partitions' output registers have cleared
+       at A+4, so that it takes no stale sample from them
+     - 4
    * - Need of the RTL
      - The largest of the above
-     - 3
+     - 4
    * - Minimum length
      - The need of the RTL with margin, and long enough that one pulse also
        meets the AXI minimum
