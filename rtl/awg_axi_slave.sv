@@ -3,6 +3,7 @@
 module awg_axi_slave (
   input  logic        s_axi_aclk,
   input  logic        s_axi_aresetn,
+  input  logic        rst_n,
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
   input  logic [19:0] s_axi_awaddr,
@@ -203,8 +204,10 @@ module awg_axi_slave (
   end
 
   // Drive the ready flags
+  // core_ready falls only at the clk edge after the one that samples rst_n low, so the readies
+  // also clear at every edge that samples the core reset pin low.
   always_ff @(posedge s_axi_aclk) begin
-    if (!aresetn_q) begin
+    if (!aresetn_q || !rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;

@@ -59,6 +59,7 @@ module awg_top (
   awg_axi_slave u_axi_slave (
     .s_axi_aclk      (s_axi_aclk),
     .s_axi_aresetn   (s_axi_aresetn),
+    .rst_n           (rst_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

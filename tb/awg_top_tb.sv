@@ -831,7 +831,9 @@ module awg_top_tb;
     aw_handshake = s_axi_awvalid && s_axi_awready === 1'b1;
     w_handshake = s_axi_wvalid && s_axi_wready === 1'b1;
     ar_handshake = s_axi_arvalid && s_axi_arready === 1'b1;
-    if ((aw_handshake || w_handshake || ar_handshake) && core_low_history[3] && core_low_history[2])
+    // core_ready is low from the edge after the one that samples rst_n low until the edge after
+    // the one that samples it high, so no channel may be taken two edges after a low sample.
+    if ((aw_handshake || w_handshake || ar_handshake) && core_low_history[1])
       report_error("AXI request accepted while the core reset is asserted");
     if (s_axi_bvalid === 1'b1 && !(aw_count > b_count && w_count > b_count))
       report_error("BVALID with no write waiting for it");
@@ -2630,6 +2632,37 @@ module awg_top_tb;
     end
   endtask
 
+  // Accesses offered as a core reset begins, at both phases of axi_clk
+  // The slave takes a channel before the core side is in reset, and then answers SLVERR, or after
+  // the reset, never in between.
+  task automatic reset_entry();
+    logic [19:0] address;
+    axi_result_t result;
+    start_phase("accesses offered as a core reset begins");
+    for (int i = 0; i < 24; i++) begin
+      address = target_address(i % 6, i + 40);
+      if (!address[19])
+        write_word(address, random32(), 1'b1);
+      @(posedge s_axi_aclk);
+      fork
+        begin
+          repeat (i % 2) @(posedge clk);
+          core_reset(CORE_RESET_MIN);
+        end
+        begin
+          repeat ((i / 2) % 3) @(posedge clk);
+          if (address[19] || (i / 6) % 2 == 0)
+            host_read(address, 1'b1, result);
+          else
+            host_write(address, sweep_data(address), 4'hF, 1'b1, result);
+        end
+      join
+      settle_word(address);
+      if (!address[19])
+        read_word(address, 1'b1);
+    end
+  endtask
+
   task automatic test_reset(input reset_kind_t kind);
     load_case("null");
     start_phase("load");
@@ -2643,8 +2676,10 @@ module awg_top_tb;
       write_fire_last(6);
     reset_traffic(kind, 16);
     settle_registers();
-    if (kind == RESET_CORE)
+    if (kind == RESET_CORE) begin
       split_writes();
+      reset_entry();
+    end
     write_fire_last(2);
     fire(NULL_SET);
     wait_idle();
