@@ -40,6 +40,6 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 315 $north_inputs
 set_input_delay {*}$outside -min 30 $north_inputs
 set_output_delay {*}$outside -max 288 $north_outputs
-set_output_delay {*}$outside -min -21 $north_outputs
+set_output_delay {*}$outside -min -20 $north_outputs
 set_output_delay {*}$outside -max 288 $south_outputs
-set_output_delay {*}$outside -min -21 $south_outputs
+set_output_delay {*}$outside -min -20 $south_outputs

@@ -36,7 +36,7 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[timing.port]]
 name = "*"
 input_ns = [0.03, 0.315]
-output_ns = [-0.021, 0.288]
+output_ns = [-0.020, 0.288]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
