@@ -52,6 +52,17 @@ STEPS = [
     ("bump plan", "make bump-plan-check", ["top flow"]),
     ("B0 bump plan", "make b0-bump-plan-check", ["B0 top flow"]),
     ("hand-off constraints", "make handoff-sdc-check", ["A1 stages"]),
+    ("B0 partition equivalence", "make b0-partition-equiv", ["B0 partition flow"]),
+    ("B0 partition scan shift", "make b0-partition-scan-sim", ["B0 partition flow"]),
+    ("B0 partition four-state", "make b0-partition-xcheck", ["B0 partition flow"]),
+    ("B0 top equivalence", "make b0-top-equiv", ["B0 top flow"]),
+    ("B0 top scan shift", "make b0-top-scan-sim", ["B0 top flow"]),
+    ("B0 top four-state", "make b0-top-xcheck", ["B0 top flow"]),
+    ("B0 flat timing", "make b0-flat-timing", ["B0 top flow"]),
+    ("B0 clock across levels", "make b0-clock-levels", ["B0 top flow"]),
+    ("B0 spare coverage", "make b0-spare-coverage", ["B0 top flow"]),
+    ("B0 hand-off constraints", "make b0-handoff-sdc-check", ["B0 top flow"]),
+    ("B0 benches", "make b0-bench", []),
 ]
 JOBS = int(os.environ.get("CI_JOBS", "4"))
 
