@@ -206,8 +206,8 @@ every register in the design resets on a clock edge.
      - Clears
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Sequencer, registers, core side of the host path, distribution,
-       partitions and output stage
+     - Sequencer, registers, core side of the host path, the AXI slave's
+       readies, distribution, partitions and output stage
    * - ``s_axi_aresetn``
      - 4 ``axi_clk`` cycles
      - AXI slave

@@ -713,7 +713,8 @@ specification, section Resets, derives them.
      - AXI reset alone
    * - AXI
      - Every accepted access not yet answered ends with SLVERR. Readies low
-       until the core side is out of reset and idle.
+       from the first ``axi_clk`` edge that samples ``rst_n`` low until the
+       core side is out of reset and idle.
      - Every output low. Nothing accepted until the core side is idle.
    * - ``trig_*``
      - Ignored

@@ -853,6 +853,9 @@ asynchronous reset. ``rst_n`` resets the core side and is synchronous to
    * - ``rst_core``, beside the pin
      - ``rst_n`` pin
      - (captures the pin)
+   * - The AXI slave's ready flags
+     - ``rst_n`` pin
+     - ``axi_clk`` edges from A to R-1
    * - Sequencer, ``awg_registers``, the distribution's valid flags and
        ``load_done``, output stage
      - ``rst_core``
@@ -890,7 +893,10 @@ its reset value. The ``tx_*`` pins carry zeros from edge A+1 until the next
 firing. SRAM contents are kept, apart from a write that the reset cuts off,
 which leaves its 32 bits old or new. The AXI slave stays out of reset. It ends
 the accesses that the reset cuts off with SLVERR, accepts nothing while
-``core_ready`` is low, and then aligns the toggles.
+``core_ready`` is low, and then aligns the toggles. Because ``core_ready`` falls
+only at A+1, the slave also clears its readies at every ``axi_clk`` edge that
+samples ``rst_n`` low at the pin. No channel is then taken at an ``axi_clk``
+edge from A+2 to R+1, and one taken at A+1 or earlier ends with SLVERR.
 
 An AXI reset alone clears the AXI slave. Its outputs go low, an access held in
 its registers is discarded, and a response that it owes is dropped. An access
