@@ -8,8 +8,9 @@ the design and the testbench run or flow check that covers it. A second review
 of the plan gave the last two rows. Where the design's fix differs from the one
 that the review suggested, the row says so. Rows INT-1 to INT-6 come from a read of
 release 1.0 as a chip integrator would read it, and were fixed in release 1.1.
-Rows INT-7 to INT-11 come from the same kind of read of release 1.1, and rows
-INT-12 to INT-17 from one of release 1.2.
+Rows INT-7 to INT-11 come from the same kind of read of release 1.1, rows
+INT-12 to INT-17 from one of release 1.2, and rows INT-18 to INT-20 from one
+of release 1.3.
 
 Runs are named by testbench and ``+test=`` argument. Both testbenches run
 revision A0, and with ``+revision=A1`` the RTL of revision A1 that ``make
@@ -422,3 +423,29 @@ stages (``make partition-a1 top-a1``) build A1 on them the same way.
      - The README is a short page with one table of targets and results. Each
        release's history is in its run record.
      - None. Its figures agree with the specification and integration notes.
+   * - INT-18
+     - The AXI slave took a channel two ``axi_clk`` edges after ``rst_n`` was
+       sampled low, with the core side already in reset, because its readies
+       followed ``core_ready``, which falls only at A+1.
+     - serious
+     - The slave also clears its readies at every ``axi_clk`` edge that
+       samples ``rst_n`` low at the pin. A0, A1 and B0 share the slave, and
+       every level of the three was laid out and signed off again.
+     - ``awg_top_tb +test=reset_core``, phase "accesses offered as a core
+       reset begins", with the handshake check on every edge, on A0 and A1
+       RTL and, through the sign-off's gate-level runs, on their netlists
+       (run record Release 1.4).
+   * - INT-19
+     - CI routed B0's partition and top but proved neither netlist equal to
+       B0's RTL, and ran none of B0's simulations or layout checks.
+     - moderate
+     - CI runs every check of ``make signoff-b0`` that follows the flow.
+     - ``make ci`` steps "B0 partition equivalence" to "B0 benches".
+   * - INT-20
+     - B0's partition shift constraints and its sign-off port budget kept an
+       output hold budget of -21 ps after the functional constraints had
+       moved to -20 ps.
+     - minor
+     - Both hold -20 ps, and B0's partition was signed off again.
+     - B0's partition sign-off with the budget of -20 ps (run record
+       Release 1.4).
