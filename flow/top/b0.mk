@@ -111,14 +111,15 @@ b0-top-check: $(B0_TOP_DIR)/placed.def $(B0_TOP_VIEWS)/awg_partition.lef
 # The repairs mend only the ends below their margin. Padding the ends that already met it took
 # 2,365 hold cells, and without it the flow's margins took 356 (run record Hold cells of the top
 # by path group); the margins below bring that to 760. The clock tree stage aims
-# at the route stage's 5 ps, since 10 ps there added 173 cells. The ECO keeps 15 ps on the
+# at the route stage's 5 ps, since 10 ps there added 173 cells. The ECO keeps 20 ps on the
 # extracted wires, because sign-off's extraction read the crossing from the AXI slave into the
-# register file 10 ps worse than the flow's (-4.7 ps where the flow had +5.5 ps). The three stages
+# register file up to 15.5 ps worse than the flow's (-1.6 ps where the flow had +13.9 ps), most of
+# it in the clk tree's latency to the register file. The three stages
 # also read B0_TOP_LAYOUT_HOLD_SDC, which asks the sample outputs for 35 ps more hold, because
 # without the padding flat timing read them at -0.6 ps at FF.
 B0_TOP_HOLD_PADDING := 0
 B0_TOP_CTS_HOLD_MARGIN := 5
-B0_TOP_ECO_HOLD_TARGET := 15
+B0_TOP_ECO_HOLD_TARGET := 20
 B0_TOP_LAYOUT_HOLD_SDC := constraints/awg_top_b0.layout_hold.sdc
 B0_TOP_HOLD_SETTINGS = HOLD_PADDING=$(B0_TOP_HOLD_PADDING) CTS_HOLD_MARGIN=$(B0_TOP_CTS_HOLD_MARGIN) \
                        LAYOUT_HOLD_SDC=$(B0_TOP_LAYOUT_HOLD_SDC) $(B0_TOP_LAYOUT_HOLD_SDC)

@@ -260,11 +260,12 @@ foreach inst $partitions {
 # among the input buffers and the hold buffers that the inputs need behind a clock tree of over
 # 600 ps. The pin placer still keeps each group together, so the host write pins stand 0.2 um
 # apart. With this window and a placement density of 0.50, the final global route has no edge
-# over capacity. The groups follow west to east.
+# over capacity. The groups follow west to east. The resets stand between the two host groups,
+# above the slave, because the slave's ready flags read rst_n within one cycle of clk.
 set middle_groups {
   {s_axi_awvalid s_axi_awready s_axi_awaddr[*] s_axi_w* s_axi_b*}
-  {s_axi_arvalid s_axi_arready s_axi_araddr[*] s_axi_r*}
   {s_axi_aresetn rst_n}
+  {s_axi_arvalid s_axi_arready s_axi_araddr[*] s_axi_r*}
   {trig_strobe trig_set[*]}
   {scan_en scan_in[80] scan_out[80] scan_in[81] scan_out[81] scan_in[82] scan_out[82]}
 }
