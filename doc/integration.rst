@@ -336,9 +336,9 @@ Every pin is on M5. Positions are x from the die's west edge, with partition
      - north
      - Window of 324.1 to 564.1, the middle 240 um. ``clk`` at 446.652 and
        ``s_axi_aclk`` at 448.620, above the middle of the top's clock trunk.
-       As placed, AW, W and B at 425.6 to 437.7, AR and R at 442.1 to 453.1,
-       the resets at 541.0 to 541.2, the trigger at 545.4 to 546.0 and scan
-       at 551.8 to 552.9
+       As placed in A0, AW, W and B at 425.6 to 437.7, the resets at 440.6
+       to 440.8, AR and R at 441.6 to 452.5, the trigger at 547.5 to 548.1
+       and scan at 551.8 to 552.9. B0's pins stand within 0.6 um of these.
    * - ``scan_in[10p + i]``, ``scan_out[10p + i]``
      - north
      - ``21.5 + 110.16p`` to ``25.2 + 110.16p``, straight above the scan
