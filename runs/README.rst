@@ -57,6 +57,8 @@ something:
   cause, and B0's count after each fix of release 1.3
 - ``release_1_3.rst``: the clean sign-off of release 1.3 against release
   1.2's figures
+- ``release_1_4.rst``: the clean sign-off of release 1.4, the AXI slave's
+  fix at every level of A0, A1 and B0, against release 1.3's figures
 
 ``signoff.csv`` holds the figures that each recorded sign-off run wrote, and
 ``xor/`` the reports of the A0-to-A1 layout comparison that ``make signoff``

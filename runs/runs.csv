@@ -73,3 +73,11 @@ awg_partition_a1,release 1.3 clean make signoff,f646c80,8_a1,6.3,0,9.4,,0,
 awg_top_a1,release 1.3 clean make signoff,f646c80,8_a1,17.4,0,8.0,,0,
 awg_partition_b0,release 1.3 clean make signoff-b0,f646c80,7_final,22.4,0,9.4,,0,
 awg_top_b0,release 1.3 clean make signoff-b0,f646c80,7_final,23.7,0,7.5,,0,
+awg_top,release 1.4 first make signoff with the reset pins at x = 541 um,7e06fb2,7_final,-1.0,-1.0,8.7,,0,
+awg_top_b0,reset pins above the slave with the ECO keeping 15 ps of hold (sign-off slack check),before c58b278,7_final,17.1,0,-1.6,,,
+awg_partition,release 1.4 clean make signoff,071f42a,7_final,6.3,0,9.4,,0,
+awg_top,release 1.4 clean make signoff,071f42a,7_final,28.6,0,9.5,,0,
+awg_partition_a1,release 1.4 clean make signoff,071f42a,8_a1,6.3,0,9.4,,0,
+awg_top_a1,release 1.4 clean make signoff,071f42a,8_a1,23.3,0,9.5,,0,
+awg_partition_b0,release 1.4 clean make signoff-b0,071f42a,7_final,22.2,0,9.5,,0,
+awg_top_b0,release 1.4 clean make signoff-b0,071f42a,7_final,6.2,0,7.3,,0,
