@@ -154,6 +154,39 @@ check held them to the configuration's ``output_ns = [-0.020, 0.288]``:
 Release 1.3's record does not show which of its two figures the check held
 then.
 
+Release bars
+------------
+
+After both makes, the sign-off command ran with ``--release`` (the release
+bars, under which nothing may be open) on the same clean builds, one whole run
+at a time at 14 cores, each with its own ``--out`` folder
+(``build/signoff_release/NAME``) and without ``--record``, started by a script
+once both makes had ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS awg_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS awg_partition_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top_a1: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS awg_partition_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS awg_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The runs took 5, 23, 7, 23.5, 6 and 21.5 minutes (06:06:06 to 07:31:54 UTC,
+from the script's log), and the ``record`` check, which compares each run's
+figures with ``signoff.csv`` as the clean runs wrote it, passed at every
+level.
+
+CI (``.ci/run`` with an empty home folder and two steps at a time) ran on a
+clean clone of commit ``63f7208``, which adds only this record, the run
+tables, the README and the picture to the release commit, beside the release
+bar runs: 43 steps passed and none failed, in 3,155 s (06:07:46 to 07:00:42
+UTC).
+
+The picture of the top (``doc/images/awg_top.png``) was drawn from this run's
+GDS of A0 with ``make top-picture``. The partition's, drawn the same way with
+``make partition-picture``, came out byte for byte the same as release 1.3's.
+
 Figures against release 1.3
 ---------------------------
 
