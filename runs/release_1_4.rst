@@ -183,7 +183,7 @@ tables, the README and the picture to the release commit, beside the release
 bar runs: 43 steps passed and none failed, in 3,155 s (06:07:46 to 07:00:42
 UTC). It ran again on a clean clone of commit ``60e1d07``, which adds only
 the release bars to this record, on the otherwise idle machine at its default
-of four steps at a time: 43 steps passed and none failed, in 871 s (07:32:44
+of four steps at a time: 43 steps passed and none failed, in 871 s (07:32:33
 to 07:47:15 UTC).
 
 The picture of the top (``doc/images/awg_top.png``) was drawn from this run's
